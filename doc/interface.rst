@@ -1,0 +1,240 @@
+Linden-RBB interface specification
+==================================
+
+This is what the host, the front-end and the tester see of Linden-RBB: the pads, the SPI
+protocol, the registers and the behaviour around resets and conflicting requests. The
+function behind the registers is described in the specification (``doc/specification.rst``).
+
+Pads
+----
+
+=============  =====  ============================  ===================================================
+pad            dir    cell                          function
+=============  =====  ============================  ===================================================
+clk_core       in     sg13g2_IOPadIn                core clock, 120 MHz
+rst_n          in     sg13g2_IOPadIn                chip reset, active low, asynchronous
+smp_clk        in     sg13g2_IOPadIn                sample clock from the front-end, 16.32 MHz
+smp_i[3:0]     in     sg13g2_IOPadIn                I sample, two's complement
+smp_q[3:0]     in     sg13g2_IOPadIn                Q sample, two's complement
+spi_sck        in     sg13g2_IOPadIn                SPI clock, up to 20 MHz
+spi_cs_n       in     sg13g2_IOPadIn                SPI chip select, active low
+spi_mosi       in     sg13g2_IOPadIn                SPI data in
+spi_miso       out    sg13g2_IOPadTriOut16mA        SPI data out, driven only while ``spi_cs_n`` is low
+irq            out    sg13g2_IOPadOut16mA           interrupt, active high level
+frame_pulse    out    sg13g2_IOPadOut16mA           one ``smp_clk`` cycle high per delivered frame
+test_mode      in     sg13g2_IOPadIn                test mode; 0 in operation
+scan_en        in     sg13g2_IOPadIn                scan shift enable
+scan_in[3:0]   in     sg13g2_IOPadIn                scan chain inputs
+scan_out[3:0]  out    sg13g2_IOPadOut16mA           scan chain outputs
+mbist_en       in     sg13g2_IOPadIn                runs the memory BIST while high
+mbist_done     out    sg13g2_IOPadOut16mA           BIST finished
+mbist_fail     out    sg13g2_IOPadOut16mA           BIST found a fault (valid with ``mbist_done``)
+=============  =====  ============================  ===================================================
+
+The core is supplied by five ``VDD`` and five ``VSS`` pads, the pad ring by four ``IOVDD`` and five
+``IOVSS`` pads. Outputs are specified into 10 pF and inputs with a 1 ns transition.
+
+Port timing
+~~~~~~~~~~~
+
+======================  ==========================================================================
+interface               budget at the pin
+======================  ==========================================================================
+sample bus              ``smp_i``, ``smp_q`` valid from 0 to 25 ns after the rising edge of ``smp_clk``
+SPI inputs              ``spi_mosi``, ``spi_cs_n`` change 0 to 20 ns after the rising edge of ``spi_sck``
+SPI output              ``spi_miso`` is launched on the falling edge of ``spi_sck`` and settles within
+                        the half cycle less 10 ns
+host events             ``irq``, ``frame_pulse`` change after the rising edge of ``smp_clk`` and settle
+                        within the cycle less 30 ns
+scan                    ``scan_in``, ``scan_en`` 0 to 10 ns after ``clk_core``; ``scan_out`` settles within
+                        the 40 ns shift cycle less 10 ns
+static test inputs      ``test_mode``, ``mbist_en`` change only while the chip is idle or in reset;
+                        ``mbist_done`` and ``mbist_fail`` are static levels
+======================  ==========================================================================
+
+SPI protocol
+------------
+
+The port is an SPI slave in mode 0: data is sampled on the rising edge of ``spi_sck`` and
+changes on the falling edge, most significant bit first. A transfer starts when ``spi_cs_n``
+falls and ends when it rises. ``spi_cs_n`` must be high for at least 50 ns between transfers
+and fall at least 20 ns before the first rising edge of ``spi_sck``.
+
+The first byte is the command: bit 7 is 1 for a read and 0 for a write, bits 6 to 0 are the
+register address.
+
+- **Write.** 32-bit words follow the command. Each complete word is written to the address,
+  and the address then moves to the next register, except on ``FRAME_DATA``. A partial word
+  at the end of a transfer is discarded.
+- **Read.** One turnaround byte follows the command, in which ``spi_miso`` is 0 and the first
+  word is fetched. Then words are shifted out; after each word the address moves on as for
+  writes. The next word is fetched while the current one is shifted out. A fetch has no side
+  effect: only ``FRAME_DATA`` changes state on a read, and only for words whose first bit the
+  host has sampled.
+
+``spi_miso`` is driven from the falling edge of ``spi_sck`` after ``spi_cs_n`` falls and is
+released when ``spi_cs_n`` rises.
+
+Example: reading ``STATUS`` (address 0x03) sends 0x83, then 8 clocks of turnaround, then 32
+clocks in which ``STATUS`` is shifted out, 48 clocks in all.
+
+Registers
+---------
+
+Addresses are word addresses (7 bits). Reserved bits read as 0 and ignore writes. Unlisted
+addresses read as 0 and ignore writes. RW registers reset to 0 unless stated.
+
+Global
+~~~~~~
+
+=====  ==============  ======  ===========================================================================
+addr   name            access  fields
+=====  ==============  ======  ===========================================================================
+0x00   ID              RO      0x4C524242
+0x01   CONTROL         RW      [0] freeze, [1] datapath_reset, [2] capture_reset, [3] frame_enable,
+                               [4] beam_force, [7:5] forced_beam (0 to 5)
+0x02   COMMAND         WO      [0] search_start, [1] search_abort, [2] frame_release; reads as 0
+0x03   STATUS          RO      [0] frozen, [1] search_busy, [2] host_full, [3] beam_valid,
+                               [6:4] selected_beam, [7] bit_locked, [13:8] channel running
+0x04   IRQ_STATUS      RW1C    [0] search_done, [1] frame_ready, [2] frame_overrun
+0x05   IRQ_ENABLE      RW      same bits as IRQ_STATUS
+0x06   FREEZE_COUNT    RO      number of the newest sample in the frozen ring; valid while frozen
+0x07   LIVE_COUNT      RO      number of the next sample to be delivered to tracking
+0x08   CODE_G1_TAPS    RW      [10:0] G1 feedback taps
+0x09   CODE_G2_TAPS    RW      [10:0] G2 feedback taps
+0x0A   CODE_G1_INIT    RW      [10:0] G1 start state
+0x0B   CODE_LENGTH     RW      [10:0] code length in chips, 2 to 2047
+=====  ==============  ======  ===========================================================================
+
+``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
+
+Search
+~~~~~~
+
+=====  ==================  ======  =====================================================================
+addr   name                access  fields
+=====  ==================  ======  =====================================================================
+0x10   SEARCH_CONFIG       RW      [3:0] blocks minus one (1 to 16 blocks), [15:8] Doppler bins minus one
+0x11   SEARCH_CODE         RW      [10:0] G2 start state of the searched beam, [26:16] start_chip P0
+0x12   DOPPLER_START       RW      Doppler word of bin 0
+0x13   DOPPLER_STEP        RW      Doppler word step between bins
+0x14   RESULT_PEAK         RO      peak sum
+0x15   RESULT_INDEX        RO      [9:0] peak bin, [23:16] Doppler index
+0x16   RESULT_SECOND       RO      largest sum outside the peak and its neighbours
+0x17   RESULT_SUM          RO      sum of all bins of the kept Doppler bin
+0x18   SEARCH_PASS_CYCLES  RO      [15:0] longest interval between pass starts in the last search
+0x19   SEARCH_CYCLES       RO      cycles from the start command to the end of the last search
+=====  ==================  ======  =====================================================================
+
+Tracking
+~~~~~~~~
+
+=====  ==============  ======  ===========================================================================
+addr   name            access  fields
+=====  ==============  ======  ===========================================================================
+0x20   TRACK_DUMP      RW      [15:0] dump length in samples; reset value 1024, values below 64 act as 64
+0x21   LOOP_GAINS      RW      [4:0] carrier KP, [12:8] carrier KI, [20:16] code KP, [28:24] code KI
+0x22   CN0_CONFIG      RW      [3:0] averaging shift
+0x23   TRACK_LATENCY   RO      [3:0] longest latency in cycles from a sample at the FIFO head to channel
+                               5's accumulators, since reset
+=====  ==============  ======  ===========================================================================
+
+Each channel ``c`` (0 to 5) has eight registers at ``0x40 + 8c``:
+
+======  ==============  ======  ==========================================================================
+offset  name            access  fields
+======  ==============  ======  ==========================================================================
++0      CH_CONTROL      RW      [0] enable, [1] carrier_loop, [2] code_loop, [26:16] G2 start state
++1      CH_START        RW      sample number at which the channel starts
++2      CH_CARRIER      RW      base carrier rate
++3      CH_CODE_RATE    RW      base code rate; reset value 0x40000000 (a quarter chip per sample)
++4      CH_STATUS       RO      [0] running, [1] cn0_valid, [31:16] C/N0 estimate (8.8)
++5      CH_PROMPT       RO      [31:16] Ip[23:8], [15:0] Qp[23:8] of the last dump
++6      CH_CARRIER_NOW  RO      carrier rate in use
++7      CH_CODE_NOW     RO      code rate in use
+======  ==============  ======  ==========================================================================
+
+Frame and beam
+~~~~~~~~~~~~~~
+
+=====  ==============  ======  ===========================================================================
+addr   name            access  fields
+=====  ==============  ======  ===========================================================================
+0x28   FRAME_CONFIG    RW      [7:0] words minus one (1 to 256 words), [11:8] dumps per bit minus one,
+                               [20:16] header length minus one (1 to 32 bits)
+0x29   SYNC_HEADER     RW      header bits, the last bit received in bit 0
+0x2A   BEAM_CONFIG     RW      [15:0] hysteresis, [23:16] bit sync threshold
+0x2B   FRAME_STATUS    RO      [8:0] host read pointer, [11:9] host frame's beam, [12] host frame
+                               inverted, [23:16] overruns
+0x2C   FRAME_DATA      RO      next word of the host's frame (see below)
+=====  ==============  ======  ===========================================================================
+
+**Reading a frame.** After ``frame_ready``, the host owns a bank holding one frame of ``W`` words.
+``FRAME_DATA`` returns word ``FRAME_STATUS.pointer`` of it, and a burst on ``FRAME_DATA``
+returns consecutive words. The pointer moves on by one at the rising edge of ``spi_sck`` at
+which the host samples the first bit of a word, so a word that was fetched but not shifted
+out is returned again by the next read. Past the last word, and while the host owns no frame,
+``FRAME_DATA`` returns 0 and the pointer stays. ``COMMAND.frame_release`` gives the bank back and
+clears the pointer.
+
+Resets
+------
+
+``rst_n`` resets the whole chip. Each domain can also be reset alone:
+
+===================  ========================================  ============================================
+reset                resets                                    leaves alone
+===================  ========================================  ============================================
+CONTROL              the sample domain: packing, ring          registers, search, tracking, frames;
+.capture_reset       pointers, freeze state, sample numbers,   ``irq`` and ``frame_pulse``
+                     both sides of the FIFO, ``LIVE_COUNT``
+CONTROL              search, tracking, frame and beam,         registers, capture ring, FIFO (keeps
+.datapath_reset      frame banks (the host's frame is lost)    delivering), ``LIVE_COUNT``, ``irq``
+``spi_cs_n`` high    SPI bit counter, shift register,          requests in flight to the core, read data
+                     command decode, ``spi_miso``              held for the SPI side
+===================  ========================================  ============================================
+
+- ``capture_reset`` asserts at once, even with ``smp_clk`` stopped, and is released through the
+  sample domain's reset synchronizer two ``smp_clk`` edges after the bit is cleared. Sample
+  numbers start again from 0. A search in progress stops as if aborted, since ``frozen`` falls.
+- ``datapath_reset`` holds the units in reset while the bit is set. Results and channel
+  status read as their reset values meanwhile. Channels must be re-armed afterwards (their
+  ``CH_CONTROL`` bits are kept, so a channel with ``enable`` set re-arms at once and starts
+  with its ``CH_START`` rule).
+- After ``rst_n`` the SPI port ignores all input until it has seen ``spi_cs_n`` high, and
+  accepts commands from the next falling edge of ``spi_cs_n``. The rest of a transfer that
+  ``rst_n`` interrupted is ignored.
+- No reset of one domain produces an event on another: ``frame_pulse`` and ``irq`` do not move
+  because of ``capture_reset`` or ``datapath_reset``.
+- In test mode every internal reset follows ``rst_n`` directly.
+
+Requests that meet
+------------------
+
+============================================  ==========================================================
+case                                          outcome
+============================================  ==========================================================
+SPI write to ``IRQ_STATUS`` and a hardware     the set wins: a bit set by hardware in the same cycle as
+event on the same bit in one cycle             the host clears it stays set
+SPI write to ``CH_CARRIER`` or                 the loop unit reads the base at the dump it processes; a
+``CH_CODE_RATE`` while the loop runs           write takes effect in the pending rate of the next dump
+                                               after it, and in use one dump later
+loop update and the channel's rotation slot    the loop unit writes pending rates only outside the
+                                               channel's slot; they are put in use at the channel's next
+                                               dump, so the order is fixed
+frame bank swap and a host burst               no swap while the host owns a frame; a frame completing
+                                               then is dropped and counted. After ``frame_release`` the
+                                               next completed frame swaps in
+freeze and a running search                    the ring stays frozen until the search ends, whatever
+                                               ``CONTROL.freeze`` says; a start with the ring not yet frozen
+                                               waits for ``frozen``
+``search_start`` while a search runs           ignored
+``search_start`` and ``search_abort`` in one   abort wins; nothing starts
+write
+``capture_reset`` during a search              the search stops as if aborted, with no interrupt
+``datapath_reset`` during a search or frame    the search stops, the frame and the host's bank are lost
+CH_CONTROL enable cleared and set again        the channel restarts from its start state
+automatic beam change during a frame           held until the frame ends or is dropped
+forced beam change during a frame              the partial frame is discarded; bit sync and the header
+                                               search restart on the new beam
+============================================  ==========================================================

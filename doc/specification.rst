@@ -1,0 +1,374 @@
+Linden-RBB specification
+========================
+
+Linden-RBB is the baseband of a BeiDou RDSS two-way terminal. It takes 4-bit I and Q samples
+from an external RF front-end, searches a frozen half millisecond of them for the outbound
+signal of up to six beams, tracks those beams on the live stream, recovers the outbound frames
+of the strongest beam and hands them to a host over SPI. It is one chip in IHP SG13G2 with 49
+pads, eight SRAMs and about 33,000 standard cells, signed off flat as the single level
+``linden_rbb``.
+
+This document is the plan: what each unit computes, exactly enough to build a bit-accurate
+model from it, and how the chip is clocked and laid out. The pins, the SPI protocol and the
+registers are in the interface specification (``doc/interface.rst``).
+
+Data flow
+---------
+
+.. code-block:: text
+
+   smp_i/smp_q -> sample input -> capture ring (4 SRAMs) -> search reader -> wipeoff -> 32 lanes
+                                                                             -> accumulate (2 SRAMs) -> peak
+                              -> sample FIFO -> tracking rotation (6 channels) -> loop unit
+                                                                 -> frame and beam (2 SRAMs) -> SPI
+
+Every sample has a number: the first sample taken after the sample domain leaves reset is
+sample 0, and numbers count up by one per ``smp_clk`` cycle, modulo 2^32. Search results,
+``FREEZE_COUNT``, ``LIVE_COUNT`` and the channels' start points all use these numbers, so the
+host can carry a search result over to tracking.
+
+Numbers
+-------
+
+All arithmetic is two's complement. "Wraps" means reduced modulo 2^N for an N-bit field.
+``floor`` rounds towards minus infinity and ``trunc`` towards zero.
+
+Sample format
+~~~~~~~~~~~~~
+
+``smp_i`` and ``smp_q`` are 4-bit two's complement values (-8 to 7), registered on the rising
+edge of ``smp_clk``. A sample is the byte ``{I[3:0], Q[3:0]}``.
+
+Carrier table
+~~~~~~~~~~~~~
+
+Both the search and the tracking channels wipe off the carrier with the same 3-bit table. A
+32-bit phase ``theta`` selects entry ``k = theta[31:29]``:
+
+=====  ===  ===  ===  ===  ===  ===  ===  ===
+k      0    1    2    3    4    5    6    7
+=====  ===  ===  ===  ===  ===  ===  ===  ===
+cos    2    1    -1   -2   -2   -1   1    2
+sin    1    2    2    1    -1   -2   -2   -1
+=====  ===  ===  ===  ===  ===  ===  ===  ===
+
+The wiped sample is::
+
+   Iw = I * cos + Q * sin
+   Qw = Q * cos - I * sin
+
+``Iw`` and ``Qw`` lie in -24 to 24 and are carried as 6-bit values.
+
+Code generator
+~~~~~~~~~~~~~~
+
+Each beam's code is a Gold code from two 11-stage Fibonacci shift registers, G1 and G2. The
+feedback taps (``CODE_G1_TAPS``, ``CODE_G2_TAPS``), the G1 start state (``CODE_G1_INIT``) and the
+code length L in chips (``CODE_LENGTH``, 2 to 2047) are shared. Each beam has its own G2 start
+state. One step of a register ``g`` with taps ``t`` is::
+
+   feedback = parity(g & t)
+   g        = {g[9:0], feedback}
+
+Chip ``m`` of the code (``m`` from 0 to L-1) is ``G1[10] ^ G2[10]`` after ``m`` steps from the
+start states, and chip L is chip 0 again: after L steps both registers reload their start
+states. A chip bit of 0 stands for +1 and 1 for -1. ``r(m)`` below means chip ``m mod L``.
+
+With B1I-style settings (G1 taps 0x7C1, G2 taps 0x59F, start states 0x2AA) and a length of
+2046, the code repeats every 8,184 samples, about 0.5 ms.
+
+Sample capture
+--------------
+
+The capture ring holds 8,192 samples (2,048 words) in four two-port 512x32 SRAMs. The sample
+input packs four consecutive samples into a word: sample ``4w + j`` goes to bits
+``[8j+7:8j]`` of word ``w`` (so the packing is aligned to sample numbers). Word ``w`` is written
+to ring address ``w mod 2048``, which is bank ``address[10:9]`` and row ``address[8:0]``.
+
+**Freeze.** The ring is frozen while the host's ``CONTROL.freeze`` bit or a running search asks
+for it. The sample domain stops writing at the next word boundary, but only once the ring holds
+8,192 consecutive samples written since the sample domain's reset or the last unfreeze.
+Until then it keeps writing and does not acknowledge. When it stops, it holds the address of
+the oldest word and the number of the newest sample in the ring (``FREEZE_COUNT``), then raises
+``frozen``, which reaches the core through a synchronizer. The core reads the held pointer and
+count only while ``frozen`` is high. When the request drops, ``frozen`` falls and writing resumes
+at the next word boundary, and the count of consecutive samples starts again from zero.
+
+So after a reset, a freeze asked for at once completes when sample 8,191 has been written,
+and ``FREEZE_COUNT`` is then 8,191. The ring's oldest sample is always ``FREEZE_COUNT - 8191``.
+
+**Sample FIFO.** Every sample is also written into an 8-entry FIFO, whose read side in the
+core domain delivers the samples in order to tracking. ``LIVE_COUNT`` is the number of samples
+delivered since the sample domain's reset, which is also the number of the next sample to be
+delivered. The FIFO keeps delivering (and tracking discards) while the datapath is in reset.
+It cannot overflow: tracking takes a sample every six core cycles at most, and samples arrive
+every 7.35 core cycles.
+
+Acquisition search
+------------------
+
+A search looks for one beam's code in the frozen ring over 1,024 code-phase bins and a range of
+Doppler bins. Let ``t`` be the sample index in the ring counted from the oldest sample (0 to
+8,191), ``C`` the number of correlator lanes (``CORRELATORS``, 32) and ``G = ceil(1024 / C)``
+the number of code groups.
+
+**Passes.** The search runs these loops, outermost first: Doppler bin ``d`` from 0 to
+``D - 1``, block ``n`` from 0 to ``N - 1`` and code group ``g`` from 0 to ``G - 1``, where ``D``
+and ``N`` come from ``SEARCH_CONFIG`` (N from 1 to 16 blocks of 512 samples). One pass covers
+one ``(d, n, g)``: it reads samples ``512n`` to ``512n + 511`` of the ring, one per cycle,
+wipes off the carrier and correlates them with the code in all ``C`` lanes at once.
+
+**Carrier.** The Doppler word of bin ``d`` is ``f = DOPPLER_START + d * DOPPLER_STEP`` (32 bits,
+wraps). In each pass the phase starts at zero: sample ``s`` of the block (0 to 511) uses
+``theta = s * f`` (wraps).
+
+**Code.** Lane ``k`` of group ``g`` serves bin ``b = g*C + k``. Its code for ring sample ``t`` is::
+
+   c_b(t) = r(P0 + floor((t + b) / 4))
+
+where ``P0`` is ``SEARCH_CODE.start_chip``. Bin ``b`` is therefore the code advanced by ``b``
+samples (a quarter chip per bin), and the 1,024 bins cover 256 chips. If the received code
+has chip ``m`` at the ring's oldest sample, the peak shows at ``b = 4 * (m - P0)`` (modulo
+the code period), within a bin.
+
+**Lanes.** Each lane sums over the block::
+
+   I_b = sum over s of c_b(t) * Iw(s),   Q_b = sum over s of c_b(t) * Qw(s)
+
+in 16-bit accumulators, which cannot overflow (at most 512 * 24). At the end of the block all
+lanes pass their sums to dump registers in the same cycle and start the next pass without a
+gap.
+
+**Non-coherent sum.** Each bin's magnitude is ``|I_b| + |Q_b|``. Bin ``b`` is kept in word
+``b >> 1`` of the even SRAM (``b`` even) or the odd SRAM. Block 0 of each Doppler bin writes
+the magnitude; later blocks add it to the stored word (32 bits). Lanes with ``b > 1023`` (only
+when ``C`` does not divide 1,024) are left out of the write, the peak and the sum.
+
+**Peak.** During the last block of a Doppler bin the bins' final sums ``S_b`` pass a peak
+detector in ascending order of ``b``. It finds:
+
+- the peak: the largest ``S_b`` and its bin; the lowest bin wins a tie;
+- the second: the largest ``S_b`` over the bins that are not the peak or next to it
+  (``|b - peak| > 1``; bins do not wrap round), 0 if there is none;
+- the sum of all 1,024 ``S_b`` (32 bits, wraps).
+
+The detector works on the stream with this rule, which gives exactly that result: keep the
+running peak ``(p, P)``, the running second ``Q`` and the largest value ``M`` among bins
+``0 .. b-2``. For each bin ``b`` with value ``v``: if ``v > P``, the new second is ``M``, and
+``(p, P) = (b, v)``; otherwise, if ``b != p + 1``, ``Q = max(Q, v)``. Then ``M`` takes in bin
+``b - 1``.
+
+**Result.** After each Doppler bin, its peak, bin, second and sum replace the search result if
+it is the first Doppler bin or its peak is strictly larger than the stored one. The result
+registers hold the Doppler index ``d`` of the kept bin.
+
+**Code positioning and timing.** Lane ``k`` needs the code ``k`` samples ahead of lane 0, so the
+lanes are fed from a delay line of ``C`` taps. A second code generator prepares the next pass
+while the current one runs: it starts from a saved generator state (the state at the search's
+first sample for a new Doppler bin, at the block's first group for a new block, or at the
+current pass for the next group), steps forward to the next pass's first sample (``C``
+samples, 512 samples or none), then shifts the next pass's first ``C`` code values into a
+shadow register, which loads into the delay line in parallel at the pass boundary. The reader
+never waits between passes, so the interval between the starts of consecutive passes is 512
+cycles in every case, including a change of block or Doppler bin (the limit is 527). Only the
+first pass of a search waits, for the ring to be frozen and for the generator to step from its
+start state to chip ``P0``, which takes ``P0`` cycles at one chip per cycle plus about 20.
+
+``SEARCH_PASS_CYCLES`` reports the longest interval between consecutive pass starts of the last
+search, and ``SEARCH_CYCLES`` the cycles from the start command to the end of the search.
+
+**Start, abort and freeze.** A start while a search runs is ignored. A start holds the ring
+frozen for the whole search, whatever ``CONTROL.freeze`` says, and the first pass begins only
+once ``frozen`` is high. An abort stops the search within a few cycles, leaves the result
+registers as they were and raises no interrupt. If ``frozen`` falls during a search (a capture
+reset), the search stops as if aborted.
+
+A complete search of ``D`` Doppler bins and ``N`` blocks takes ``D * N * G`` passes. At 32
+lanes, 16 blocks and one Doppler bin that is 512 passes, 262,144 cycles or 2.2 ms.
+
+Tracking
+--------
+
+Six channels, one per beam, share one datapath. Each delivered sample is processed for
+channels 0 to 5 in six consecutive cycles (the rotation). A channel's state is held in flops.
+
+**Channel state.** Carrier phase ``theta`` and carrier rate ``fc`` (32 bits each, in cycles per
+sample times 2^32); code phase ``phi`` (32 bits, fraction of a chip) and code rate ``fk``
+(chips per sample times 2^32, nominally 0x40000000); the code generator (G1, G2, chip count)
+and three chip bits: previous ``cl``, prompt ``cp`` and next ``cn``; six 24-bit accumulators;
+a dump counter; two loop integrators; the pending rates; the C/N0 averages.
+
+**Start.** A channel whose ``CH_CONTROL.enable`` is set is armed. It starts with the first
+delivered sample whose number ``n`` satisfies ``n - CH_START >= 0`` as a signed 32-bit
+difference. At the start ``theta = 0``, ``phi = 0``, ``fc = CH_CARRIER``, ``fk = CH_CODE_RATE``,
+the generator is at its start states, ``cp = cl = `` chip 0, ``cn =`` chip 1, the accumulators,
+dump counter and integrators are zero. Clearing ``enable`` stops the channel at once; setting
+it again re-arms it.
+
+**Per sample.** For a running channel and a delivered sample ``(I, Q)``:
+
+1. Wipe off the carrier with ``theta`` (carrier table) to get ``Iw``, ``Qw``.
+2. Code chips: prompt is ``cp``; early is ``cn`` if ``phi[31]`` is 1, else ``cp``; late is ``cp``
+   if ``phi[31]`` is 1, else ``cl``. Early and late are thus half a chip (two samples) from
+   prompt.
+3. Each accumulator adds ``chip * Iw`` or ``chip * Qw`` (24 bits, wraps).
+4. ``theta = theta + fc`` and ``phi = phi + fk`` (both wrap). If the code phase addition carries
+   out of bit 31, the code moves one chip: ``cl = cp``, ``cp = cn``, the generator steps and
+   ``cn`` becomes the following chip.
+5. The dump counter counts the sample. When it reaches ``TRACK_DUMP`` (at least 64), the
+   channel dumps: the six sums, including this sample, go to the loop unit and the frame unit,
+   the accumulators clear and the counter restarts.
+
+If a pending rate update exists when the channel dumps, ``fc`` and ``fk`` take the pending
+values from the next sample on. So the rates computed from dump ``j`` are used from the first
+sample after dump ``j + 1``: the loops have one dump of delay.
+
+**Latency.** From the first cycle in which a sample is readable at the FIFO's head to the
+cycle in which channel 5's accumulators hold it, at most 12 cycles pass (the limit is 12).
+``TRACK_LATENCY`` reports the longest latency seen since reset.
+
+**Loop unit.** At each dump the loop unit computes, for that channel:
+
+- Costas discriminator ``Dc = Qp`` if ``Ip >= 0``, else ``-Qp`` (24 bits).
+- Early-minus-late discriminator: ``E = |Ie| + |Qe|``, ``Lm = |Il| + |Ql|``;
+  ``Dk = trunc((E - Lm) * 2^15 / (E + Lm))``, saturated to 32767, and 0 when ``E + Lm = 0``
+  (16 bits, so -32768 to 32767).
+- For each loop a proportional and an integral term from the discriminator ``D`` and the
+  shifts of ``LOOP_GAINS``: ``term(D, K) = floor(D * 256 / 2^K)`` reduced to 32 bits.
+  The integrator adds ``term(D, KI)`` (wraps), and the pending rate is
+  ``base + integrator + term(D, KP)`` (wraps), where ``base`` is ``CH_CARRIER`` or
+  ``CH_CODE_RATE`` as it stands at that moment. With the loop's enable bit clear, the
+  integrator is cleared and the pending rate is ``base``.
+- The C/N0 averages, with ``a = |Ip|`` and ``z = |Qp|`` and ``S = CN0_CONFIG.shift``: at the
+  channel's first dump ``sig = a`` and ``noise = z``; at later dumps
+  ``sig = sig + floor((a - sig) / 2^S)`` and the same for ``noise``. The estimate is
+  ``min(65535, floor(sig * 256 / max(noise, 1)))``, the ratio of the prompt's in-phase to its
+  quadrature amplitude in 8.8 fixed point. Since ``Qp`` holds only noise once the carrier is
+  locked, this ratio rises with C/N0; the host converts it with the dump length.
+
+One sequential divider serves both divisions. The loop unit takes dumps in order of arrival
+and finishes all six channels well within the minimum dump length of 64 samples (470 cycles).
+It writes a channel's pending rates only in cycles that are not that channel's slot.
+
+Frame and beam
+--------------
+
+**Beam selection.** Only channels that are running and have a C/N0 estimate (at least one dump)
+take part. With ``CONTROL.beam_force`` set, the selected beam is ``CONTROL.forced_beam`` as soon
+as that channel takes part. Otherwise, at each dump of any channel, if no beam is selected, the
+channel with the largest estimate is selected (the lowest channel wins a tie); if one is
+selected and no frame is being filled, a channel whose estimate exceeds the selected one's by
+more than ``BEAM_CONFIG.hysteresis`` replaces it (the largest such, lowest on a tie). A beam that
+stops running is deselected. While a frame is being filled the automatic choice is held, so a
+frame never mixes two beams. A forced change, or the loss of the selected beam, discards a
+partial frame. Any change of the selected beam restarts bit sync and the header search.
+
+**Bit sync.** The selected beam's dumps give bits of ``B = FRAME_CONFIG.dumps_per_bit`` dumps.
+With ``B = 1`` every dump is a bit and bit sync is immediate. Otherwise bit sync counts, for
+each dump position ``j = i mod B`` (``i`` counts the beam's dumps since the restart, from 0),
+the dumps whose ``Ip`` sign differs from that of the dump before. The first position whose
+count reaches ``BEAM_CONFIG.bitsync_threshold`` is the bit edge; from the next dump at that
+position on, every ``B`` dumps form a bit. The bit is 1 if the sum of the ``B`` prompt values
+``Ip`` is negative, else 0.
+
+**Header search.** The last 32 bits are kept in a shift register, newest in bit 0. With
+``H = FRAME_CONFIG.header_length``, the header is found when the last ``H`` bits equal
+``SYNC_HEADER[H-1:0]`` (upright) or its complement (inverted, the Costas loop's 180 degree
+ambiguity). The header is searched only while no frame is being filled.
+
+**Frame.** The ``32 * W`` bits after a header (``W = FRAME_CONFIG.words``, 1 to 256) are the
+frame. Each is inverted if the header was found inverted, and they are packed into words
+first bit in bit 31, written to the filling bank. When the last bit is in:
+
+- if the host owns no frame, the banks swap: the filled bank becomes the host's, with the
+  beam and polarity it came from, ``IRQ_STATUS.frame_ready`` is set and ``frame_pulse`` gives one
+  ``smp_clk`` pulse;
+- otherwise the frame is dropped, ``FRAME_STATUS.overruns`` counts it (saturating at 255) and
+  ``IRQ_STATUS.frame_overrun`` is set.
+
+Either way the header search starts again with the next bit. The host reads its frame through
+``FRAME_DATA`` and gives the bank back with ``COMMAND.frame_release``.
+
+Memory BIST
+-----------
+
+With ``mbist_en`` high, the datapath and the sample domain are held in reset, the sample tree
+takes ``clk_core``, and the sequencer runs a March C- test (``up w0; up r0 w1; up r1 w0; down r0
+w1; down r1 w0; up r0``) on every SRAM port through the macros' BIST pins: port A and then port
+B of each capture SRAM, and the single port of the four others, all SRAMs in step (addresses
+past 255 are skipped on the 256-word ones). The data background is all zeros and all ones.
+``mbist_done`` rises when the test ends and ``mbist_fail`` with it if any read differed. Both
+stay until ``mbist_en`` falls, which resets the sequencer. After MBIST the chip must be reset
+with ``rst_n`` before functional use.
+
+Clocks and resets
+-----------------
+
+===========  ============================  ===========  ===========================================
+clock        source                        period       domain
+===========  ============================  ===========  ===========================================
+clk_core     pad at the south-west corner  8.333 ns     search, tracking, frame, registers, MBIST
+smp_clk      forwarded by the front-end    61.27 ns     sample input, capture write, FIFO write,
+                                                        ``irq`` and ``frame_pulse``
+spi_sck      host                          50 ns        SPI shift register and command decode
+===========  ============================  ===========  ===========================================
+
+The three clocks are mutually asynchronous. In test mode (``test_mode`` = 1) a clock mux at
+the root of the sample tree and one at the root of the SPI tree select ``clk_core``, so every
+flop shifts on ``clk_core`` (25 MHz in shift). With ``mbist_en`` the sample tree's mux also
+selects ``clk_core``.
+
+Timing modes: ``func`` (functional), ``shift`` (``test_mode`` = 1, ``scan_en`` = 1, 40 ns) and
+``mbist`` (``mbist_en`` = 1). Setup is signed off at ``slow_1p08V_125C`` and hold at every
+corner, with 250 ps setup and 50 ps hold uncertainty and 5% OCV.
+
+``rst_n`` resets everything, asynchronously, and is released through a reset synchronizer in
+each domain. The domain resets that the host can apply alone are described in the interface
+specification, together with what each one leaves alone.
+
+Clock domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  ===============  ========================================================
+from, to               signal           scheme
+=====================  ===============  ========================================================
+sample to core         ring pointer     Gray code, two-flop synchronizer
+sample to core         FIFO pointer     Gray code, two-flop synchronizer
+sample to core         frozen           level, two-flop synchronizer; qualifies the held
+                                        oldest-word address and ``FREEZE_COUNT``
+core to sample         freeze request   level, two-flop synchronizer
+core to sample         capture reset    asynchronous assertion, synchronized release
+core to sample         FIFO pointer     Gray code, two-flop synchronizer
+core to sample         irq level        two-flop synchronizer
+core to sample         frame toggle     two-flop synchronizer and edge detect
+SPI to core            request toggle   two-flop synchronizer; qualifies the held command,
+                                        address and write data
+SPI to core            consumed toggle  two-flop synchronizer
+core to SPI            read-valid       two-flop synchronizer on ``spi_sck``; qualifies the
+                       toggle           held read data
+=====================  ===============  ========================================================
+
+Toggles that cross between domains, and their receiving flops, are reset by ``rst_n`` only, so
+a reset of one domain never shows as an event on the other side.
+
+Memories
+--------
+
+==============  ====================================  =====  ====================  ==========
+use             macro                                 count  port A                port B
+==============  ====================================  =====  ====================  ==========
+capture ring    RM_IHPSG13_2P_512x32_c2_bm_bist       4      write, sample tree    read, core
+bins            RM_IHPSG13_1P_512x32_c2_bm_bist       2      read and write, core
+frame buffer    RM_IHPSG13_1P_256x32_c2_bm_bist       2      read and write, core
+==============  ====================================  =====  ====================  ==========
+
+Every SRAM sits behind a wrapper with its MBIST collar. ``A_DLY`` and ``B_DLY`` are tied to 1 and
+the bit masks to all ones. Each port's BIST clock pin is driven by the net of its functional
+clock pin. ``BIST_EN`` changes only with ``MEN`` and ``BIST_MEN`` low for one cycle on each side.
+At the slow corner clock-to-``DOUT`` is 6.4 to 6.9 ns, about 7.2 ns with the 5% derate, which
+leaves about 0.8 ns of the period. ``DOUT`` therefore goes straight into a register placed at
+the pins, and a read address in cycle ``c`` gives data in that register in cycle ``c + 2``.
+Input hold times reach 0.9 ns at the slow corner, so every SRAM input comes from a register.
+
+The bin SRAMs are each read every other cycle during the accumulate walk, so the read of a bin
+and the write of its new sum are three cycles apart, an odd number.
