@@ -72,8 +72,8 @@ register address.
   effect: only ``FRAME_DATA`` changes state on a read, and only for words whose first bit the
   host has sampled.
 
-``spi_miso`` is driven from the falling edge of ``spi_sck`` after ``spi_cs_n`` falls and is
-released when ``spi_cs_n`` rises.
+``spi_miso`` is driven at 0 from the fall of ``spi_cs_n``, changes on falling edges of
+``spi_sck`` and is released when ``spi_cs_n`` rises.
 
 Example: reading ``STATUS`` (address 0x03) sends 0x83, then 8 clocks of turnaround, then 32
 clocks in which ``STATUS`` is shifted out, 48 clocks in all.
@@ -98,7 +98,7 @@ addr   name            access  fields
                                [6:4] selected_beam, [7] bit_locked, [13:8] channel running
 0x04   IRQ_STATUS      RW1C    [0] search_done, [1] frame_ready, [2] frame_overrun
 0x05   IRQ_ENABLE      RW      same bits as IRQ_STATUS
-0x06   FREEZE_COUNT    RO      number of the newest sample in the frozen ring; valid while frozen
+0x06   FREEZE_COUNT    RO      number of the newest sample in the frozen ring; 0 while not frozen
 0x07   LIVE_COUNT      RO      number of the next sample to be delivered to tracking
 0x08   CODE_G1_TAPS    RW      [10:0] G1 feedback taps
 0x09   CODE_G2_TAPS    RW      [10:0] G2 feedback taps
@@ -173,8 +173,8 @@ addr   name            access  fields
 ``FRAME_DATA`` returns word ``FRAME_STATUS.pointer`` of it, and a burst on ``FRAME_DATA``
 returns consecutive words. The pointer moves on by one at the rising edge of ``spi_sck`` at
 which the host samples the first bit of a word, so a word that was fetched but not shifted
-out is returned again by the next read. Past the last word, and while the host owns no frame,
-``FRAME_DATA`` returns 0 and the pointer stays. ``COMMAND.frame_release`` gives the bank back and
+out is returned again by the next read. Past the last word, while the host owns no frame and
+while the frame unit is held in reset, ``FRAME_DATA`` returns 0 and the pointer stays. ``COMMAND.frame_release`` gives the bank back and
 clears the pointer.
 
 Resets
@@ -201,9 +201,10 @@ CONTROL              search, tracking, frame and beam,         registers, captur
   status read as their reset values meanwhile. Channels must be re-armed afterwards (their
   ``CH_CONTROL`` bits are kept, so a channel with ``enable`` set re-arms at once and starts
   with its ``CH_START`` rule).
-- After ``rst_n`` the SPI port ignores all input until it has seen ``spi_cs_n`` high, and
-  accepts commands from the next falling edge of ``spi_cs_n``. The rest of a transfer that
-  ``rst_n`` interrupted is ignored.
+- After ``rst_n`` rises, the SPI port ignores all input until ``spi_cs_n`` has been high for
+  at least 50 ns, counted from the later of the rises of ``rst_n`` and ``spi_cs_n``. It accepts
+  commands from the next fall of ``spi_cs_n``, so the rest of a transfer that ``rst_n``
+  interrupted is ignored.
 - No reset of one domain produces an event on another: ``frame_pulse`` and ``irq`` do not move
   because of ``capture_reset`` or ``datapath_reset``.
 - In test mode every internal reset follows ``rst_n`` directly.
@@ -237,4 +238,7 @@ CH_CONTROL enable cleared and set again        the channel restarts from its sta
 automatic beam change during a frame           held until the frame ends or is dropped
 forced beam change during a frame              the partial frame is discarded; bit sync and the header
                                                search restart on the new beam
+``frame_release`` as a frame completes        the release comes first, so that frame swaps in
+``CONTROL.frame_enable`` cleared              no beam is selected and a partial frame is discarded;
+                                              the host's frame and the overrun count are kept
 ============================================  ==========================================================

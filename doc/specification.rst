@@ -22,8 +22,12 @@ Data flow
                               -> sample FIFO -> tracking rotation (6 channels) -> loop unit
                                                                  -> frame and beam (2 SRAMs) -> SPI
 
-Every sample has a number: the first sample taken after the sample domain leaves reset is
-sample 0, and numbers count up by one per ``smp_clk`` cycle, modulo 2^32. Search results,
+Every sample has a number, counted modulo 2^32 from the sample domain's reset. The sample
+domain leaves reset at the second rising edge of ``smp_clk`` after ``rst_n`` rises or
+``CONTROL.capture_reset`` is cleared, and sample 0 is the value on ``smp_i`` and ``smp_q`` at the
+third rising edge. Every later rising edge gives the next sample. This holds when the release
+comes at least 5 ns away from a rising edge of ``smp_clk``; closer to an edge, sample 0 may be
+the value at the fourth edge. Search results,
 ``FREEZE_COUNT``, ``LIVE_COUNT`` and the channels' start points all use these numbers, so the
 host can carry a search result over to tracking.
 
@@ -101,8 +105,10 @@ and ``FREEZE_COUNT`` is then 8,191. The ring's oldest sample is always ``FREEZE_
 core domain delivers the samples in order to tracking. ``LIVE_COUNT`` is the number of samples
 delivered since the sample domain's reset, which is also the number of the next sample to be
 delivered. The FIFO keeps delivering (and tracking discards) while the datapath is in reset.
-It cannot overflow: tracking takes a sample every six core cycles at most, and samples arrive
-every 7.35 core cycles.
+Tracking takes a sample every six core cycles at most and samples arrive every 7.35 core
+cycles, so the FIFO stays nearly empty. The reader may stop for up to five samples (about 40
+core cycles) without a loss. A sample that arrives while the FIFO is full is dropped, and later
+samples then carry numbers one too low.
 
 Acquisition search
 ------------------
@@ -158,9 +164,13 @@ running peak ``(p, P)``, the running second ``Q`` and the largest value ``M`` am
 ``(p, P) = (b, v)``; otherwise, if ``b != p + 1``, ``Q = max(Q, v)``. Then ``M`` takes in bin
 ``b - 1``.
 
-**Result.** After each Doppler bin, its peak, bin, second and sum replace the search result if
-it is the first Doppler bin or its peak is strictly larger than the stored one. The result
-registers hold the Doppler index ``d`` of the kept bin.
+At the start of each Doppler bin ``P``, ``Q``, ``M`` and ``p`` are 0. Bin sums are at most
+16 * 24,576, so they are kept in 19 bits and the upper bits of each SRAM word are 0.
+
+**Result.** After each Doppler bin, its peak, bin, second and sum replace the search's best if
+it is the first Doppler bin or its peak is strictly larger than the best so far. The best is
+copied to the result registers when the search completes, with the Doppler index ``d`` of the
+kept bin, so an aborted search leaves the previous result in place.
 
 **Code positioning and timing.** Lane ``k`` needs the code ``k`` samples ahead of lane 0, so the
 lanes are fed from a delay line of ``C`` taps. A second code generator prepares the next pass
@@ -172,16 +182,23 @@ shadow register, which loads into the delay line in parallel at the pass boundar
 never waits between passes, so the interval between the starts of consecutive passes is 512
 cycles in every case, including a change of block or Doppler bin (the limit is 527). Only the
 first pass of a search waits, for the ring to be frozen and for the generator to step from its
-start state to chip ``P0``, which takes ``P0`` cycles at one chip per cycle plus about 20.
+start state to chip ``P0``. With the ring already frozen, the first read comes
+``P0 + C + 7`` cycles after the start command.
 
 ``SEARCH_PASS_CYCLES`` reports the longest interval between consecutive pass starts of the last
-search, and ``SEARCH_CYCLES`` the cycles from the start command to the end of the search.
+search, and ``SEARCH_CYCLES`` the cycles from the start command to the end of the search. With
+the ring already frozen, a search takes ``512 * D * N * G + P0 + 2C + 19`` cycles. Both are
+updated up to an abort.
 
 **Start, abort and freeze.** A start while a search runs is ignored. A start holds the ring
 frozen for the whole search, whatever ``CONTROL.freeze`` says, and the first pass begins only
 once ``frozen`` is high. An abort stops the search within a few cycles, leaves the result
 registers as they were and raises no interrupt. If ``frozen`` falls during a search (a capture
-reset), the search stops as if aborted.
+reset), the search stops as if aborted. The search and code registers are read as they stand
+during the search; changing them mid-search gives meaningless results, but the search still
+ends. With ``CONTROL.freeze`` clear, the ring unfreezes when a search ends, so a new start
+searches a new capture once 8,192 new samples are in. To search one capture several times,
+keep ``CONTROL.freeze`` set.
 
 A complete search of ``D`` Doppler bins and ``N`` blocks takes ``D * N * G`` passes. At 32
 lanes, 16 blocks and one Doppler bin that is 512 passes, 262,144 cycles or 2.2 ms.
@@ -215,17 +232,21 @@ it again re-arms it.
 4. ``theta = theta + fc`` and ``phi = phi + fk`` (both wrap). If the code phase addition carries
    out of bit 31, the code moves one chip: ``cl = cp``, ``cp = cn``, the generator steps and
    ``cn`` becomes the following chip.
-5. The dump counter counts the sample. When it reaches ``TRACK_DUMP`` (at least 64), the
+5. The dump counter counts the sample. When it reaches ``TRACK_DUMP`` (at least 64), or at the
+   next sample if a smaller value was written while the count was already past it, the
    channel dumps: the six sums, including this sample, go to the loop unit and the frame unit,
    the accumulators clear and the counter restarts.
 
 If a pending rate update exists when the channel dumps, ``fc`` and ``fk`` take the pending
-values from the next sample on. So the rates computed from dump ``j`` are used from the first
-sample after dump ``j + 1``: the loops have one dump of delay.
+values from the next sample on. At a channel's first dump nothing is pending; at dump
+``j >= 1`` the rates computed from dump ``j - 1`` go into use. So the rates computed from dump
+``j`` are used from the first sample after dump ``j + 1``: the loops have one dump of delay.
 
 **Latency.** From the first cycle in which a sample is readable at the FIFO's head to the
 cycle in which channel 5's accumulators hold it, at most 12 cycles pass (the limit is 12).
-``TRACK_LATENCY`` reports the longest latency seen since reset.
+The latency is 7 cycles for a sample that finds the rotation free and at most 12 for one
+that waits behind the previous sample. ``TRACK_LATENCY`` reports the longest latency seen
+since reset.
 
 **Loop unit.** At each dump the loop unit computes, for that channel:
 
@@ -235,8 +256,8 @@ cycle in which channel 5's accumulators hold it, at most 12 cycles pass (the lim
   (16 bits, so -32768 to 32767).
 - For each loop a proportional and an integral term from the discriminator ``D`` and the
   shifts of ``LOOP_GAINS``: ``term(D, K) = floor(D * 256 / 2^K)`` reduced to 32 bits.
-  The integrator adds ``term(D, KI)`` (wraps), and the pending rate is
-  ``base + integrator + term(D, KP)`` (wraps), where ``base`` is ``CH_CARRIER`` or
+  The integrator first adds ``term(D, KI)`` (wraps), and the pending rate is then
+  ``base + integrator + term(D, KP)`` (wraps) with the updated integrator, where ``base`` is ``CH_CARRIER`` or
   ``CH_CODE_RATE`` as it stands at that moment. With the loop's enable bit clear, the
   integrator is cleared and the pending rate is ``base``.
 - The C/N0 averages, with ``a = |Ip|`` and ``z = |Qp|`` and ``S = CN0_CONFIG.shift``: at the
@@ -246,6 +267,11 @@ cycle in which channel 5's accumulators hold it, at most 12 cycles pass (the lim
   quadrature amplitude in 8.8 fixed point. Since ``Qp`` holds only noise once the carrier is
   locked, this ratio rises with C/N0; the host converts it with the dump length.
 
+A channel's estimate is invalid from its start until its first dump has been processed, and
+its pending rates exist once the loop unit has processed one dump since the start. The frame
+unit takes each dump once the loop unit has processed it, in the order of the dumps, so the
+C/N0 estimates it reads include that dump and every earlier one.
+
 One sequential divider serves both divisions. The loop unit takes dumps in order of arrival
 and finishes all six channels well within the minimum dump length of 64 samples (470 cycles).
 It writes a channel's pending rates only in cycles that are not that channel's slot.
@@ -253,28 +279,36 @@ It writes a channel's pending rates only in cycles that are not that channel's s
 Frame and beam
 --------------
 
-**Beam selection.** Only channels that are running and have a C/N0 estimate (at least one dump)
-take part. With ``CONTROL.beam_force`` set, the selected beam is ``CONTROL.forced_beam`` as soon
-as that channel takes part. Otherwise, at each dump of any channel, if no beam is selected, the
+**Beam selection.** Frame recovery runs while ``CONTROL.frame_enable`` is set; while it is
+clear no beam is selected. Only channels that are running and have a C/N0 estimate (at least
+one dump) take part. With ``CONTROL.beam_force`` set, the selected beam is
+``CONTROL.forced_beam`` as soon as that channel takes part; until then the selection stays as
+it is, and a ``forced_beam`` of 6 or 7 never takes part. Otherwise, at each dump of any channel, if no beam is selected, the
 channel with the largest estimate is selected (the lowest channel wins a tie); if one is
 selected and no frame is being filled, a channel whose estimate exceeds the selected one's by
 more than ``BEAM_CONFIG.hysteresis`` replaces it (the largest such, lowest on a tie). A beam that
 stops running is deselected. While a frame is being filled the automatic choice is held, so a
 frame never mixes two beams. A forced change, or the loss of the selected beam, discards a
-partial frame. Any change of the selected beam restarts bit sync and the header search.
+partial frame. Any change of the selected beam restarts bit sync and the header search. At each
+dump, beam selection runs first, and the dump then goes to bit sync if it comes from the beam
+selected after that step.
 
 **Bit sync.** The selected beam's dumps give bits of ``B = FRAME_CONFIG.dumps_per_bit`` dumps.
 With ``B = 1`` every dump is a bit and bit sync is immediate. Otherwise bit sync counts, for
 each dump position ``j = i mod B`` (``i`` counts the beam's dumps since the restart, from 0),
-the dumps whose ``Ip`` sign differs from that of the dump before. The first position whose
-count reaches ``BEAM_CONFIG.bitsync_threshold`` is the bit edge; from the next dump at that
-position on, every ``B`` dumps form a bit. The bit is 1 if the sum of the ``B`` prompt values
+the dumps whose ``Ip`` sign (``Ip < 0`` against ``Ip >= 0``) differs from that of the dump
+before; dump 0 has no predecessor and is never counted. The first position whose count reaches
+``BEAM_CONFIG.bitsync_threshold`` is the bit edge (a count is compared only when it rises, so a
+threshold of 0 acts as 1). If the edge is found at dump ``i``, every ``B`` dumps from dump
+``i + B`` on form a bit. The bit is 1 if the sum of the ``B`` prompt values
 ``Ip`` is negative, else 0.
 
 **Header search.** The last 32 bits are kept in a shift register, newest in bit 0. With
 ``H = FRAME_CONFIG.header_length``, the header is found when the last ``H`` bits equal
 ``SYNC_HEADER[H-1:0]`` (upright) or its complement (inverted, the Costas loop's 180 degree
-ambiguity). The header is searched only while no frame is being filled.
+ambiguity). The shift register takes every bit, frame bits included, and only a restart
+clears it, so a header needs ``H`` bits since the restart and may end in the first bits after
+a frame. The header is searched only while no frame is being filled.
 
 **Frame.** The ``32 * W`` bits after a header (``W = FRAME_CONFIG.words``, 1 to 256) are the
 frame. Each is inverted if the header was found inverted, and they are packed into words
@@ -297,8 +331,11 @@ takes ``clk_core``, and the sequencer runs a March C- test (``up w0; up r0 w1; u
 w1; down r1 w0; up r0``) on every SRAM port through the macros' BIST pins: port A and then port
 B of each capture SRAM, and the single port of the four others, all SRAMs in step (addresses
 past 255 are skipped on the 256-word ones). The data background is all zeros and all ones.
-``mbist_done`` rises when the test ends and ``mbist_fail`` with it if any read differed. Both
-stay until ``mbist_en`` falls, which resets the sequencer. After MBIST the chip must be reset
+The single-port memories are tested during the port-A pass. The test makes 20,480 accesses
+and takes about 20,500 ``clk_core`` cycles from ``mbist_en`` to ``mbist_done``. ``mbist_done``
+rises when the test ends and ``mbist_fail`` with it if any read differed. Both stay until
+``mbist_en`` falls, which resets the sequencer. If ``mbist_en`` falls before the end, the test
+stops and the memory contents are undefined. After MBIST the chip must be reset
 with ``rst_n`` before functional use.
 
 Clocks and resets
@@ -332,7 +369,6 @@ Clock domain crossings
 =====================  ===============  ========================================================
 from, to               signal           scheme
 =====================  ===============  ========================================================
-sample to core         ring pointer     Gray code, two-flop synchronizer
 sample to core         FIFO pointer     Gray code, two-flop synchronizer
 sample to core         frozen           level, two-flop synchronizer; qualifies the held
                                         oldest-word address and ``FREEZE_COUNT``
@@ -343,6 +379,9 @@ core to sample         irq level        two-flop synchronizer
 core to sample         frame toggle     two-flop synchronizer and edge detect
 SPI to core            request toggle   two-flop synchronizer; qualifies the held command,
                                         address and write data
+pad to core            spi_cs_n         two-flop synchronizer, for the port's enable after reset
+core to SPI            spi_enable       with ``spi_cs_n``, the asynchronous reset of the SPI shift
+                                        logic; changes only while ``spi_cs_n`` is high
 SPI to core            consumed toggle  two-flop synchronizer
 core to SPI            read-valid       two-flop synchronizer on ``spi_sck``; qualifies the
                        toggle           held read data
@@ -368,7 +407,8 @@ clock pin. ``BIST_EN`` changes only with ``MEN`` and ``BIST_MEN`` low for one cy
 At the slow corner clock-to-``DOUT`` is 6.4 to 6.9 ns, about 7.2 ns with the 5% derate, which
 leaves about 0.8 ns of the period. ``DOUT`` therefore goes straight into a register placed at
 the pins, and a read address in cycle ``c`` gives data in that register in cycle ``c + 2``.
-Input hold times reach 0.9 ns at the slow corner, so every SRAM input comes from a register.
+Input hold times reach 0.9 ns at the slow corner, so every SRAM input comes from a register,
+through at most one gate (the capture ring's bank decode of the read enable).
 
 The bin SRAMs are each read every other cycle during the accumulate walk, so the read of a bin
 and the write of its new sum are three cycles apart, an odd number.

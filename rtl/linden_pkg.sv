@@ -3,16 +3,17 @@ package linden_pkg;
 
   localparam int CHANNELS = 6;
 
-  // MBIST command, broadcast from the sequencer to every collar
+  // MBIST command, broadcast from the sequencer to every collar.
+  // reset_n carries the core reset, because the units that hold the collars
+  // are themselves in reset while BIST runs. data is the solid background bit.
   typedef struct packed {
-    logic        enable;
-    logic        port_b;
-    logic        memory_enable;
-    logic        write;
-    logic        read;
-    logic        compare;
-    logic [8:0]  address;
-    logic [31:0] data;
+    logic       reset_n;
+    logic       enable;
+    logic       port_b;
+    logic       write;
+    logic       read;
+    logic [8:0] address;
+    logic       data;
   } mbist_command_t;
 
   // Code generator settings common to search and tracking

@@ -1,0 +1,195 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the requirements and
+the plan, and a second set of cases came from a later reading of both. Each finding below was
+worked through on a concrete case. The fix is now part of the specification, and the last
+column names the test or run that covers it. Bench runs are named by their ``+test=`` argument
+(``tb/linden_rbb_tb.sv``); unit benches by their make target.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A one-word write raises the request toggle at SCK edge 40 and the host may raise
+       ``spi_cs_n`` 25 ns later, before the core has taken the held fields. Chip select also
+       cleared the toggle, which the core saw as a second request (register 0, data 0) after
+       every transfer with an odd number of words, and cleared the read-valid receiver so
+       the next read could return the previous read's data.
+     - high
+     - Chip select resets only the bit counter, shift register, command decode and MISO
+       register. Toggles, held fields and their synchronizers are reset by ``rst_n`` alone.
+     - bench ``spi``; ``unit-host``
+   * - R2
+     - Lane k needs the code k samples ahead, so a new group or Doppler bin needs 31 code
+       values in the delay line before the first sample. A serial refill makes such a pass
+       543 cycles (559 at 48 lanes) against 527.
+     - high
+     - A second generator, positioned during the current pass from saved states, fills a
+       shadow tap register that loads in parallel at the boundary. Only the first pass of a
+       search waits for the initial positioning.
+     - bench ``workload`` (``pass_cycles``); ``unit-search``
+   * - R3
+     - Only 16 and 32 of the allowed lane counts divide 1,024. At 28 lanes, 37 groups reach
+       bin 1,035, whose words wrap onto bins 0 to 11, and the peak reports bin 1,030 as 6.
+     - medium
+     - ceil(1,024 / lanes) groups; lanes past bin 1,023 are kept out of the write, the peak
+       and the sum.
+     - ``unit-search`` at 28 and 32 lanes against the model
+   * - R4
+     - Freeze and search start in one write: the freeze takes up to seven sample clocks to
+       act, so the ring writes two more words after the reader took its first word, and the
+       recorded count is 8 samples off.
+     - medium
+     - The sample domain returns a frozen level with the held pointer and count, and the
+       reader starts only after it.
+     - bench ``freeze``
+   * - R5
+     - The next word of a burst is fetched before the current one ends. Reading a bank as
+       two bursts of 128 loses word 128 if the fetch moves the pointer.
+     - medium
+     - Fetches have no side effect; the pointer moves on a consumed toggle from the SPI side.
+     - bench ``spi``; ``unit-host``
+   * - R6
+     - After an odd number of frames the frame toggle and its receiver hold 1.
+       ``datapath_reset`` cleared the toggle, and ``frame_pulse`` fired with no frame;
+       ``capture_reset`` did the same from the other side.
+     - medium
+     - Crossing toggles and their receivers are reset by ``rst_n`` only.
+     - bench ``reset_datapath``, ``reset_capture``
+   * - R7
+     - ``datapath_reset`` stopped the FIFO's only reader while samples kept coming: 2 us of
+       reset overflows the 8-entry FIFO. A synchronized ``capture_reset`` with ``smp_clk``
+       stopped reset only the read side, which then read 13 entries from 8.
+     - medium
+     - The FIFO keeps delivering during ``datapath_reset``; ``capture_reset`` asserts
+       asynchronously on both sides and is released through synchronizers.
+     - bench ``reset_datapath``, ``reset_capture``; ``unit-infra``
+   * - R8
+     - ``smp_clk`` kept writing port A during MBIST, which the datasheet forbids around a
+       ``BIST_EN`` change, and port-A BIST reads at 120 MHz were an untimed crossing.
+     - medium
+     - ``mbist_en`` holds the sample domain in reset and switches the sample tree to
+       ``clk_core``. BIST clock pins share their functional clock's net. ``BIST_EN`` changes
+       with ``MEN`` and ``BIST_MEN`` low for a cycle each side.
+     - the ``mbist`` timing mode; bench ``mbist`` with ``smp_clk`` running; ``unit-infra``
+   * - R9
+     - At 15 pF the 16 mA pads break their Liberty limits (2.1 to 2.2 pF, 1.2 ns), and the
+       tri-state pad's tables end at 10 pF.
+     - medium
+     - 10 pF board load and 16 mA pads, with their PAD pins held to their tables' range.
+     - sign-off ``electrical`` and ``sdc`` in ``func`` and ``mbist``
+   * - R10
+     - With 40 um halos on both faces, each 120 um capture channel kept 40 um of rows, half
+       of it taken by DOUT registers and hold cells before the collars and about 700 pins.
+     - medium
+     - 10 um halos on the pin faces inside the channels, 40 um elsewhere.
+     - ``check-floorplan`` in CI; placed utilization of the channels
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The host reads only word 0 of a frame. The next word is loaded into the shift
+       register at edge 48, before ``spi_cs_n`` rises, so a consumed signal raised at load
+       time moves the pointer past word 1, and the next burst starts at word 2.
+     - medium
+     - The consumed toggle flips at the rising edge at which the host samples a word's first
+       bit.
+     - bench ``spi``; ``unit-host``
+   * - S2
+     - Beam 4 overtakes beam 2 half way through a frame. With the selection free to move,
+       the rest of the frame comes from beam 4 and the host gets a spliced frame with no
+       error.
+     - medium
+     - Automatic changes wait until no frame is being filled. A forced change or a lost beam
+       discards the partial frame. Any change restarts bit sync and the header search.
+     - bench ``beams``; ``unit-host``
+   * - S3
+     - Unfreezing and freezing again 100 us later gives a ring of 1,632 new and 6,560 old
+       samples, whose code phases disagree, and the host aligns the wrong peak with the new
+       count. The first freeze after reset reads unwritten memory.
+     - medium
+     - A freeze completes only once 8,192 consecutive samples have been written since reset
+       or the last unfreeze.
+     - bench ``freeze``; ``unit-infra``
+   * - S4
+     - ``rst_n`` pulses with the last byte of word 1 and all of word 2 of a write still to
+       come. The bit counter restarts, the byte is taken as a command, and word 2 is written
+       to whatever register it names.
+     - medium
+     - After ``rst_n`` the SPI port ignores its pins until ``spi_cs_n`` has been high.
+     - bench ``spi``; ``unit-host``
+
+Found while writing the specification
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A shift-register code generator only steps forward. If bin ``b`` meant the code
+       delayed by ``b`` samples, each new group would need the generator about 136 chips
+       back, that is 1,910 steps forward, far beyond a 512-cycle pass.
+     - high
+     - Bin ``b`` is the code advanced by ``b`` samples, so group, block and Doppler changes
+       all step forward from saved states (at most 128 chips).
+     - bench ``workload`` (``pass_cycles``); ``unit-search``
+   * - D2
+     - A loop update written "in any cycle outside the channel's slot" takes effect at a
+       sample that depends on when samples cross from ``smp_clk``, so no model can say which
+       sample first uses it.
+     - medium
+     - The loop unit writes pending rates, which are put in use at the channel's next dump.
+     - ``unit-tracking`` against the model; bench ``workload`` channel registers
+   * - D3
+     - The pass start and the rotation latency cannot be seen at the pins, so a bench that
+       may not look inside the chip cannot measure ``pass_cycles`` or the 12-cycle latency.
+     - low
+     - ``SEARCH_PASS_CYCLES`` and ``TRACK_LATENCY`` report them; the bench also times the
+       whole search itself.
+     - bench ``workload``
+   * - D4
+     - ``spi_sck`` runs only during transfers. A reset synchronizer on it releases the SPI
+       shift logic two edges into the first transfer after ``rst_n``, losing two command bits.
+     - medium
+     - The shift logic is reset only by ``spi_cs_n`` and the core's enable; the ``spi_sck``
+       synchronizer serves only the toggles, which act from edge 8 at the earliest.
+     - bench ``reset_chip``, ``spi``
+   * - D5
+     - Search results depend on which pin value becomes sample 0, and the plan left that to
+       the reset synchronizer's timing.
+     - low
+     - Sample 0 is the pin value at the third rising edge of ``smp_clk`` after ``rst_n``
+       rises.
+     - bench ``workload`` (results equal the model's); ``unit-infra``
+   * - D6
+     - During MBIST the functional ports of the core-clock SRAMs stayed live, so a search
+       could drive ``MEN`` around a ``BIST_EN`` change.
+     - medium
+     - ``mbist_en`` also holds the datapath in reset.
+     - bench ``mbist``

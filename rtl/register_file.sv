@@ -1,0 +1,293 @@
+// Register map of the host port, with interrupt status and the core side of the event outputs
+module register_file
+  import linden_pkg::*;
+(
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+  input  logic            write_strobe,
+  input  logic [6:0]      address,
+  input  logic [31:0]     write_data,
+  output logic [31:0]     read_value,
+  input  logic            frozen,
+  input  logic [31:0]     frozen_count,
+  input  logic [31:0]     live_count,
+  output logic            freeze,
+  output logic            datapath_reset,
+  output logic            capture_reset,
+  output code_config_t    code_config,
+  output search_config_t  search_config,
+  output logic            search_start,
+  output logic            search_abort,
+  input  search_status_t  search_status,
+  input  logic            search_done,
+  output track_config_t   track_config,
+  input  track_status_t   track_status,
+  output frame_config_t   frame_config,
+  input  frame_status_t   frame_status,
+  input  logic            frame_ready,
+  input  logic            frame_overrun,
+  output logic            frame_release,
+  output logic            irq_level,
+  output logic            frame_toggle
+);
+
+  localparam logic [6:0] ID             = 7'h00;
+  localparam logic [6:0] CONTROL        = 7'h01;
+  localparam logic [6:0] COMMAND        = 7'h02;
+  localparam logic [6:0] STATUS         = 7'h03;
+  localparam logic [6:0] IRQ_STATUS     = 7'h04;
+  localparam logic [6:0] IRQ_ENABLE     = 7'h05;
+  localparam logic [6:0] FREEZE_COUNT   = 7'h06;
+  localparam logic [6:0] LIVE_COUNT     = 7'h07;
+  localparam logic [6:0] CODE_G1_TAPS   = 7'h08;
+  localparam logic [6:0] CODE_G2_TAPS   = 7'h09;
+  localparam logic [6:0] CODE_G1_INIT   = 7'h0A;
+  localparam logic [6:0] CODE_LENGTH    = 7'h0B;
+  localparam logic [6:0] SEARCH_CONFIG  = 7'h10;
+  localparam logic [6:0] SEARCH_CODE    = 7'h11;
+  localparam logic [6:0] DOPPLER_START  = 7'h12;
+  localparam logic [6:0] DOPPLER_STEP   = 7'h13;
+  localparam logic [6:0] RESULT_PEAK    = 7'h14;
+  localparam logic [6:0] RESULT_INDEX   = 7'h15;
+  localparam logic [6:0] RESULT_SECOND  = 7'h16;
+  localparam logic [6:0] RESULT_SUM     = 7'h17;
+  localparam logic [6:0] SEARCH_PASS    = 7'h18;
+  localparam logic [6:0] SEARCH_CYCLES  = 7'h19;
+  localparam logic [6:0] TRACK_DUMP     = 7'h20;
+  localparam logic [6:0] LOOP_GAINS     = 7'h21;
+  localparam logic [6:0] CN0_CONFIG     = 7'h22;
+  localparam logic [6:0] TRACK_LATENCY  = 7'h23;
+  localparam logic [6:0] FRAME_CONFIG   = 7'h28;
+  localparam logic [6:0] SYNC_HEADER    = 7'h29;
+  localparam logic [6:0] BEAM_CONFIG    = 7'h2A;
+  localparam logic [6:0] FRAME_STATUS   = 7'h2B;
+
+  localparam logic [2:0] CH_STATUS      = 3'd4;
+  localparam logic [2:0] CH_PROMPT      = 3'd5;
+  localparam logic [2:0] CH_CARRIER_NOW = 3'd6;
+  localparam logic [2:0] CH_CODE_NOW    = 3'd7;
+
+  localparam logic [31:0] CHIP_ID       = 32'h4C52_4242;
+
+  // Writable registers: the global ones in this order, then four per channel
+  localparam int GLOBALS  = 16;
+  localparam int SETTINGS = GLOBALS + 4 * CHANNELS;
+
+  localparam logic [6:0] GLOBAL_ADDRESS [GLOBALS] = '{
+    CONTROL, IRQ_ENABLE, CODE_G1_TAPS, CODE_G2_TAPS, CODE_G1_INIT, CODE_LENGTH,
+    SEARCH_CONFIG, SEARCH_CODE, DOPPLER_START, DOPPLER_STEP, TRACK_DUMP, LOOP_GAINS,
+    CN0_CONFIG, FRAME_CONFIG, SYNC_HEADER, BEAM_CONFIG
+  };
+
+  localparam logic [31:0] GLOBAL_MASK [GLOBALS] = '{
+    32'h0000_00FF, 32'h0000_0007, 32'h0000_07FF, 32'h0000_07FF, 32'h0000_07FF, 32'h0000_07FF,
+    32'h0000_FF0F, 32'h07FF_07FF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_FFFF, 32'h1F1F_1F1F,
+    32'h0000_000F, 32'h001F_0FFF, 32'hFFFF_FFFF, 32'h00FF_FFFF
+  };
+
+  localparam logic [31:0] CHANNEL_MASK [4] = '{32'h07FF_0007, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+
+  function automatic logic [6:0] setting_address(input int index);
+    if (index < GLOBALS) return GLOBAL_ADDRESS[index];
+    return 7'h40 + 7'(8 * ((index - GLOBALS) / 4) + (index - GLOBALS) % 4);
+  endfunction
+
+  function automatic logic [31:0] setting_mask(input int index);
+    if (index < GLOBALS) return GLOBAL_MASK[index];
+    return CHANNEL_MASK[(index - GLOBALS) % 4];
+  endfunction
+
+  function automatic logic [31:0] setting_reset(input int index);
+    if (index < GLOBALS) return (GLOBAL_ADDRESS[index] == TRACK_DUMP) ? 32'd1024 : 32'd0;
+    return ((index - GLOBALS) % 4 == 3) ? 32'h4000_0000 : 32'd0;
+  endfunction
+
+  localparam int CONTROL_INDEX       = 0;
+  localparam int IRQ_ENABLE_INDEX    = 1;
+  localparam int G1_TAPS_INDEX       = 2;
+  localparam int G2_TAPS_INDEX       = 3;
+  localparam int G1_INIT_INDEX       = 4;
+  localparam int LENGTH_INDEX        = 5;
+  localparam int SEARCH_CONFIG_INDEX = 6;
+  localparam int SEARCH_CODE_INDEX   = 7;
+  localparam int DOPPLER_START_INDEX = 8;
+  localparam int DOPPLER_STEP_INDEX  = 9;
+  localparam int TRACK_DUMP_INDEX    = 10;
+  localparam int LOOP_GAINS_INDEX    = 11;
+  localparam int CN0_CONFIG_INDEX    = 12;
+  localparam int FRAME_CONFIG_INDEX  = 13;
+  localparam int SYNC_HEADER_INDEX   = 14;
+  localparam int BEAM_CONFIG_INDEX   = 15;
+
+  logic [31:0] setting [SETTINGS];
+  logic [2:0]  irq_status;
+  logic [2:0]  irq_enable;
+  logic [7:0]  control;
+  logic [2:0]  irq_clear;
+  logic        command_write;
+
+  // Each register is clocked only in the cycle it is written, so its flops need no hold path.
+  for (genvar index = 0; index < SETTINGS; index++) begin : g_setting
+    logic        clk_setting;
+    logic [31:0] value;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (write_strobe && (address == setting_address(index))),
+      .test_enable (scan_en),
+      .gated_clk   (clk_setting)
+    );
+
+    always_ff @(posedge clk_setting or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= setting_reset(index);
+      end else begin
+        value <= write_data & setting_mask(index);
+      end
+    end
+
+    assign setting[index] = value;
+  end
+
+  // Commands and interrupts
+  assign command_write = write_strobe && (address == COMMAND);
+  assign irq_clear     = (write_strobe && (address == IRQ_STATUS)) ? write_data[2:0] : 3'b000;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_start  <= 1'b0;
+      search_abort  <= 1'b0;
+      frame_release <= 1'b0;
+      irq_status    <= '0;
+      irq_level     <= 1'b0;
+      frame_toggle  <= 1'b0;
+    end else begin
+      search_start  <= command_write && write_data[0] && !write_data[1];
+      search_abort  <= command_write && write_data[1];
+      frame_release <= command_write && write_data[2];
+      irq_status    <= (irq_status & ~irq_clear) | {frame_overrun, frame_ready, search_done};
+      irq_level     <= |(irq_status & irq_enable);
+      frame_toggle  <= frame_toggle ^ frame_ready;
+    end
+  end
+
+  // Outputs to the units
+  assign control        = setting[CONTROL_INDEX][7:0];
+  assign irq_enable     = setting[IRQ_ENABLE_INDEX][2:0];
+  assign freeze         = control[0];
+  assign datapath_reset = control[1];
+  assign capture_reset  = control[2];
+
+  assign code_config = '{
+    g1_taps: setting[G1_TAPS_INDEX][10:0],
+    g2_taps: setting[G2_TAPS_INDEX][10:0],
+    g1_init: setting[G1_INIT_INDEX][10:0],
+    length:  setting[LENGTH_INDEX][10:0]
+  };
+
+  assign search_config = '{
+    blocks_minus_one:  setting[SEARCH_CONFIG_INDEX][3:0],
+    doppler_minus_one: setting[SEARCH_CONFIG_INDEX][15:8],
+    doppler_start:     setting[DOPPLER_START_INDEX],
+    doppler_step:      setting[DOPPLER_STEP_INDEX],
+    g2_init:           setting[SEARCH_CODE_INDEX][10:0],
+    start_chip:        setting[SEARCH_CODE_INDEX][26:16]
+  };
+
+  always_comb begin
+    track_config.dump_samples = setting[TRACK_DUMP_INDEX][15:0];
+    track_config.carrier_kp   = setting[LOOP_GAINS_INDEX][4:0];
+    track_config.carrier_ki   = setting[LOOP_GAINS_INDEX][12:8];
+    track_config.code_kp      = setting[LOOP_GAINS_INDEX][20:16];
+    track_config.code_ki      = setting[LOOP_GAINS_INDEX][28:24];
+    track_config.cn0_shift    = setting[CN0_CONFIG_INDEX][3:0];
+    for (int c = 0; c < CHANNELS; c++) begin
+      track_config.channel[c].enable       = setting[GLOBALS + 4 * c][0];
+      track_config.channel[c].carrier_loop = setting[GLOBALS + 4 * c][1];
+      track_config.channel[c].code_loop    = setting[GLOBALS + 4 * c][2];
+      track_config.channel[c].g2_init      = setting[GLOBALS + 4 * c][26:16];
+      track_config.channel[c].start_sample = setting[GLOBALS + 4 * c + 1];
+      track_config.channel[c].carrier_base = setting[GLOBALS + 4 * c + 2];
+      track_config.channel[c].code_base    = setting[GLOBALS + 4 * c + 3];
+    end
+  end
+
+  assign frame_config = '{
+    enable:                  control[3],
+    beam_force:              control[4],
+    forced_beam:             control[7:5],
+    hysteresis:              setting[BEAM_CONFIG_INDEX][15:0],
+    bitsync_threshold:       setting[BEAM_CONFIG_INDEX][23:16],
+    dumps_per_bit_minus_one: setting[FRAME_CONFIG_INDEX][11:8],
+    header_minus_one:        setting[FRAME_CONFIG_INDEX][20:16],
+    header:                  setting[SYNC_HEADER_INDEX],
+    words_minus_one:         setting[FRAME_CONFIG_INDEX][7:0]
+  };
+
+  // Read multiplexer. Writable registers read back through their masks; the rest is status.
+  logic [2:0] channel_index;
+  logic       channel_hit;
+
+  assign channel_index = address[5:3];
+  assign channel_hit   = address[6] && (channel_index < 3'(CHANNELS));
+
+  always_comb begin
+    read_value = '0;
+
+    for (int index = 0; index < SETTINGS; index++) begin
+      if (address == setting_address(index)) begin
+        read_value = setting[index];
+      end
+    end
+
+    case (address)
+      ID:            read_value = CHIP_ID;
+      STATUS: begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          read_value[8 + c] = track_status.channel[c].running;
+        end
+        read_value[7]   = frame_status.bit_locked;
+        read_value[6:4] = frame_status.selected_beam;
+        read_value[3]   = frame_status.beam_valid;
+        read_value[2]   = frame_status.host_full;
+        read_value[1]   = search_status.busy;
+        read_value[0]   = frozen;
+      end
+      IRQ_STATUS:    read_value = {29'd0, irq_status};
+      // The held count comes from the sample domain and is only stable while frozen.
+      FREEZE_COUNT:  read_value = frozen ? frozen_count : 32'd0;
+      LIVE_COUNT:    read_value = live_count;
+      RESULT_PEAK:   read_value = search_status.peak;
+      RESULT_INDEX:  read_value = {8'd0, search_status.peak_doppler, 6'd0, search_status.peak_bin};
+      RESULT_SECOND: read_value = search_status.second;
+      RESULT_SUM:    read_value = search_status.sum;
+      SEARCH_PASS:   read_value = {16'd0, search_status.pass_cycles};
+      SEARCH_CYCLES: read_value = search_status.search_cycles;
+      TRACK_LATENCY: read_value = {28'd0, track_status.latency_max};
+      FRAME_STATUS:  read_value = {8'd0, frame_status.overruns, 3'd0, frame_status.host_inverted,
+                                   frame_status.host_beam, frame_status.host_pointer};
+      default: begin
+      end
+    endcase
+
+    if (channel_hit) begin
+      case (address[2:0])
+        CH_STATUS: begin
+          read_value = {track_status.channel[channel_index].cn0, 14'd0,
+                        track_status.channel[channel_index].cn0_valid,
+                        track_status.channel[channel_index].running};
+        end
+        CH_PROMPT: begin
+          read_value = {track_status.channel[channel_index].prompt_i,
+                        track_status.channel[channel_index].prompt_q};
+        end
+        CH_CARRIER_NOW: read_value = track_status.channel[channel_index].carrier_now;
+        CH_CODE_NOW:    read_value = track_status.channel[channel_index].code_now;
+        default: begin
+        end
+      endcase
+    end
+  end
+
+endmodule
