@@ -1,0 +1,52 @@
+# Linden-RBB build, test, implementation and hand-off
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/linden_rbb.toml
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+.PHONY: help lint cases model-check unit ci-bench ci-flow ci early signoff views clean
+
+help:
+	@echo "lint cases model-check unit ci-bench ci-flow early ci synth floorplan place check-floorplan signoff views"
+
+# RTL
+lint:
+	verilator --lint-only -Wall -Wno-MULTITOP --top-module linden_core \
+	  $(filter-out rtl/linden_rbb.sv,$(RTL_FILES))
+
+# Reference model and the bench's vectors
+cases:
+	$(PYTHON) model/make_cases.py
+
+model-check:
+	$(PYTHON) model/test_model.py
+
+# Unit benches
+include tests/unit/infra.mk
+include tests/unit/search.mk
+include tests/unit/tracking.mk
+include tests/unit/host.mk
+
+unit: unit-infra unit-search unit-tracking unit-host
+
+# Implementation
+include flow/flow.mk
+
+# Continuous integration: function, then the flow through global placement
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-function
+
+ci-flow: place check-floorplan early
+
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/ci-early
+
+ci: model-check unit ci-bench ci-flow
+
+# Full sign-off from a clean checkout
+signoff: place
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,77 @@
+# Linden-RBB flat chip flow for ORFS on ihp-sg13g2.
+
+export DESIGN_NAME = linden_rbb
+export DESIGN_NICKNAME = linden_rbb
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+HOOKS = $(FLOW_DIR)/hooks
+
+# Run settings
+export NUM_CORES = 8
+export OR_SEED = 7
+
+# Sources
+RTL_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export VERILOG_FILES = $(RTL_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+
+# Libraries
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAMS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAMS),$(SRAM_DIR)/gds/$(macro).gds)
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                        $(foreach macro,$(SRAMS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                        $(foreach macro,$(SRAMS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+
+# Synthesis maps against the corner that setup is signed off at.
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ADDITIONAL_LIBS = $(foreach macro,$(SRAMS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+
+# Synthesis
+# On this kit the area script gives faster logic than the speed script.
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export DONT_USE_CELLS += sg13g2_IOPad*
+
+# Floorplan
+# The die follows from these figures (outline.tcl). LOGIC_AREA_UM2 is the
+# plan's estimate before scan and is replaced by the synthesized area at RTL freeze.
+export LOGIC_AREA_UM2 = 678000
+export PLANNED_UTILIZATION = 52
+export CORE_RING_MARGIN = 40
+export PRE_FLOORPLAN_TCL = $(HOOKS)/outline.tcl
+export FOOTPRINT_TCL = $(HOOKS)/pad_ring.tcl
+export DONT_BUFFER_PORTS = 1
+export MAKE_TRACKS = $(HOOKS)/tracks.tcl
+export FASTROUTE_TCL = $(HOOKS)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(HOOKS)/scan_replace.tcl
+
+# Macros
+export MACRO_PLACEMENT_TCL = $(HOOKS)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(HOOKS)/halos.tcl
+export MACRO_PLACE_HALO = 40 40
+export CAPTURE_CHANNEL_HALO = 10
+
+# Power grid
+export PDN_TCL = $(HOOKS)/pdn.tcl
+
+# Placement
+# The plan puts the free area at about 46% density once the clock tree and
+# repair are in, so the placer spreads the cells to that density from the start.
+export PLACE_DENSITY = 0.46
+export POST_GLOBAL_PLACE_TCL = $(HOOKS)/global_place.tcl
+export SCAN_CHAINS = 4
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
