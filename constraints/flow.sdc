@@ -28,3 +28,8 @@ set_false_path -hold -from [get_ports {spi_mosi spi_cs_n}] -to [get_clocks clk_c
 set_max_delay 50.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_ports spi_miso]
 # Test modes only, see above
 set_false_path -hold -from [get_clocks clk_core] -to [get_ports spi_miso]
+
+# Scan inputs in shift
+# scan_in feeds only the chains' first flops, which it meets within the 40 ns
+# shift cycle less its 10 ns budget, not within the functional period.
+set_max_delay 30.0 -from [get_ports {scan_in[*]}]

@@ -62,6 +62,14 @@ set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_c
 # Synchronized, see above
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks smp_clk]
 
+# Chip select to core
+# spi_cs_n reaches a clk_core synchronizer, which enables the SPI port after
+# reset. Its budget of 20 ns after spi_sck is part of the path, so the bound is
+# that budget plus one core period.
+set_max_delay 28.333 -from [get_ports spi_cs_n] -to [get_clocks clk_core]
+# Synchronized, see above
+set_false_path -hold -from [get_ports spi_cs_n] -to [get_clocks clk_core]
+
 # SPI to core
 # The request and word-loaded toggles are synchronized, and the command,
 # address and write data they qualify are held until the next word.
@@ -75,3 +83,15 @@ set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks clk_core]
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks spi_sck]
 # Synchronized, see above
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks spi_sck]
+
+# Sample and SPI clocks
+# No function links them; only scan-chain hops, which carry data in shift
+# mode alone, where both trees run on clk_core. They keep a core period as a
+# bound, which holds the hop's wiring short.
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks spi_sck]
+# Scan hops only, see above
+set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks spi_sck]
+# Scan hops only, see above
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks spi_sck] -to [get_clocks smp_clk]
+# Scan hops only, see above
+set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks smp_clk]

@@ -46,8 +46,9 @@ SPI output              ``spi_miso`` is launched on the falling edge of ``spi_sc
                         the half cycle less 10 ns
 host events             ``irq``, ``frame_pulse`` change after the rising edge of ``smp_clk`` and settle
                         within the cycle less 30 ns
-scan                    ``scan_in``, ``scan_en`` 0 to 10 ns after ``clk_core``; ``scan_out`` settles within
-                        the 40 ns shift cycle less 10 ns
+scan shift              every input changes 5 to 10 ns after the rising edge of ``clk_core``, and
+                        every output settles within the 40 ns shift cycle less 10 ns; ``scan_in``
+                        keeps that window in the other modes
 static test inputs      ``test_mode``, ``mbist_en`` change only while the chip is idle or in reset;
                         ``mbist_done`` and ``mbist_fail`` are static levels
 ======================  ==========================================================================

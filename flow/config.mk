@@ -45,8 +45,9 @@ export DONT_USE_CELLS += sg13g2_IOPad*
 
 # Floorplan
 # The die follows from these figures (outline.tcl). LOGIC_AREA_UM2 is the
-# plan's estimate before scan and is replaced by the synthesized area at RTL freeze.
-export LOGIC_AREA_UM2 = 678000
+# standard-cell area of the synthesized netlist at 16 lanes, before scan; it is
+# fixed with the outline at RTL freeze.
+export LOGIC_AREA_UM2 = 772800
 export PLANNED_UTILIZATION = 52
 export CORE_RING_MARGIN = 40
 export PRE_FLOORPLAN_TCL = $(HOOKS)/outline.tcl

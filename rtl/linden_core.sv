@@ -4,7 +4,7 @@
 module linden_core
   import linden_pkg::*;
 #(
-  parameter int CORRELATORS = 32
+  parameter int CORRELATORS = 16
 ) (
   input  logic       clk_core,
   input  logic       smp_clk,
