@@ -74,6 +74,7 @@
   "bench": {
     "top": "linden_rbb_tb",
     "files": [
+      "tb/linden_rbb_tb_pkg.sv",
       "tb/linden_rbb_tb.sv"
     ],
     "inc": [],
@@ -82,7 +83,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=beams",
+      "+test=force",
+      "+test=reset_rst",
+      "+test=reset_capture",
+      "+test=reset_datapath",
+      "+test=reset_cs",
+      "+test=spi",
+      "+test=freeze",
+      "+test=mbist"
     ]
   },
   "spec": "doc/specification.rst",

@@ -193,3 +193,13 @@ Found while writing the specification
      - medium
      - ``mbist_en`` also holds the datapath in reset.
      - bench ``mbist``
+   * - D7
+     - The port's enable after reset gated the shift logic's reset directly. A host that
+       lowers ``spi_cs_n`` just as the core sets the enable releases the shift logic between
+       two ``spi_sck`` edges, so the command loses its first bits and a wrong register can be
+       written.
+     - medium
+     - The shift logic is reset by ``spi_cs_n`` and the core's reset alone; the enable is
+       sampled once at a transfer's first edge and first used at its eighth, so a transfer
+       is taken or ignored whole.
+     - bench ``reset_rst``, ``spi``; ``unit-host``

@@ -205,7 +205,8 @@ CONTROL              search, tracking, frame and beam,         registers, captur
 - After ``rst_n`` rises, the SPI port ignores all input until ``spi_cs_n`` has been high for
   at least 50 ns, counted from the later of the rises of ``rst_n`` and ``spi_cs_n``. It accepts
   commands from the next fall of ``spi_cs_n``, so the rest of a transfer that ``rst_n``
-  interrupted is ignored.
+  interrupted is ignored. A transfer that starts sooner than that is either ignored or taken,
+  always whole.
 - No reset of one domain produces an event on another: ``frame_pulse`` and ``irq`` do not move
   because of ``capture_reset`` or ``datapath_reset``.
 - In test mode every internal reset follows ``rst_n`` directly.

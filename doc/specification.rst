@@ -17,7 +17,7 @@ Data flow
 
 .. code-block:: text
 
-   smp_i/smp_q -> sample input -> capture ring (4 SRAMs) -> search reader -> wipeoff -> 32 lanes
+   smp_i/smp_q -> sample input -> capture ring (4 SRAMs) -> search reader -> wipeoff -> 16 lanes
                                                                              -> accumulate (2 SRAMs) -> peak
                               -> sample FIFO -> tracking rotation (6 channels) -> loop unit
                                                                  -> frame and beam (2 SRAMs) -> SPI
@@ -115,8 +115,10 @@ Acquisition search
 
 A search looks for one beam's code in the frozen ring over 1,024 code-phase bins and a range of
 Doppler bins. Let ``t`` be the sample index in the ring counted from the oldest sample (0 to
-8,191), ``C`` the number of correlator lanes (``CORRELATORS``, 32) and ``G = ceil(1024 / C)``
-the number of code groups.
+8,191), ``C`` the number of correlator lanes and ``G = ceil(1024 / C)`` the number of code
+groups. ``C`` is the RTL parameter ``CORRELATORS``, which may lie from 16 to 48; the chip is
+built with 16, the count that brought synthesis nearest its planned size, so ``G`` is 64.
+Results do not depend on ``C``, only the number of passes does.
 
 **Passes.** The search runs these loops, outermost first: Doppler bin ``d`` from 0 to
 ``D - 1``, block ``n`` from 0 to ``N - 1`` and code group ``g`` from 0 to ``G - 1``, where ``D``
@@ -200,8 +202,8 @@ ends. With ``CONTROL.freeze`` clear, the ring unfreezes when a search ends, so a
 searches a new capture once 8,192 new samples are in. To search one capture several times,
 keep ``CONTROL.freeze`` set.
 
-A complete search of ``D`` Doppler bins and ``N`` blocks takes ``D * N * G`` passes. At 32
-lanes, 16 blocks and one Doppler bin that is 512 passes, 262,144 cycles or 2.2 ms.
+A complete search of ``D`` Doppler bins and ``N`` blocks takes ``D * N * G`` passes. At 16
+lanes, 16 blocks and one Doppler bin that is 1,024 passes, 524,288 cycles or 4.4 ms.
 
 Tracking
 --------

@@ -61,12 +61,11 @@ module host_interface
   logic        irq_level;
   logic        frame_toggle;
 
-  // After rst_n the shift logic stays in reset until the core has seen spi_cs_n high, so the
-  // rest of a transfer cut by rst_n is ignored. spi_enable rises within five clk_core edges
-  // (42 ns) of the later of the rises of rst_n and spi_cs_n, inside the 50 ns that spi_cs_n
-  // stays high, and it only changes while spi_cs_n is high, so this reset cannot glitch.
+  // The shift logic is reset by spi_cs_n and by the core's reset. A transfer counts only if
+  // spi_enable was already high at its first edge, so after rst_n the rest of a cut transfer,
+  // and any transfer that starts before the core has seen spi_cs_n high, is ignored whole.
   // Scan takes rst_spi_n instead.
-  assign shift_rst_n = test_mode ? rst_spi_n : (spi_enable && !spi_cs_n);
+  assign shift_rst_n = test_mode ? rst_spi_n : (rst_core_n && !spi_cs_n);
 
   // The MISO pad drives whenever chip select is low.
   assign spi_miso_enable = !spi_cs_n;
@@ -75,6 +74,7 @@ module host_interface
     .clk_spi         (clk_spi),
     .rst_spi_n       (rst_spi_n),
     .shift_rst_n     (shift_rst_n),
+    .spi_enable      (spi_enable),
     .spi_mosi        (spi_mosi),
     .spi_miso        (spi_miso),
     .request_toggle  (request_toggle),

@@ -7,6 +7,7 @@ module spi_port (
   input  logic        clk_spi,
   input  logic        rst_spi_n,
   input  logic        shift_rst_n,
+  input  logic        spi_enable,
   input  logic        spi_mosi,
   output logic        spi_miso,
   output logic        request_toggle,
@@ -34,6 +35,8 @@ module spi_port (
   logic [31:0] transmit;
   logic        transmit_frame;
   logic        answer_synced;
+  logic        started;
+  logic        accepted;
 
   logic [31:0] incoming;
   logic        last_bit;
@@ -50,11 +53,26 @@ module spi_port (
   assign last_bit          = (phase == WORDS) ? (bit_index == 5'd31) : (bit_index == 5'd7);
   assign command_done      = (phase == COMMAND) && last_bit;
   assign next_address      = (address == FRAME_DATA) ? address : address + 7'd1;
-  assign next_word_request = (phase == WORDS) && read_mode && (bit_index == 5'd1);
-  assign read_request      = (command_done && incoming[7]) || next_word_request;
-  assign write_request     = (phase == WORDS) && !read_mode && last_bit;
+  assign next_word_request = (phase == WORDS) && read_mode && (bit_index == 5'd1) && accepted;
+  assign read_request      = (command_done && incoming[7] && accepted) || next_word_request;
+  assign write_request     = (phase == WORDS) && !read_mode && last_bit && accepted;
   assign load              = (phase != COMMAND) && read_mode && last_bit;
   assign answer_ready      = (answer_synced == request_toggle);
+
+  // Transfer acceptance
+  // spi_enable comes from the core and may change near the first edge only when the host
+  // starts a transfer too soon after rst_n. It is sampled once, at the first edge, and first
+  // used at the command's last edge, seven edges later, so a late change ignores the whole
+  // transfer and never a part of it.
+  always_ff @(posedge clk_spi or negedge shift_rst_n) begin
+    if (!shift_rst_n) begin
+      started  <= 1'b0;
+      accepted <= 1'b0;
+    end else if (!started) begin
+      started  <= 1'b1;
+      accepted <= spi_enable;
+    end
+  end
 
   // Shift logic, held in reset while spi_cs_n is high
   always_ff @(posedge clk_spi or negedge shift_rst_n) begin
@@ -141,7 +159,7 @@ module spi_port (
   always_ff @(posedge clk_spi or negedge rst_spi_n) begin
     if (!rst_spi_n) begin
       consumed_toggle <= 1'b0;
-    end else if ((phase == WORDS) && read_mode && (bit_index == 5'd0) && transmit_frame) begin
+    end else if ((phase == WORDS) && read_mode && (bit_index == 5'd0) && transmit_frame && accepted) begin
       consumed_toggle <= ~consumed_toggle;
     end
   end
