@@ -61,9 +61,10 @@ module capture_buffer
     end
   end
 
+  // Samples shift in from the top, so the word's first sample ends in bits 7:0.
   always_ff @(posedge clk_sample) begin
     if (sample_strobe) begin
-      write_data[8*number[1:0] +: 8] <= sample;
+      write_data <= {sample, write_data[31:8]};
     end
   end
 
