@@ -30,6 +30,9 @@ include tests/unit/host.mk
 
 unit: unit-infra unit-search unit-tracking unit-host
 
+# Netlist simulations: scan shift, four-state reset, MBIST
+include tests/netlist/netlist.mk
+
 # Implementation
 include flow/flow.mk
 

@@ -77,6 +77,20 @@ proc ::first_stage { inst root } {
   return 1
 }
 
+# A flop whose reset is tied off holds an unknown value after rst_n, so a
+# chain must not end on one either: its Q drives a scan output in every mode.
+proc ::reset_tied { inst } {
+  set pin [$inst findITerm RESET_B]
+  if { $pin == "NULL" || [$pin getNet] == "NULL" } {
+    return 1
+  }
+  set driver [::net_driver [$pin getNet]]
+  if { $driver == "NULL" } {
+    return 1
+  }
+  return [string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]]
+}
+
 # Scan flops
 set band_height [ord::microns_to_dbu 60.0]
 set flops {}
@@ -88,7 +102,8 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set band [expr { $y / $band_height }]
   set along [expr { $band % 2 ? -$x : $x }]
-  lappend flops [list [expr { 1 - $inverted }] $root $band $along [$inst getName] [::first_stage $inst $root]]
+  lappend flops [list [expr { 1 - $inverted }] $root $band $along [$inst getName] \
+    [::first_stage $inst $root] [::reset_tied $inst]]
 }
 set chain_count $::env(SCAN_CHAINS)
 if { [llength $flops] < $chain_count } {
@@ -113,12 +128,12 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set members [lrange $flops $start [expr { $start + $length - 1 }]]
   incr start $length
 
-  # End on a flop that is no synchronizer stage, taking a rising-edge one
-  # from further up the chain if needed.
-  if { [lindex $members end 5] } {
+  # End on a flop that is no synchronizer stage and has a reset, taking a
+  # rising-edge one from further up the chain if needed.
+  if { [lindex $members end 5] || [lindex $members end 6] } {
     set swap -1
     for { set index [expr { $length - 2 }] } { $index >= 0 } { incr index -1 } {
-      if { ![lindex $members $index 5] && [lindex $members $index 0] } {
+      if { ![lindex $members $index 5] && ![lindex $members $index 6] && [lindex $members $index 0] } {
         set swap $index
         break
       }

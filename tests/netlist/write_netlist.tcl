@@ -1,0 +1,3 @@
+# Verilog netlist of a flow database
+read_db $::env(NETLIST_ODB)
+write_verilog $::env(NETLIST_VERILOG)
