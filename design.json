@@ -92,7 +92,8 @@
       "+test=reset_cs",
       "+test=spi",
       "+test=freeze",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=ring"
     ]
   },
   "spec": "doc/specification.rst",

@@ -126,7 +126,34 @@ SHORT = {
               "hysteresis": 0x180, "bitsync_threshold": 2},
 }
 
-CASES = {"workload": WORKLOAD, "beams": BEAMS, "short": SHORT}
+# One beam at long dumps and five dumps per bit, then a tone that fills the ring
+# for a late freeze, which puts the first block across banks 2 and 3. The tone
+# repeats every four samples and a freeze always ends on a word, so the search
+# result does not depend on where the freeze lands within FREEZE_WINDOW samples
+# of "freeze", which is what the bench accepts. The search keeps its first
+# Doppler bin, and the last one peaks in another bin. The beam's first header
+# starts at dump 4, so its bit edges fall on the last dump of each bit, and at
+# 256 samples early plus late magnitude needs 12 bits. Samples past the file
+# are zero.
+RING = {
+    "samples": 14040,
+    "seed": 404,
+    "noise": 0.5,
+    "dump": 256,
+    "beams": [
+        beam(2300, 1800.0, 4.5, 4, 5.0),
+    ],
+    "tone": {"start": 5760, "sample": (3, -2)},
+    "freeze": 14000,
+    "search": {"g2_init": G2_INIT[5], "start_chip": 0, "blocks": 1, "dopplers": 2,
+               "doppler_start": 0x40000000, "doppler_step_hz": DOPPLER_STEP_HZ},
+    "frame": {"words": 1, "dumps_per_bit": 5, "header_length": 8, "header": 0x47,
+              "hysteresis": 0x180, "bitsync_threshold": 2},
+}
+
+FREEZE_WINDOW = 32
+
+CASES = {"workload": WORKLOAD, "beams": BEAMS, "short": SHORT, "ring": RING}
 
 
 # Transmitted data
@@ -189,6 +216,15 @@ def data_stream(case, index, bit_samples):
 
 def search_settings(case):
     settings = case["search"]
+    if "doppler_start" in settings:
+        return {
+            "g2_init": settings["g2_init"],
+            "start_chip": settings["start_chip"],
+            "blocks": settings["blocks"],
+            "dopplers": settings["dopplers"],
+            "doppler_start": settings["doppler_start"],
+            "doppler_step": front_end.rate_word(settings["doppler_step_hz"]),
+        }
     beam_cfg = case["beams"][settings["beam"]]
     peak_bin = settings["peak_bin"]
     code_offset = beam_cfg["start"]
@@ -248,6 +284,15 @@ def build(case):
         })
 
     samples = front_end.front_end(CODE, beams, case["samples"], case["noise"], case["seed"])
+
+    # A tone at a quarter of the sample rate, without noise, from its start on
+    tone = case.get("tone")
+    if tone is not None:
+        i_value, q_value = tone["sample"]
+        turns = [(i_value, q_value), (-q_value, i_value), (-i_value, -q_value), (q_value, -i_value)]
+        for number in range(tone["start"], case["samples"]):
+            samples[number] = turns[number % 4]
+
     track_cfg = dict(GAINS, dump_samples=case["dump"], channels=channels)
     return samples, beams, track_cfg, payloads
 
@@ -300,7 +345,7 @@ def register_lines(writes):
     return ["%02X%08X" % (address, data & model.MASK32) for address, data in writes + [(END_ADDRESS, 0)]]
 
 
-def write_case(folder, samples, config, search_result, records, frame_list):
+def write_case(folder, samples, config, search_result, records, frame_list, freeze_count):
     folder.mkdir(parents=True, exist_ok=True)
 
     write_lines(folder / "samples.hex", ["%X%X" % (i & 0xF, q & 0xF) for i, q in samples.tolist()])
@@ -310,7 +355,7 @@ def write_case(folder, samples, config, search_result, records, frame_list):
 
     index = search_result["doppler"] << 16 | search_result["bin"]
     write_lines(folder / "search.hex", register_lines([
-        (FREEZE_COUNT, model.RING - 1),
+        (FREEZE_COUNT, freeze_count),
         (RESULT_PEAK, search_result["peak"]),
         (RESULT_INDEX, index),
         (RESULT_SECOND, search_result["second"]),
@@ -430,6 +475,51 @@ def check_case(case, beams, result, records, unit, payloads, track_cfg):
     return failures
 
 
+def check_ring_case(case, result, records, unit):
+    failures = []
+
+    # Every freeze in the window leaves the tone alone in the ring, and the
+    # first block reads into bank 3
+    tone_start = case["tone"]["start"]
+    first = case["freeze"] - FREEZE_WINDOW
+    last = case["freeze"] + FREEZE_WINDOW
+    if first - (model.RING - 1) < tone_start or last >= case["samples"]:
+        failures.append("the tone does not cover every ring in the freeze window")
+    for freeze in range(first | 3, last + 1, 4):
+        oldest_word = (freeze - (model.RING - 1)) // 4 % 2048
+        if oldest_word >= 1536 or oldest_word + model.BLOCK // 4 <= 1536:
+            failures.append("a freeze at %d does not read from bank 2 into bank 3" % freeze)
+            break
+
+    # The kept Doppler bin is not the last one, and the last one peaks elsewhere
+    last_doppler = case["search"]["dopplers"] - 1
+    last_peak, last_bin, _, _ = model.peak_detect(result["bins"][last_doppler])
+    print("  last Doppler bin: peak %d at bin %d" % (last_peak, last_bin))
+    if result["doppler"] == last_doppler or last_bin == result["bin"]:
+        failures.append("the search keeps its last Doppler bin, or the last one peaks in the same bin")
+
+    # Bit sync locks on the beam, on the last dump position of a bit
+    beam_records = [r for r in records if r["sample"] < tone_start]
+    dumps_per_bit = case["frame"]["dumps_per_bit"]
+    lock = unit.lock_sample
+    if lock is None or lock >= tone_start:
+        failures.append("bit sync does not lock before the tone")
+    else:
+        position = [r["sample"] for r in beam_records].index(lock) % dumps_per_bit
+        print("  bit sync locked at sample %d, dump position %d" % (lock, position))
+        if position != dumps_per_bit - 1:
+            failures.append("bit sync locked at dump position %d" % position)
+
+    # The delay-lock divisor, early plus late magnitude, takes 12 bits at most dumps on the beam
+    totals = [abs(r["ie"]) + abs(r["qe"]) + abs(r["il"]) + abs(r["ql"]) for r in beam_records]
+    wide = sum(2048 <= total < 4096 for total in totals)
+    print("  early plus late magnitude %d to %d, 12 bits at %d dumps" % (min(totals), max(totals), wide))
+    if wide * 4 < len(totals) * 3:
+        failures.append("early plus late magnitude takes 12 bits at only %d dumps" % wide)
+
+    return failures
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", default=list(CASES))
@@ -441,7 +531,9 @@ def main(argv=None):
         case = CASES[name]
         samples, beams, track_cfg, payloads = build(case)
         search_cfg = search_settings(case)
-        result = model.search(samples[:model.RING], CODE, search_cfg)
+        freeze_count = case.get("freeze", model.RING - 1)
+        oldest = freeze_count - (model.RING - 1)
+        result = model.search(samples[oldest:oldest + model.RING], CODE, search_cfg)
         records = model.track(samples, CODE, track_cfg)
         unit = model.FrameUnit(track_cfg, case["frame"])
         for record in records:
@@ -454,12 +546,15 @@ def main(argv=None):
         print("  search: peak %d at bin %d Doppler %d, second %d, sum %d" % (
             result["peak"], result["bin"], result["doppler"], result["second"], result["sum"]))
 
-        failures = check_case(case, beams, result, records, unit, payloads, track_cfg)
+        if "tone" in case:
+            failures = check_ring_case(case, result, records, unit)
+        else:
+            failures = check_case(case, beams, result, records, unit, payloads, track_cfg)
         for failure in failures:
             print("  FAIL " + failure)
         failed |= bool(failures)
 
-        write_case(Path(arguments.output) / name, samples, config, result, records, frame_list)
+        write_case(Path(arguments.output) / name, samples, config, result, records, frame_list, freeze_count)
 
     return 1 if failed else 0
 

@@ -763,6 +763,62 @@ module linden_rbb_tb;
     channel_next_check = newest_sample() + spacing;
   endtask
 
+  // Bit sync by the specification's rule on the model's dumps, for a case with one enabled channel, which
+  // is selected at its first dump. Gives the sample of the dump that finds the bit edge, or -1.
+  function automatic int expected_lock_sample();
+    int channel;
+    int dumps_per_bit;
+    int threshold;
+    int counts [16];
+    int record;
+    logic sign;
+    logic previous;
+    channel = -1;
+    for (int candidate = 0; candidate < CHANNELS; candidate++)
+      if (shadow[channel_register(candidate, CH_CONTROL)][0]) begin
+        if (channel >= 0) return -1;
+        channel = candidate;
+      end
+    dumps_per_bit = int'(shadow[REG_FRAME_CONFIG][11:8]) + 1;
+    threshold = int'(shadow[REG_BEAM_CONFIG][23:16]);
+    if (threshold == 0) threshold = 1;
+    if (channel < 0 || dumps_per_bit == 1) return -1;
+    foreach (counts[position]) counts[position] = 0;
+    previous = 1'b0;
+    for (int index = 0; index < channel_dump_count[channel]; index++) begin
+      record = channel_dumps[channel][index];
+      sign = dumps[record][127];
+      if (index > 0 && sign != previous) begin
+        counts[index % dumps_per_bit]++;
+        if (counts[index % dumps_per_bit] >= threshold) return int'(dumps[record][159:128]);
+      end
+      previous = sign;
+    end
+    return -1;
+  endfunction
+
+  // STATUS.bit_locked is low until the locking dump reaches the pins and high once it has settled
+  bit lock_watch = 1'b0;
+  int lock_sample = 0;
+  int lock_spacing = 0;
+  int lock_next_poll = 0;
+
+  task automatic poll_bit_lock();
+    logic [31:0] status;
+    reg_read(REG_STATUS, status);
+    if (spi_number_at_turnaround < lock_sample) begin
+      check_quietly((status & STATUS_BIT_LOCKED) == 0,
+                    $sformatf("STATUS.bit_locked high at sample %0d, before the lock at sample %0d",
+                              spi_number_at_command, lock_sample));
+    end else if (spi_number_at_command >= lock_sample + DUMP_SETTLE_SAMPLES) begin
+      check((status & STATUS_BIT_LOCKED) != 0,
+            $sformatf("STATUS %04h at sample %0d: bit sync locked at sample %0d", status[15:0],
+                      spi_number_at_command, lock_sample));
+      lock_watch = 1'b0;
+    end
+    lock_next_poll = newest_sample() + lock_spacing;
+  endtask
+
   // Host loop. Interrupts come first, then whatever the run still wants. One process runs it for every caller.
   bit want_filling_check = 1'b0;
   bit host_busy = 1'b0;
@@ -786,12 +842,12 @@ module linden_rbb_tb;
         continue;
       end
       if (frames_read >= host_frames && (!host_search || (search_checked && freeze_checked))
-          && channel_checks >= host_channel_checks)
+          && channel_checks >= host_channel_checks && !lock_watch)
         break;
       if (newest_sample() >= host_last_sample) begin
-        note_fail($sformatf("by sample %0d: %0d of %0d frames, search %s, %0d of %0d channel checks",
+        note_fail($sformatf("by sample %0d: %0d of %0d frames, search %s, %0d of %0d channel checks%s",
                             host_last_sample, frames_read, host_frames, search_checked ? "checked" : "not checked",
-                            channel_checks, host_channel_checks));
+                            channel_checks, host_channel_checks, lock_watch ? ", bit lock not seen" : ""));
         break;
       end
       if (irq_due())
@@ -800,6 +856,8 @@ module linden_rbb_tb;
         check_ring_filling();
       else if (host_search && search_running && !freeze_checked && newest_sample() >= 8191 + 40)
         check_frozen_ring();
+      else if (lock_watch && newest_sample() >= lock_next_poll)
+        poll_bit_lock();
       else if (channel_checks < host_channel_checks && newest_sample() >= channel_next_check)
         next_channel_check(host_spacing);
       else
@@ -1135,6 +1193,11 @@ module linden_rbb_tb;
     check(live - live_before >= spi_number_at_command - number_before - LIVE_LAG_MAX,
           $sformatf("LIVE_COUNT keeps counting in datapath_reset, %0d samples in %0d sample clocks",
                     live - live_before, spi_number_at_command - number_before));
+
+    // The burst follows a non-zero read, so that a word shifted out before its own answer would show
+    reg_read_burst(REG_FRAME_DATA, 3);
+    check(spi_rx[0] == 0 && spi_rx[1] == 0 && spi_rx[2] == 0,
+          $sformatf("FRAME_DATA burst in datapath_reset reads 0 (%08h %08h %08h)", spi_rx[0], spi_rx[1], spi_rx[2]));
     while ($realtime - set_at < 2000.0) #(100.0);
     reg_write(REG_CONTROL, CONTROL_FRAME_ENABLE);
     reg_read(REG_STATUS, value);
@@ -1312,6 +1375,61 @@ module linden_rbb_tb;
           $sformatf("FREEZE_COUNT moves from %0d to %0d", search_expected(REG_FREEZE_COUNT, found), value));
   endtask
 
+  // A beam at long dumps with its bit edges on the last dump position, then a tone that fills the ring. The
+  // freeze comes late, so that the first block runs from bank 2 into bank 3, and FREEZE_COUNT in search.hex
+  // is where it should land. The tone repeats with every word, so any freeze within the window gives the
+  // same result. CONTROL.freeze keeps the capture for a second search with the same settings.
+  localparam int FREEZE_WINDOW = 32;
+  localparam int BANK_WORDS = 512;
+  localparam int BLOCK_WORDS = 128;
+
+  task automatic run_ring();
+    logic [31:0] value;
+    logic [31:0] count;
+    int nominal;
+    int oldest_word;
+    bit found;
+    start_case("ring");
+    nominal = int'(search_expected(REG_FREEZE_COUNT, found));
+    check(found, $sformatf("search.hex of %s gives FREEZE_COUNT", case_name));
+    lock_sample = expected_lock_sample();
+    check(lock_sample > 0, $sformatf("dumps of %s lock bit sync at sample %0d", case_name, lock_sample));
+
+    // Tracking and bit sync while the ring fills
+    lock_spacing = 256;
+    lock_next_poll = 0;
+    lock_watch = 1'b1;
+    host_loop(0, 1'b0, 8, 40, nominal - 100);
+
+    // Freeze and start in one write, with the ring long full
+    host_wait(nominal - 40);
+    spi_tx[0] = CONTROL_FRAME_ENABLE | CONTROL_FREEZE;
+    spi_tx[1] = COMMAND_SEARCH_START;
+    reg_write_burst(REG_CONTROL, 2);
+    search_start_cycle = spi_word_cycle;
+    search_running = 1'b1;
+    search_checked = 1'b0;
+    wait_sample_clocks(8);
+    reg_read(REG_STATUS, value);
+    check((value & (STATUS_FROZEN | STATUS_SEARCH_BUSY)) == (STATUS_FROZEN | STATUS_SEARCH_BUSY),
+          $sformatf("STATUS %04h after the late freeze: ring frozen, search busy", value[15:0]));
+    reg_read(REG_FREEZE_COUNT, count);
+    check(int'(count) >= nominal - FREEZE_WINDOW && int'(count) <= nominal + FREEZE_WINDOW && count[1:0] == 2'b11,
+          $sformatf("FREEZE_COUNT %0d within %0d of %0d, at a word boundary", count, FREEZE_WINDOW, nominal));
+    oldest_word = (int'(count) - 8191) / 4 % (4 * BANK_WORDS);
+    check(oldest_word < 3 * BANK_WORDS && oldest_word + BLOCK_WORDS > 3 * BANK_WORDS,
+          $sformatf("oldest word at ring address %0d, so the first block reads banks 2 and 3", oldest_word));
+    freeze_checked = 1'b1;
+    host_loop(0, 1'b1, 0, 0, nominal + 12000);
+
+    // The same capture again
+    start_search();
+    freeze_checked = 1'b1;
+    host_loop(0, 1'b1, 0, 0, nominal + 24000);
+    reg_read(REG_FREEZE_COUNT, value);
+    check_value("FREEZE_COUNT after two searches of one capture", value, count);
+  endtask
+
   // MBIST with the sample clock running, then normal use after rst_n
   task automatic run_mbist();
     logic [31:0] value;
@@ -1375,6 +1493,7 @@ module linden_rbb_tb;
       "reset_cs": run_reset_cs();
       "spi": run_spi();
       "freeze": run_freeze();
+      "ring": run_ring();
       "mbist": run_mbist();
       default: note_fail($sformatf("unknown test %s", test));
     endcase
