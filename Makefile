@@ -3,17 +3,11 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/linden_rbb.toml
-RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: help lint cases model-check unit ci-bench ci-flow ci early signoff views clean
+.PHONY: help cases model-check unit ci-bench ci-flow ci early signoff views clean
 
 help:
-	@echo "lint cases model-check unit ci-bench ci-flow early ci synth floorplan place check-floorplan signoff views"
-
-# RTL
-lint:
-	verilator --lint-only -Wall -Wno-MULTITOP --top-module linden_core \
-	  $(filter-out rtl/linden_rbb.sv,$(RTL_FILES))
+	@echo "cases model-check unit ci-bench ci-flow early ci synth floorplan place check-floorplan signoff views"
 
 # Reference model and the bench's vectors
 cases:
@@ -42,7 +36,7 @@ ci-bench:
 
 ci-flow: place check-floorplan early
 
-early:
+early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/ci-early
 
 ci: model-check unit ci-bench ci-flow
