@@ -32,6 +32,7 @@ module register_access (
   logic       consumed_taken;
   logic       access_valid;
   logic       access_write;
+  logic       read_due;
   logic       frame_waiting;
   logic [3:0] frame_wait_count;
 
@@ -87,17 +88,20 @@ module register_access (
 
   assign write_strobe = access_valid && access_write;
 
-  // Answers. The frame unit does not answer while it is held in reset (datapath_reset or
-  // MBIST), so a FRAME_DATA read gives up after 15 cycles and returns 0.
+  // Answers. The register file decodes the address into a register first, so its value is
+  // taken one cycle after the access. The frame unit does not answer while it is held in reset
+  // (datapath_reset or MBIST), so a FRAME_DATA read gives up after 15 cycles and returns 0.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       answer_toggle      <= 1'b0;
       answer_data        <= '0;
+      read_due           <= 1'b0;
       frame_read_request <= 1'b0;
       frame_waiting      <= 1'b0;
       frame_wait_count   <= '0;
     end else begin
       frame_read_request <= 1'b0;
+      read_due           <= 1'b0;
 
       if (access_valid) begin
         if (access_write) begin
@@ -107,9 +111,11 @@ module register_access (
           frame_waiting      <= 1'b1;
           frame_wait_count   <= '0;
         end else begin
-          answer_data   <= read_value;
-          answer_toggle <= request_taken;
+          read_due <= 1'b1;
         end
+      end else if (read_due) begin
+        answer_data   <= read_value;
+        answer_toggle <= request_taken;
       end else if (frame_waiting) begin
         frame_wait_count <= frame_wait_count + 4'd1;
         if (frame_read_valid || (frame_wait_count == 4'd15)) begin

@@ -225,68 +225,102 @@ module register_file
     words_minus_one:         setting[FRAME_CONFIG_INDEX][7:0]
   };
 
-  // Read multiplexer. Writable registers read back through their masks; the rest is status.
-  logic [2:0] channel_index;
-  logic       channel_hit;
+  // Read multiplexer in two stages, since the address reaches every register of the map. The
+  // address is decoded into registered one-hot selects, and the next cycle gathers the value.
+  // Writable registers read back through their masks; the rest is status.
+  localparam int STATUS_READS = 13;
 
-  assign channel_index = address[5:3];
-  assign channel_hit   = address[6] && (channel_index < 3'(CHANNELS));
+  localparam logic [6:0] STATUS_ADDRESS [STATUS_READS] = '{
+    ID, STATUS, IRQ_STATUS, FREEZE_COUNT, LIVE_COUNT, RESULT_PEAK, RESULT_INDEX, RESULT_SECOND,
+    RESULT_SUM, SEARCH_PASS, SEARCH_CYCLES, TRACK_LATENCY, FRAME_STATUS
+  };
+
+  localparam logic [2:0] CHANNEL_FIELD [4] = '{CH_STATUS, CH_PROMPT, CH_CARRIER_NOW, CH_CODE_NOW};
+
+  logic [SETTINGS-1:0]      read_setting;
+  logic [STATUS_READS-1:0]  read_status;
+  logic [CHANNELS-1:0][3:0] read_channel;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_setting <= '0;
+      read_status  <= '0;
+      read_channel <= '0;
+    end else begin
+      for (int index = 0; index < SETTINGS; index++) begin
+        read_setting[index] <= address == setting_address(index);
+      end
+      for (int index = 0; index < STATUS_READS; index++) begin
+        read_status[index] <= address == STATUS_ADDRESS[index];
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int field = 0; field < 4; field++) begin
+          read_channel[c][field] <= address == {1'b1, 3'(c), CHANNEL_FIELD[field]};
+        end
+      end
+    end
+  end
+
+  // Status values, in the order of STATUS_ADDRESS
+  logic [31:0] status_flags;
+  logic [31:0] status_value [STATUS_READS];
+
+  always_comb begin
+    status_flags = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      status_flags[8 + c] = track_status.channel[c].running;
+    end
+    status_flags[7]   = frame_status.bit_locked;
+    status_flags[6:4] = frame_status.selected_beam;
+    status_flags[3]   = frame_status.beam_valid;
+    status_flags[2]   = frame_status.host_full;
+    status_flags[1]   = search_status.busy;
+    status_flags[0]   = frozen;
+  end
+
+  // The held count comes from the sample domain and is only stable while frozen.
+  assign status_value = '{
+    CHIP_ID,
+    status_flags,
+    {29'd0, irq_status},
+    frozen ? frozen_count : 32'd0,
+    live_count,
+    search_status.peak,
+    {8'd0, search_status.peak_doppler, 6'd0, search_status.peak_bin},
+    search_status.second,
+    search_status.sum,
+    {16'd0, search_status.pass_cycles},
+    search_status.search_cycles,
+    {28'd0, track_status.latency_max},
+    {8'd0, frame_status.overruns, 3'd0, frame_status.host_inverted, frame_status.host_beam,
+     frame_status.host_pointer}
+  };
+
+  // Channel status, in the order of CHANNEL_FIELD
+  logic [31:0] channel_value [CHANNELS][4];
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      channel_value[c][0] = {track_status.channel[c].cn0, 14'd0, track_status.channel[c].cn0_valid,
+                             track_status.channel[c].running};
+      channel_value[c][1] = {track_status.channel[c].prompt_i, track_status.channel[c].prompt_q};
+      channel_value[c][2] = track_status.channel[c].carrier_now;
+      channel_value[c][3] = track_status.channel[c].code_now;
+    end
+  end
 
   always_comb begin
     read_value = '0;
-
     for (int index = 0; index < SETTINGS; index++) begin
-      if (address == setting_address(index)) begin
-        read_value = setting[index];
-      end
+      read_value |= setting[index] & {32{read_setting[index]}};
     end
-
-    case (address)
-      ID:            read_value = CHIP_ID;
-      STATUS: begin
-        for (int c = 0; c < CHANNELS; c++) begin
-          read_value[8 + c] = track_status.channel[c].running;
-        end
-        read_value[7]   = frame_status.bit_locked;
-        read_value[6:4] = frame_status.selected_beam;
-        read_value[3]   = frame_status.beam_valid;
-        read_value[2]   = frame_status.host_full;
-        read_value[1]   = search_status.busy;
-        read_value[0]   = frozen;
+    for (int index = 0; index < STATUS_READS; index++) begin
+      read_value |= status_value[index] & {32{read_status[index]}};
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int field = 0; field < 4; field++) begin
+        read_value |= channel_value[c][field] & {32{read_channel[c][field]}};
       end
-      IRQ_STATUS:    read_value = {29'd0, irq_status};
-      // The held count comes from the sample domain and is only stable while frozen.
-      FREEZE_COUNT:  read_value = frozen ? frozen_count : 32'd0;
-      LIVE_COUNT:    read_value = live_count;
-      RESULT_PEAK:   read_value = search_status.peak;
-      RESULT_INDEX:  read_value = {8'd0, search_status.peak_doppler, 6'd0, search_status.peak_bin};
-      RESULT_SECOND: read_value = search_status.second;
-      RESULT_SUM:    read_value = search_status.sum;
-      SEARCH_PASS:   read_value = {16'd0, search_status.pass_cycles};
-      SEARCH_CYCLES: read_value = search_status.search_cycles;
-      TRACK_LATENCY: read_value = {28'd0, track_status.latency_max};
-      FRAME_STATUS:  read_value = {8'd0, frame_status.overruns, 3'd0, frame_status.host_inverted,
-                                   frame_status.host_beam, frame_status.host_pointer};
-      default: begin
-      end
-    endcase
-
-    if (channel_hit) begin
-      case (address[2:0])
-        CH_STATUS: begin
-          read_value = {track_status.channel[channel_index].cn0, 14'd0,
-                        track_status.channel[channel_index].cn0_valid,
-                        track_status.channel[channel_index].running};
-        end
-        CH_PROMPT: begin
-          read_value = {track_status.channel[channel_index].prompt_i,
-                        track_status.channel[channel_index].prompt_q};
-        end
-        CH_CARRIER_NOW: read_value = track_status.channel[channel_index].carrier_now;
-        CH_CODE_NOW:    read_value = track_status.channel[channel_index].code_now;
-        default: begin
-        end
-      endcase
     end
   end
 

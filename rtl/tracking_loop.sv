@@ -1,8 +1,10 @@
 // Loop unit of the tracking channels. Dumps queue in order of arrival, and each one runs
-// through a fixed program of 38 steps on one adder, one shifter and the divider. While the
+// through a fixed program of 39 steps on one adder, one shifter and the divider. Each step's
+// operands are registered in the step before it, so the first step only fetches. While the
 // divider works on the delay-lock discriminator, the adder updates the C/N0 averages and the
-// carrier loop, and during the C/N0 division it runs the code loop. Each result is registered and
-// written into the channel in the next cycle, or one cycle later if that channel has its slot.
+// carrier loop, and during the C/N0 division it runs the code loop. Each result is registered
+// and written into the channel in the next cycle, or one cycle later if that channel has its
+// slot.
 module tracking_loop
   import linden_pkg::*;
 (
@@ -51,30 +53,31 @@ module tracking_loop
 );
 
   // Program steps
-  localparam logic [5:0] STEP_DIFFERENCE           = 6'd0;
-  localparam logic [5:0] STEP_TOTAL                = 6'd1;
-  localparam logic [5:0] STEP_MAGNITUDE            = 6'd2;
-  localparam logic [5:0] STEP_SIGNAL_MAGNITUDE     = 6'd3;
-  localparam logic [5:0] STEP_SIGNAL_DIFFERENCE    = 6'd4;
-  localparam logic [5:0] STEP_SIGNAL_SHIFT         = 6'd5;
-  localparam logic [5:0] STEP_SIGNAL               = 6'd6;
-  localparam logic [5:0] STEP_NOISE_MAGNITUDE      = 6'd7;
-  localparam logic [5:0] STEP_NOISE_DIFFERENCE     = 6'd8;
-  localparam logic [5:0] STEP_NOISE_SHIFT          = 6'd9;
-  localparam logic [5:0] STEP_NOISE                = 6'd10;
-  localparam logic [5:0] STEP_COSTAS               = 6'd11;
-  localparam logic [5:0] STEP_CARRIER_INTEGRAL     = 6'd12;
-  localparam logic [5:0] STEP_CARRIER_INTEGRATOR   = 6'd13;
-  localparam logic [5:0] STEP_CARRIER_PROPORTIONAL = 6'd14;
-  localparam logic [5:0] STEP_CARRIER_PENDING      = 6'd15;
-  localparam logic [5:0] STEP_DELAY_LAST           = 6'd18;
-  localparam logic [5:0] STEP_CODE_DISCRIMINATOR   = 6'd19;
-  localparam logic [5:0] STEP_ESTIMATE_CHECK       = 6'd20;
-  localparam logic [5:0] STEP_CODE_INTEGRATOR      = 6'd21;
-  localparam logic [5:0] STEP_CODE_PROPORTIONAL    = 6'd22;
-  localparam logic [5:0] STEP_CODE_PENDING         = 6'd23;
-  localparam logic [5:0] STEP_ESTIMATE_LAST        = 6'd36;
-  localparam logic [5:0] STEP_ESTIMATE             = 6'd37;
+  localparam logic [5:0] STEP_FETCH                = 6'd0;
+  localparam logic [5:0] STEP_DIFFERENCE           = 6'd1;
+  localparam logic [5:0] STEP_TOTAL                = 6'd2;
+  localparam logic [5:0] STEP_MAGNITUDE            = 6'd3;
+  localparam logic [5:0] STEP_SIGNAL_MAGNITUDE     = 6'd4;
+  localparam logic [5:0] STEP_SIGNAL_DIFFERENCE    = 6'd5;
+  localparam logic [5:0] STEP_SIGNAL_SHIFT         = 6'd6;
+  localparam logic [5:0] STEP_SIGNAL               = 6'd7;
+  localparam logic [5:0] STEP_NOISE_MAGNITUDE      = 6'd8;
+  localparam logic [5:0] STEP_NOISE_DIFFERENCE     = 6'd9;
+  localparam logic [5:0] STEP_NOISE_SHIFT          = 6'd10;
+  localparam logic [5:0] STEP_NOISE                = 6'd11;
+  localparam logic [5:0] STEP_COSTAS               = 6'd12;
+  localparam logic [5:0] STEP_CARRIER_INTEGRAL     = 6'd13;
+  localparam logic [5:0] STEP_CARRIER_INTEGRATOR   = 6'd14;
+  localparam logic [5:0] STEP_CARRIER_PROPORTIONAL = 6'd15;
+  localparam logic [5:0] STEP_CARRIER_PENDING      = 6'd16;
+  localparam logic [5:0] STEP_DELAY_LAST           = 6'd19;
+  localparam logic [5:0] STEP_CODE_DISCRIMINATOR   = 6'd20;
+  localparam logic [5:0] STEP_ESTIMATE_CHECK       = 6'd21;
+  localparam logic [5:0] STEP_CODE_INTEGRATOR      = 6'd22;
+  localparam logic [5:0] STEP_CODE_PROPORTIONAL    = 6'd23;
+  localparam logic [5:0] STEP_CODE_PENDING         = 6'd24;
+  localparam logic [5:0] STEP_ESTIMATE_LAST        = 6'd37;
+  localparam logic [5:0] STEP_ESTIMATE             = 6'd38;
 
   // Dump queue
   logic [2:0] queue [8];
@@ -126,7 +129,7 @@ module tracking_loop
       channel_select <= '0;
     end else if (start) begin
       busy <= 1'b1;
-      step <= 6'd0;
+      step <= STEP_FETCH;
       for (int k = 0; k < CHANNELS; k++) begin
         channel_select[k] <= queue[queue_read[2:0]] == 3'(k);
       end
@@ -225,91 +228,109 @@ module tracking_loop
   logic [15:0] quotient;
   logic        overflow;
 
-  // Adder: alu_a + alu_b, or alu_a - alu_b
-  logic [31:0] alu_a;
-  logic [31:0] alu_b;
-  logic        alu_subtract;
-  logic [31:0] alu_result;
+  // Operands of each step, loaded in the step before it: channel registers through the six-way
+  // select, and flags that add the accumulator, the term or the quotient. The select drives
+  // hundreds of gates from channel_select, so the adder starts from these registers alone. Each
+  // case is the step that uses the operands, and a step not listed adds nothing.
+  logic [31:0] operand_a;
+  logic [31:0] operand_b;
+  logic        a_accumulator;
+  logic        b_accumulator;
+  logic        b_term;
+  logic        b_quotient;
+  logic        subtract;
 
-  always_comb begin
-    alu_a        = 32'd0;
-    alu_b        = 32'd0;
-    alu_subtract = 1'b0;
-    case (step)
+  always_ff @(posedge clk) begin
+    operand_a     <= 32'd0;
+    operand_b     <= 32'd0;
+    a_accumulator <= 1'b0;
+    b_accumulator <= 1'b0;
+    b_term        <= 1'b0;
+    b_quotient    <= 1'b0;
+    subtract      <= 1'b0;
+    case (step + 6'd1)
       STEP_DIFFERENCE: begin
-        alu_a        = {7'd0, selected_early};
-        alu_b        = {7'd0, selected_late};
-        alu_subtract = 1'b1;
+        operand_a <= {7'd0, selected_early};
+        operand_b <= {7'd0, selected_late};
+        subtract  <= 1'b1;
       end
       STEP_TOTAL: begin
-        alu_a = {7'd0, selected_early};
-        alu_b = {7'd0, selected_late};
+        operand_a <= {7'd0, selected_early};
+        operand_b <= {7'd0, selected_late};
       end
       STEP_MAGNITUDE: begin
-        alu_b        = accumulator;
-        alu_subtract = accumulator[31];
+        b_accumulator <= 1'b1;
+        subtract      <= accumulator[31];
       end
       STEP_SIGNAL_MAGNITUDE: begin
-        alu_b        = {{8{selected_prompt_i[23]}}, selected_prompt_i};
-        alu_subtract = selected_prompt_i[23];
+        operand_b <= {{8{selected_prompt_i[23]}}, selected_prompt_i};
+        subtract  <= selected_prompt_i[23];
       end
       STEP_SIGNAL_DIFFERENCE: begin
-        alu_a        = accumulator;
-        alu_b        = {8'd0, selected_signal};
-        alu_subtract = 1'b1;
+        a_accumulator <= 1'b1;
+        operand_b     <= {8'd0, selected_signal};
+        subtract      <= 1'b1;
       end
       STEP_SIGNAL: begin
-        alu_a = {8'd0, selected_signal};
-        alu_b = term;
+        operand_a <= {8'd0, selected_signal};
+        b_term    <= 1'b1;
       end
       STEP_NOISE_MAGNITUDE: begin
-        alu_b        = {{8{selected_prompt_q[23]}}, selected_prompt_q};
-        alu_subtract = selected_prompt_q[23];
+        operand_b <= {{8{selected_prompt_q[23]}}, selected_prompt_q};
+        subtract  <= selected_prompt_q[23];
       end
       STEP_NOISE_DIFFERENCE: begin
-        alu_a        = accumulator;
-        alu_b        = {8'd0, selected_noise};
-        alu_subtract = 1'b1;
+        a_accumulator <= 1'b1;
+        operand_b     <= {8'd0, selected_noise};
+        subtract      <= 1'b1;
       end
       STEP_NOISE: begin
-        alu_a = {8'd0, selected_noise};
-        alu_b = term;
+        operand_a <= {8'd0, selected_noise};
+        b_term    <= 1'b1;
       end
       STEP_COSTAS: begin
-        alu_b        = {{8{selected_prompt_q[23]}}, selected_prompt_q};
-        alu_subtract = selected_prompt_i[23];
+        operand_b <= {{8{selected_prompt_q[23]}}, selected_prompt_q};
+        subtract  <= selected_prompt_i[23];
       end
       STEP_CARRIER_INTEGRATOR: begin
-        alu_a = carrier_integrator_before;
-        alu_b = term;
+        operand_a <= carrier_integrator_before;
+        b_term    <= 1'b1;
       end
       STEP_CARRIER_PROPORTIONAL,
       STEP_CODE_PROPORTIONAL: begin
-        alu_a = accumulator;
-        alu_b = term;
+        a_accumulator <= 1'b1;
+        b_term        <= 1'b1;
       end
       STEP_CARRIER_PENDING: begin
-        alu_a = selected_carrier_base;
-        alu_b = selected_carrier_loop ? accumulator : 32'd0;
+        operand_a     <= selected_carrier_base;
+        b_accumulator <= selected_carrier_loop;
       end
       STEP_CODE_DISCRIMINATOR: begin
-        alu_b        = {16'd0, quotient};
-        alu_subtract = negative;
+        b_quotient <= 1'b1;
+        subtract   <= negative;
       end
       STEP_CODE_INTEGRATOR: begin
-        alu_a = code_integrator_before;
-        alu_b = term;
+        operand_a <= code_integrator_before;
+        b_term    <= 1'b1;
       end
       STEP_CODE_PENDING: begin
-        alu_a = selected_code_base;
-        alu_b = selected_code_loop ? accumulator : 32'd0;
+        operand_a     <= selected_code_base;
+        b_accumulator <= selected_code_loop;
       end
       default: begin
       end
     endcase
   end
 
-  assign alu_result = alu_a + (alu_b ^ {32{alu_subtract}}) + {31'd0, alu_subtract};
+  // Adder: alu_a + alu_b, or alu_a - alu_b
+  logic [31:0] alu_a;
+  logic [31:0] alu_b;
+  logic [31:0] alu_result;
+
+  assign alu_a      = operand_a | (accumulator & {32{a_accumulator}});
+  assign alu_b      = operand_b | (accumulator & {32{b_accumulator}}) | (term & {32{b_term}})
+                      | {16'd0, quotient & {16{b_quotient}}};
+  assign alu_result = alu_a + (alu_b ^ {32{subtract}}) + {31'd0, subtract};
 
   // Shifter: the loop terms floor(D * 256 / 2^K) and the average steps
   logic [31:0] shift_in;
@@ -376,7 +397,7 @@ module tracking_loop
 
       if (step == STEP_TOTAL) begin
         negative <= accumulator[31];
-        no_total <= (selected_early == 25'd0) && (selected_late == 25'd0);
+        no_total <= (operand_a == 32'd0) && (operand_b == 32'd0);
       end
 
       if (step == STEP_COSTAS) begin
@@ -417,9 +438,17 @@ module tracking_loop
     end
   end
 
-  assign check   = busy & (step == STEP_ESTIMATE_CHECK);
   assign iterate = busy & (((step >= STEP_SIGNAL_MAGNITUDE) && (step <= STEP_DELAY_LAST))
                             || ((step >= STEP_CODE_INTEGRATOR) && (step <= STEP_ESTIMATE_LAST)));
+
+  // The check step picks the divider's trial operand, so it is decoded a step ahead.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check <= 1'b0;
+    end else begin
+      check <= busy & (step + 6'd1 == STEP_ESTIMATE_CHECK);
+    end
+  end
 
   tracking_divider u_divider (
     .clk           (clk),

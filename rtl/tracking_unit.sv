@@ -1,9 +1,10 @@
 // Six tracking channels on one rotation datapath, with the loop unit behind them.
-// A sample taken from the FIFO head visits channels 0 to 5 in six consecutive cycles, two
-// stages per channel: the wipe stage reads the channel's carrier phase and chips and wipes off
-// the carrier, and in the next cycle, the channel's slot, the six-way select feeds the NCO, code
-// and accumulator updates, which are written back into that channel alone. A dump takes one
-// more stage to form the early and late magnitudes and then queues for the loop unit.
+// A sample taken from the FIFO head visits channels 0 to 5 in six consecutive cycles. In the
+// wipe stage we read the channel's carrier phase, chips and accumulators and wipe off the
+// carrier. In the next cycle, the channel's slot, the six-way select feeds the NCO and
+// accumulator updates, which are written back into that channel alone, and the code generator
+// step follows one cycle later. A dump takes one more stage to form the early and late
+// magnitudes and then queues for the loop unit.
 module tracking_unit
   import linden_pkg::*;
 (
@@ -130,16 +131,24 @@ module tracking_unit
   logic [7:0]  sample_hold;
   logic [31:0] number_hold;
 
+  logic        idle_next;
+  logic [5:1]  phase_next;
+
   assign take       = head_valid & idle;
   assign head_ready = idle;
+  assign idle_next  = ~(take | (|phase[4:1]));
+  assign phase_next = {phase[4:1], take};
 
+  // The select copies below load the same values, so keep stops synthesis from handing this
+  // register's load to one of them.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       idle  <= 1'b1;
       phase <= 5'd0;
     end else begin
-      idle  <= ~(take | (|phase[4:1]));
-      phase <= {phase[4:1], take};
+      idle  <= idle_next;
+      phase <= phase_next;
     end
   end
 
@@ -180,6 +189,26 @@ module tracking_unit
   logic        wipe_first_chip;
   logic [15:0] wipe_dump_count;
 
+  // Copies of the wipe select: one per accumulator, one for the start sample and one for the
+  // other fields. The accumulator copies also feed the slot's copies. keep stops synthesis from
+  // merging them.
+  localparam int COPY_START  = 6;
+  localparam int COPY_FIELDS = 7;
+  localparam int WIPE_COPIES = 8;
+
+  logic [WIPE_COPIES-1:0][CHANNELS-1:0] wipe_copy;
+
+  for (genvar copy = 0; copy < WIPE_COPIES; copy++) begin : g_wipe_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        wipe_copy[copy] <= CHANNELS'(1);
+      end else begin
+        wipe_copy[copy] <= {phase_next, idle_next};
+      end
+    end
+  end
+
   always_comb begin
     wipe_octant       = '0;
     wipe_half         = 1'b0;
@@ -190,16 +219,29 @@ module tracking_unit
     wipe_first_chip   = 1'b0;
     wipe_dump_count   = '0;
     for (int k = 0; k < CHANNELS; k++) begin
-      wipe_octant       |= octant[k] & {3{wipe_select[k]}};
-      wipe_half         |= half[k] & wipe_select[k];
-      wipe_chips        |= chips[k] & {3{wipe_select[k]}};
-      wipe_running      |= running[k] & wipe_select[k];
-      wipe_enable       |= channel_enable[k] & wipe_select[k];
-      wipe_start_sample |= start_sample[k] & {32{wipe_select[k]}};
-      wipe_first_chip   |= first_g2_chip[k] & wipe_select[k];
-      wipe_dump_count   |= dump_count[k] & {16{wipe_select[k]}};
+      wipe_octant       |= octant[k] & {3{wipe_copy[COPY_FIELDS][k]}};
+      wipe_half         |= half[k] & wipe_copy[COPY_FIELDS][k];
+      wipe_chips        |= chips[k] & {3{wipe_copy[COPY_FIELDS][k]}};
+      wipe_running      |= running[k] & wipe_copy[COPY_FIELDS][k];
+      wipe_enable       |= channel_enable[k] & wipe_copy[COPY_FIELDS][k];
+      wipe_start_sample |= start_sample[k] & {32{wipe_copy[COPY_START][k]}};
+      wipe_first_chip   |= first_g2_chip[k] & wipe_copy[COPY_FIELDS][k];
+      wipe_dump_count   |= dump_count[k] & {16{wipe_copy[COPY_FIELDS][k]}};
     end
     wipe_first_chip ^= code_config.g1_init[10];
+  end
+
+  // Accumulators are fetched here, since only the channel's own slot writes them. A channel
+  // that is not running reads zero, which is what it starts from if it starts in this slot.
+  logic [5:0][23:0] wipe_sums;
+
+  always_comb begin
+    wipe_sums = '0;
+    for (int j = 0; j < 6; j++) begin
+      for (int k = 0; k < CHANNELS; k++) begin
+        wipe_sums[j] |= sums[k][j] & {24{wipe_copy[j][k] & running[k]}};
+      end
+    end
   end
 
   // Start rule: signed distance from the channel's start sample
@@ -226,15 +268,27 @@ module tracking_unit
                           wipe_chips[1],
                           wipe_half ? wipe_chips[0] : wipe_chips[1]};
 
+  // Terms of the six accumulators (early I and Q, prompt I and Q, late I and Q), inverted here
+  // for a negative chip. The slot adds the carry, so the adders get no inversion in front.
+  logic [5:0][5:0] running_terms;
+  logic [5:0][5:0] first_terms;
+
+  always_comb begin
+    for (int j = 0; j < 6; j++) begin
+      running_terms[j] = ((j % 2 == 0) ? running_i : running_q) ^ {6{running_signs[j / 2]}};
+      first_terms[j]   = ((j % 2 == 0) ? first_i : first_q) ^ {6{wipe_first_chip}};
+    end
+  end
+
   // Slot stage registers
   logic                slot_valid;
   logic [CHANNELS-1:0] slot_select;
   logic                slot_process;
   logic                slot_start;
-  logic [5:0]          slot_i;
-  logic [5:0]          slot_q;
+  logic [5:0][5:0]     slot_terms;
   logic [2:0]          slot_signs;
   logic                slot_dump_due;
+  logic [5:0][23:0]    slot_sums;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -244,14 +298,41 @@ module tracking_unit
     end
   end
 
+  // Slot select for the write enables, kept apart from its copies below
+  (* keep *)
   always_ff @(posedge clk) begin
-    slot_select   <= wipe_select;
+    slot_select <= wipe_select;
+  end
+
+  always_ff @(posedge clk) begin
     slot_process  <= wipe_process;
     slot_start    <= start_now;
-    slot_i        <= start_now ? first_i : running_i;
-    slot_q        <= start_now ? first_q : running_q;
+    slot_terms    <= start_now ? first_terms : running_terms;
     slot_signs    <= start_now ? {3{wipe_first_chip}} : running_signs;
     slot_dump_due <= ~start_now & (wipe_dump_count >= dump_last);
+    slot_sums     <= wipe_sums;
+  end
+
+  // Copies of the slot select, one per group of about 32 state bits, so that no copy drives
+  // hundreds of select gates
+  localparam int COPY_CARRIER_PHASE   = 0;
+  localparam int COPY_CARRIER_RATE    = 1;
+  localparam int COPY_CODE_PHASE      = 2;
+  localparam int COPY_CODE_RATE       = 3;
+  localparam int COPY_CARRIER_PENDING = 4;
+  localparam int COPY_CODE_PENDING    = 5;
+  localparam int COPY_CARRIER_BASE    = 6;
+  localparam int COPY_CODE_BASE       = 7;
+  localparam int COPY_COUNT           = 8;
+  localparam int SLOT_COPIES          = 9;
+
+  logic [SLOT_COPIES-1:0][CHANNELS-1:0] slot_copy;
+
+  for (genvar copy = 0; copy < SLOT_COPIES; copy++) begin : g_slot_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      slot_copy[copy] <= wipe_copy[copy % 6];
+    end
   end
 
   // Slot: the channel is written only if it runs or starts, and is still enabled
@@ -259,7 +340,6 @@ module tracking_unit
   logic [CHANNELS-1:0] slot_busy;
   logic [CHANNELS-1:0] slot_write;
   logic [CHANNELS-1:0] slot_starts;
-  logic [CHANNELS-1:0] code_write;
   logic                slot_active;
   logic                slot_dump;
 
@@ -275,53 +355,35 @@ module tracking_unit
   logic [31:0]      selected_carrier_rate;
   logic [31:0]      selected_code_phase;
   logic [31:0]      selected_code_rate;
-  logic [10:0]      selected_g1;
-  logic [10:0]      selected_g2;
-  logic [10:0]      selected_chip_index;
-  logic [2:0]       selected_chips;
-  logic [5:0][23:0] selected_sums;
   logic [15:0]      selected_dump_count;
   logic             selected_estimate_valid;
   logic [31:0]      selected_carrier_pending;
   logic [31:0]      selected_code_pending;
   logic [31:0]      selected_carrier_base;
   logic [31:0]      selected_code_base;
-  logic [10:0]      selected_g2_init;
 
   always_comb begin
     selected_carrier_phase   = '0;
     selected_carrier_rate    = '0;
     selected_code_phase      = '0;
     selected_code_rate       = '0;
-    selected_g1              = '0;
-    selected_g2              = '0;
-    selected_chip_index      = '0;
-    selected_chips           = '0;
-    selected_sums            = '0;
     selected_dump_count      = '0;
     selected_estimate_valid  = 1'b0;
     selected_carrier_pending = '0;
     selected_code_pending    = '0;
     selected_carrier_base    = '0;
     selected_code_base       = '0;
-    selected_g2_init         = '0;
     for (int k = 0; k < CHANNELS; k++) begin
-      selected_carrier_phase   |= carrier_phase[k] & {32{slot_select[k]}};
-      selected_carrier_rate    |= carrier_rate[k] & {32{slot_select[k]}};
-      selected_code_phase      |= code_phase[k] & {32{slot_select[k]}};
-      selected_code_rate       |= code_rate[k] & {32{slot_select[k]}};
-      selected_g1              |= g1_state[k] & {11{slot_select[k]}};
-      selected_g2              |= g2_state[k] & {11{slot_select[k]}};
-      selected_chip_index      |= chip_index[k] & {11{slot_select[k]}};
-      selected_chips           |= chips[k] & {3{slot_select[k]}};
-      selected_sums            |= sums[k] & {144{slot_select[k]}};
-      selected_dump_count      |= dump_count[k] & {16{slot_select[k]}};
-      selected_estimate_valid  |= estimate_valid[k] & slot_select[k];
-      selected_carrier_pending |= carrier_pending[k] & {32{slot_select[k]}};
-      selected_code_pending    |= code_pending[k] & {32{slot_select[k]}};
-      selected_carrier_base    |= carrier_base[k] & {32{slot_select[k]}};
-      selected_code_base       |= code_base[k] & {32{slot_select[k]}};
-      selected_g2_init         |= g2_init[k] & {11{slot_select[k]}};
+      selected_carrier_phase   |= carrier_phase[k] & {32{slot_copy[COPY_CARRIER_PHASE][k]}};
+      selected_carrier_rate    |= carrier_rate[k] & {32{slot_copy[COPY_CARRIER_RATE][k]}};
+      selected_code_phase      |= code_phase[k] & {32{slot_copy[COPY_CODE_PHASE][k]}};
+      selected_code_rate       |= code_rate[k] & {32{slot_copy[COPY_CODE_RATE][k]}};
+      selected_dump_count      |= dump_count[k] & {16{slot_copy[COPY_COUNT][k]}};
+      selected_estimate_valid  |= estimate_valid[k] & slot_copy[COPY_COUNT][k];
+      selected_carrier_pending |= carrier_pending[k] & {32{slot_copy[COPY_CARRIER_PENDING][k]}};
+      selected_code_pending    |= code_pending[k] & {32{slot_copy[COPY_CODE_PENDING][k]}};
+      selected_carrier_base    |= carrier_base[k] & {32{slot_copy[COPY_CARRIER_BASE][k]}};
+      selected_code_base       |= code_base[k] & {32{slot_copy[COPY_CODE_BASE][k]}};
     end
   end
 
@@ -329,7 +391,6 @@ module tracking_unit
   logic [31:0] carrier_phase_sum;
   logic [31:0] code_phase_sum;
   logic        code_carry;
-  logic        code_moves;
   logic [31:0] carrier_phase_next;
   logic [31:0] code_phase_next;
 
@@ -337,10 +398,6 @@ module tracking_unit
   assign {code_carry, code_phase_sum} = {1'b0, selected_code_phase} + {1'b0, selected_code_rate};
   assign carrier_phase_next           = slot_start ? selected_carrier_base : carrier_phase_sum;
   assign code_phase_next              = slot_start ? selected_code_base : code_phase_sum;
-
-  // The carry of the code phase only opens the code generator's clock gate, to keep it off wide muxes.
-  assign code_moves = code_carry | slot_start;
-  assign code_write = slot_write & {CHANNELS{code_moves}};
 
   // Dump counter, compared in the wipe stage
   logic [15:0] dump_count_next;
@@ -360,7 +417,51 @@ module tracking_unit
   assign carrier_rate_next = (slot_dump_due & pending_exists) ? selected_carrier_pending : carrier_rate_now;
   assign code_rate_next    = (slot_dump_due & pending_exists) ? selected_code_pending : code_rate_now;
 
-  // Code generator, written when the code moves one chip. The index is that of the next chip.
+  // Code generator, one cycle behind the slot. The code carry comes last in the slot, so it only
+  // sets a register here, and the next cycle writes the generator step into the channel if its
+  // code moved one chip or it started. Its generator state does not change in between, and the
+  // channel reads its chips again in its next wipe stage, at least five cycles later.
+  logic [CHANNELS-1:0] code_slot;
+  logic                code_moves;
+  logic                code_start;
+  logic [CHANNELS-1:0] code_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_slot  <= '0;
+      code_moves <= 1'b0;
+      code_start <= 1'b0;
+    end else begin
+      code_slot  <= slot_write;
+      code_moves <= code_carry | slot_start;
+      code_start <= slot_start;
+    end
+  end
+
+  assign code_write = code_slot & {CHANNELS{code_moves}};
+
+  logic [10:0] code_g1;
+  logic [10:0] code_g2;
+  logic [10:0] code_chip_index;
+  logic [2:0]  code_chips;
+  logic [10:0] code_g2_init;
+
+  always_comb begin
+    code_g1         = '0;
+    code_g2         = '0;
+    code_chip_index = '0;
+    code_chips      = '0;
+    code_g2_init    = '0;
+    for (int k = 0; k < CHANNELS; k++) begin
+      code_g1         |= g1_state[k] & {11{code_slot[k]}};
+      code_g2         |= g2_state[k] & {11{code_slot[k]}};
+      code_chip_index |= chip_index[k] & {11{code_slot[k]}};
+      code_chips      |= chips[k] & {3{code_slot[k]}};
+      code_g2_init    |= g2_init[k] & {11{code_slot[k]}};
+    end
+  end
+
+  // Generator step. The index is that of the next chip.
   logic [10:0] g1_first;
   logic [10:0] g2_first;
   logic        code_wraps;
@@ -372,30 +473,36 @@ module tracking_unit
   logic [2:0]  chips_next;
 
   assign g1_first   = code_step(code_config.g1_init, code_config.g1_taps);
-  assign g2_first   = code_step(selected_g2_init, code_config.g2_taps);
-  assign code_wraps = selected_chip_index >= code_last;
-  assign g1_after   = code_wraps ? code_config.g1_init : code_step(selected_g1, code_config.g1_taps);
-  assign g2_after   = code_wraps ? selected_g2_init : code_step(selected_g2, code_config.g2_taps);
+  assign g2_first   = code_step(code_g2_init, code_config.g2_taps);
+  assign code_wraps = code_chip_index >= code_last;
+  assign g1_after   = code_wraps ? code_config.g1_init : code_step(code_g1, code_config.g1_taps);
+  assign g2_after   = code_wraps ? code_g2_init : code_step(code_g2, code_config.g2_taps);
 
-  assign g1_next         = slot_start ? g1_first : g1_after;
-  assign g2_next         = slot_start ? g2_first : g2_after;
-  assign chip_index_next = slot_start ? 11'd1 : (code_wraps ? 11'd0 : selected_chip_index + 11'd1);
-  assign chips_next      = slot_start ? {{2{code_config.g1_init[10] ^ selected_g2_init[10]}},
+  assign g1_next         = code_start ? g1_first : g1_after;
+  assign g2_next         = code_start ? g2_first : g2_after;
+  assign chip_index_next = code_start ? 11'd1 : (code_wraps ? 11'd0 : code_chip_index + 11'd1);
+  assign chips_next      = code_start ? {{2{code_config.g1_init[10] ^ code_g2_init[10]}},
                                          g1_first[10] ^ g2_first[10]}
-                                      : {selected_chips[1:0], g1_after[10] ^ g2_after[10]};
+                                      : {code_chips[1:0], g1_after[10] ^ g2_after[10]};
 
-  // Accumulators
+  // Accumulators, from the sums fetched in the wipe stage. A term has six bits, so the upper
+  // eighteen bits of a sum move by one at most. We form both neighbours straight from the
+  // register, and the carry of the low bits and the sign of the term pick one, so no carry
+  // ripples through all 24 bits.
   logic [5:0][23:0] sums_total;
   logic [5:0][23:0] sums_next;
 
   always_comb begin
     for (int j = 0; j < 6; j++) begin
-      logic [23:0] operand;
-      logic        negate;
-      negate        = slot_signs[j / 2];
-      operand       = (j % 2 == 0) ? {{18{slot_i[5]}}, slot_i} : {{18{slot_q[5]}}, slot_q};
-      sums_total[j] = (slot_start ? 24'd0 : selected_sums[j]) + (operand ^ {24{negate}})
-                      + {23'd0, negate};
+      logic [6:0]  low;
+      logic [17:0] high;
+      low = {1'b0, slot_sums[j][5:0]} + {1'b0, slot_terms[j]} + {6'd0, slot_signs[j / 2]};
+      case ({low[6], slot_terms[j][5]})
+        2'b10:   high = slot_sums[j][23:6] + 18'd1;
+        2'b01:   high = slot_sums[j][23:6] - 18'd1;
+        default: high = slot_sums[j][23:6];
+      endcase
+      sums_total[j] = {high, low[5:0]};
       sums_next[j]  = slot_dump_due ? 24'd0 : sums_total[j];
     end
   end
