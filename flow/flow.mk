@@ -7,16 +7,46 @@ PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK))
 
-.PHONY: synth floorplan place check-floorplan
+.PHONY: synth floorplan place check-floorplan cts route gds
 
 synth:
 	$(ORFS) synth
 
-floorplan:
+floorplan: synth
 	$(ORFS) floorplan
 
-place:
+# ORFS has no rule for the floorplan's side files on their own, so the stages
+# before placement are made first.
+place: floorplan
 	$(ORFS) $(abspath $(PLACED_ODB))
 
 check-floorplan: place
 	openroad -python -no_init scripts/check_floorplan.py flow/config.mk $(PLACED_ODB)
+
+# Clock tree, routing and the merged layout
+FLOW_OBJECTS = $(FLOW_WORK)/objects/ihp-sg13g2/linden_rbb/base
+SEAL_RING = $(FLOW_OBJECTS)/sealring.gds
+MERGED_GDS = $(FLOW_RESULTS)/6_1_merged.gds
+FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
+KLAYOUT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+LAYOUT_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
+  $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,\
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+DIE_UM = $(shell sed -n 's/^Outline: .*die side \([0-9.]*\) um$$/\1/p' $(FLOW_WORK)/logs/ihp-sg13g2/linden_rbb/base/2_1_floorplan.log)
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+$(SEAL_RING): $(FLOW_RESULTS)/2_floorplan.odb
+	mkdir -p $(dir $@)
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
+	  -r $(KLAYOUT_SCRIPTS)/sealring.py -rd width=$(DIE_UM) -rd height=$(DIE_UM) -rd output=$(abspath $@)
+
+gds: $(SEAL_RING)
+	$(ORFS) $(abspath $(MERGED_GDS))
+	$(PYTHON) scripts/metal_fill.py $(MERGED_GDS) $(FINAL_GDS) linden_rbb
+	$(PYTHON) scripts/layout_image.py $(FLOW_RESULTS)/6_final.def $(FLOW_WORK)/layout.png $(LAYOUT_LEFS)

@@ -3,11 +3,13 @@ Runs
 
 Every run that decided something, with its record. Slack is at the slow corner in the
 functional mode (setup WNS and TNS in ns), hold at the same corner before the clock tree
-unless the stage says otherwise; area is the placed standard-cell area.
+unless the stage says otherwise; area is the placed standard-cell area. The mutant runs
+are recorded in ``03-mutants.rst``.
 
 ===  =====================  ==========  =========  ========  =======  ========  =====  ==========  ===============================
 run  stage reached          commit      WNS        TNS       hold     overflow  DRC    area (mm2)  record
 ===  =====================  ==========  =========  ========  =======  ========  =====  ==========  ===============================
 01   synthesis, 32/16 lanes ffa02f5     n/a        n/a       n/a      n/a       n/a    0.77 (16)   ``01-trial-synthesis.rst``
 02   detailed placement     191afe4     -1.116     -227.4    -0.51    n/a       n/a    0.91        ``02-first-placement.rst``
+04   detailed placement     6f0f708     +0.683     0.00      -0.34    n/a       n/a    0.95        ``04-placed-timing.rst``
 ===  =====================  ==========  =========  ========  =======  ========  =====  ==========  ===============================
