@@ -4,7 +4,9 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= build/linden_rbb
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/linden_rbb/base
 PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS makes some side files without rules of their own, so it runs one job at a time
+# even under a parallel make; its tools take NUM_CORES threads each.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK))
 
 .PHONY: synth floorplan place check-floorplan cts route gds
