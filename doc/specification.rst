@@ -414,3 +414,56 @@ through at most one gate (the capture ring's bank decode of the read enable).
 
 The bin SRAMs are each read every other cycle during the accumulate walk, so the read of a bin
 and the write of its new sum are three cycles apart, an odd number.
+
+Floorplan
+---------
+
+The outline is square and follows from the area at a starting utilization of 52%. The eight
+SRAMs take 861,017 um2. The synthesized logic at 16 lanes took 772,800 um2 of standard cells
+before scan (run 01), so the core needs (861,017 + 772,800) / 0.52 = 3.14 mm2, a side of
+1,772 um. The flow rounds the side up to whole 30.24 um steps (the least common multiple of
+the 0.48 um site and the 3.78 um row), 1,784.16 um, and puts the core 362.88 um inside the die
+edge, which leaves room for the 180 um pads, the bond pads, the seal ring and a 40 um core
+ring. The die is 2,510 um square. Scan, the clock tree and repair then raise the placed
+utilization to about 56%.
+
+The SRAMs are placed from the data flow (coordinates from the core's south-west corner,
+in um):
+
+==================  ============  =============  ===========  ==============================
+SRAMs               x             y              orientation  reason
+==================  ============  =============  ===========  ==============================
+capture 0 to 3      0             380, 740,      MX, R0,      west edge, next to the sample
+                                  1,040, 1,399   MX, R0       pads; two face-to-face pairs
+bins even, odd      871, 1,368    0              MX           south edge, under the lanes'
+                                                              dump end, pins facing north
+frame 0, 1          871, 1,368    1,665          R0           north edge, under the frame
+                                                              unit, near the SPI pads
+==================  ============  =============  ===========  ==============================
+
+A capture SRAM is 685 x 220 um with all its pins on one long edge. Each pair faces its pins
+across a 140 um channel that holds the write logic, the DOUT registers and the collars. The
+halo is 10 um on the pin faces inside the channels, which leaves 120 um of rows, and 40 um
+elsewhere, so the column ends at y = 1,619 um. The south-west corner, 760 by 340 um, holds no
+SRAM, so the clock trunk from the ``clk_core`` pad has a free path to the logic. The SRAMs
+use Metal1 to Metal4 and are never rotated, only mirrored. Signals route on Metal2 to Metal5.
+
+Scan
+----
+
+Every flop is a scan flop. Four chains run from ``scan_in[3:0]`` to ``scan_out[3:0]``, cut
+from one order into lengths that differ by one flop at most: falling-edge flops first, then
+the flops of each clock tree along a serpentine of 60 um bands, so that shift paths cross
+between trees only a few times. No chain ends on a synchronizer's first stage or on a flop
+whose reset is tied off.
+
+Power
+-----
+
+The core ring is on TopMetal1 and TopMetal2, with TopMetal1 vertical and TopMetal2 horizontal
+straps over the core and Metal1 rails under the rows. Metal5 straps cross the SRAMs' Metal4
+supply pins and are tied up to the top grid. Five ``VDD`` and five ``VSS`` pads feed the ring
+from all four sides. Static drop must stay within 2% per rail at 1.25 times the power of the
+peak workload, so within 1.6% at the workload's own power. The peak workload is a full search
+with all six channels tracking and frames streaming out over SPI, which the bench's
+``workload`` run performs.
