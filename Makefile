@@ -32,7 +32,7 @@ include flow/flow.mk
 
 # Continuous integration: function, then the flow through global placement
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 
 ci-flow: place check-floorplan early
 

@@ -46,7 +46,7 @@ run has failed stand in `signoff/pending` with their figures.
 ## Building and testing
 
 The test command is `.ci/run`, which installs what it uses and runs `make ci`: the model's
-self-checks, the unit benches, `signoff run --only lock,design,bench,mutants`, the flow
+self-checks, the unit benches, `signoff run --only lock,design,bench,mutants,coverage`, the flow
 through global placement, the floorplan check and `signoff run --early` on the placed
 database. `make scan-sim`, `make reset-sim` and `make mbist-sim` run the netlist
 simulations on the flow's latest database.
