@@ -76,3 +76,83 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the four chains are stitched by location after global placement"
+
+# Clock-domain crossings (the specification's 'Clock domain crossings')
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_capture.frozen_sample", "u_core.u_capture.request_core", "u_core.u_fifo.read_binary[3]", "u_core.u_fifo.read_gray",
+        "u_core.u_fifo.write_binary[3]", "u_core.u_fifo.write_gray", "u_core.u_host.u_register_access.answer_toggle",
+        "u_core.u_host.u_register_file.frame_toggle", "u_core.u_host.u_register_file.irq_level",
+        "u_core.u_host.u_spi_port.consumed_toggle", "u_core.u_host.u_spi_port.request_toggle"]
+reason = "levels, toggles and Gray pointers that cross through two-flop synchronizers; the FIFO pointers' top bit is the same flop in binary and Gray"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_clocks.u_capture_reset.stage", "u_core.u_clocks.u_core_reset.stage", "u_core.u_clocks.u_sample_por_reset.stage",
+      "u_core.u_clocks.u_sample_reset.stage", "u_core.u_clocks.u_spi_reset.stage"]
+reason = "rst_n asserts at once and is released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["spi_cs_n"]
+to = ["u_core.u_host.u_register_access.u_chip_select_sync.stage"]
+reason = "the core watches spi_cs_n through a synchronizer to enable the SPI port after reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_host.u_register_file.g_setting[0].value[2]"]
+reason = "CONTROL.capture_reset asserts the sample domain's reset at once, so it acts with smp_clk stopped, and is released through the sample reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_host.u_spi_port.request_write", "u_core.u_host.u_spi_port.request_data", "u_core.u_host.u_spi_port.request_address"]
+reason = "command, address and write data held on the SPI side until the core, told by the synchronized request toggle, has taken them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_host.u_register_access.answer_data"]
+reason = "read data held by the core and loaded on the SPI side only once the synchronized read-valid toggle shows it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_fifo.entries"]
+reason = "FIFO words, read only once the synchronized Gray write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_capture.held_count"]
+reason = "the held pointer and count, loaded into the core once the synchronized frozen level rises; they do not change while it is high"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_host.u_register_access.spi_enable"]
+to = ["u_core.u_host.u_spi_port.accepted"]
+reason = "spi_enable changes only while spi_cs_n is high, except when the host starts a transfer too soon after rst_n; it is sampled at a transfer's first edge and first used at its eighth, so such a transfer is ignored whole"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_clocks.u_core_reset.stage[1]"]
+reason = "the core's synchronized reset also resets the SPI shift logic; it is released during a transfer only after rst_n cut that transfer, which is then ignored whole because spi_enable is low at its first edge"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_mbist.command_*"]
+reason = "the MBIST command keeps its reset value outside MBIST; in MBIST the port-A collars run on the sample tree, which is then clk_core"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_capture.u_bank*.u_collar_a.error"]
+reason = "the port-A collars' error flags are held clear outside MBIST; in MBIST they run on clk_core like the sequencer that reads them"
+
+[[crossing]]
+scheme = "other"
+modes = ["mbist"]
+from = ["smp_i", "smp_q"]
+reason = "in MBIST the sample domain runs on clk_core and is held in reset, so the sample pins reach only registers whose loads are in reset"
+
+[[crossing]]
+scheme = "other"
+modes = ["mbist"]
+from = ["u_core.u_host.u_event_output.irq", "u_core.u_host.u_event_output.frame_pulse"]
+reason = "in MBIST the event registers run on clk_core; irq and frame_pulse are levels and pulses that the host takes against smp_clk, bounded in the mbist constraints"
