@@ -72,7 +72,52 @@ export PDN_TCL = $(HOOKS)/pdn.tcl
 export PLACE_DENSITY = 0.46
 export POST_GLOBAL_PLACE_TCL = $(HOOKS)/global_place.tcl
 export SCAN_CHAINS = 4
+# A 250 um grid leaves every flop within 250 um of a group, by Manhattan
+# distance, before a node is pushed off an SRAM.
+export PRE_DETAIL_PLACE_TCL = $(HOOKS)/spares.tcl
+export SPARE_PITCH_UM = 250
+
+# Clock tree
+# clock_trunk.tcl builds the trunk from the pad to the tap and hands the tree
+# builder its nets. Clock gates whose registers spread wider than a region are
+# cloned per region first (clock_gates.tcl), and early leaves are padded
+# after the tree (clock_balance.tcl).
+export PRE_CTS_TCL = $(HOOKS)/clock_trunk.tcl
+export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
+export CLOCK_TRUNK_SPACING_UM = 450
+export CLOCK_GATE_REGION_UM = 250
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 250
+export CLOCK_SKEW_TARGET_NS = 0.4
+export CLOCK_PAD_BUFFERS = sg13g2_buf_8 sg13g2_buf_2
+export CLOCK_PAD_LIMIT = 4
+export CLOCK_PAD_STEP_NS = 0.1
+# Wire-dominated clock edges are as slow at the typical corner as at the slow
+# one, so the slow corner is held to the typical limit of 150 ps with margin.
+export CLOCK_SLEW_LIMIT_NS = 0.14
+export CLOCK_SLEW_BUFFER = sg13g2_buf_8
+export CLOCK_SLEW_SPLIT_UM = 150
+
+# Repair after the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HOOKS)/cts_repair.tcl
+export FLOW_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.05
 
 # Routing
+# Diodes at the SRAM pins and the layer capacities go in before global
+# routing, decap in the free rows before detailed routing, plain fillers last.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/route_repair.tcl
+export PRE_DETAIL_ROUTE_TCL = $(HOOKS)/decap.tcl
+export DECAP_TARGET_PF = 800
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Layout
+# The seal ring is made from the kit's script by flow.mk and merged as a
+# child of the top cell. Metal fill is added to the merged GDS afterwards.
+export SEAL_GDS = $(OBJECTS_DIR)/sealring.gds

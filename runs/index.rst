@@ -13,4 +13,5 @@ run  stage reached          commit      WNS        TNS       hold     overflow  
 02   detailed placement     191afe4     -1.116     -227.4    -0.51    n/a       n/a    0.91        ``02-first-placement.rst``
 04   detailed placement     6f0f708     +0.683     0.00      -0.34    n/a       n/a    0.95        ``04-placed-timing.rst``
 05   global placement, CI   fa99159     n/a        n/a       n/a      n/a       n/a    n/a         ``05-netlist-checks.rst``
+06   global routing         see record  +0.055     0.00      -0.646   0         n/a    n/a         ``06-clock-tree.rst``
 ===  =====================  ==========  =========  ========  =======  ========  =====  ==========  ===============================

@@ -1,0 +1,160 @@
+# Early leaves of the core clock tree padded with a buffer at a time.
+
+# The tree builder balances each gated tree on its own, and leaves near the
+# tap arrive well ahead of those in the capture channels and the corridor. A
+# leaf whose earliest register arrives more than the skew target before the
+# latest one gets a buffer in front of its registers, as long as its own
+# latest register stays ahead of the overall latest.
+set block [ord::get_db_block]
+set target $::env(CLOCK_SKEW_TARGET_NS)
+
+proc ::clock_sink { iterm } {
+  set master [[$iterm getInst] getMaster]
+  if { [$master getType] == "BLOCK" } {
+    return [string match "*_CLK" [[$iterm getMTerm] getName]]
+  }
+  return [expr { [string match "sg13g2_*df*" [$master getName]] && [[$iterm getMTerm] getName] == "CLK" }]
+}
+
+proc ::clock_arrival { iterm } {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+proc ::clock_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Output net of a tree buffer or clock gate, else NULL
+proc ::clock_child { iterm } {
+  set master_name [[[$iterm getInst] getMaster] getName]
+  if { [string match "sg13g2_buf_*" $master_name] } {
+    return [[[$iterm getInst] findITerm X] getNet]
+  }
+  if { [string match "sg13g2_*lgcp_*" $master_name] } {
+    return [[[$iterm getInst] findITerm GCLK] getNet]
+  }
+  return "NULL"
+}
+
+# Earliest and latest register arrival below a net
+proc ::clock_span { net } {
+  set early 1e9
+  set late -1e9
+  foreach iterm [::clock_loads $net] {
+    if { [::clock_sink $iterm] } {
+      set arrival [::clock_arrival $iterm]
+      set early [expr { min($early, $arrival) }]
+      set late [expr { max($late, $arrival) }]
+    } else {
+      set child [::clock_child $iterm]
+      if { $child != "NULL" } {
+        lassign [::clock_span $child] child_early child_late
+        set early [expr { min($early, $child_early) }]
+        set late [expr { max($late, $child_late) }]
+      }
+    }
+  }
+  return [list $early $late]
+}
+
+# Buffer in front of the given loads of a net, at their centroid. It is
+# taken out again when it pushes any register below past the latest arrival.
+proc ::clock_pad_loads { net loads master latest } {
+  global clock_pad_count
+  set sum_x 0
+  set sum_y 0
+  set pins {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set x [ord::dbu_to_microns [expr { $sum_x / [llength $loads] }]]
+  set y [ord::dbu_to_microns [expr { $sum_y / [llength $loads] }]]
+  set name clock_pad_$clock_pad_count
+  insert_buffer -buffer_cell $master -net [get_nets -of_objects [lindex $pins 0]] \
+    -load_pins $pins -location [list $x $y] -buffer_name $name -net_name ${name}_net
+  set padded [[lindex $loads 0] getNet]
+  lassign [::clock_span $padded] early late
+  if { $late > $latest } {
+    set buffer [$padded getFirstDriverInst]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $padded
+    return "NULL"
+  }
+  incr clock_pad_count
+  return $padded
+}
+
+# A net whose whole subtree is early gets buffers in front of all its loads,
+# one at a time, as high in the tree as possible: the large buffer above the
+# leaves, the small one at them. Early registers beside later branches get a
+# small buffer of their own, which is then padded further as a branch.
+proc ::clock_pad { net floor latest } {
+  set large [lindex $::env(CLOCK_PAD_BUFFERS) 0]
+  set small [lindex $::env(CLOCK_PAD_BUFFERS) 1]
+  for { set round 0 } { $round < $::env(CLOCK_PAD_LIMIT) } { incr round } {
+    lassign [::clock_span $net] early late
+    if { $early >= $floor || $late + $::env(CLOCK_PAD_STEP_NS) > $latest } {
+      break
+    }
+    set loads [::clock_loads $net]
+    set master $large
+    foreach iterm $loads {
+      if { [::clock_sink $iterm] } {
+        set master $small
+      }
+    }
+    set padded [::clock_pad_loads $net $loads $master $latest]
+    if { $padded == "NULL" } {
+      break
+    }
+    set net $padded
+  }
+
+  set early_sinks {}
+  foreach iterm [::clock_loads $net] {
+    if { [::clock_sink $iterm] && [::clock_arrival $iterm] < $floor } {
+      lappend early_sinks $iterm
+    }
+  }
+  if { [llength $early_sinks] > 0 && [llength $early_sinks] < [llength [::clock_loads $net]] } {
+    ::clock_pad_loads $net $early_sinks $small $latest
+  }
+
+  foreach iterm [::clock_loads $net] {
+    set child [::clock_child $iterm]
+    if { $child != "NULL" } {
+      ::clock_pad $child $floor $latest
+    }
+  }
+}
+
+# Tree below the last trunk buffer
+# The sample and SPI trees behind their muxes are left alone.
+set stage 0
+while { [$block findInst "clock_trunk_[expr { $stage + 1 }]"] != "NULL" } {
+  incr stage
+}
+set tap_net [[[$block findInst clock_trunk_$stage] findITerm X] getNet]
+
+lassign [::clock_span $tap_net] early latest
+set floor [expr { $latest - $target }]
+utl::report [format "Clock balance: arrivals %.3f to %.3f ns, padding below %.3f ns" $early $latest $floor]
+
+set ::clock_pad_count 0
+::clock_pad $tap_net $floor $latest
+
+lassign [::clock_span $tap_net] early late
+utl::report [format "Clock balance: %d buffers, arrivals %.3f to %.3f ns" $::clock_pad_count $early $late]
