@@ -4,10 +4,10 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/linden_rbb.toml
 
-.PHONY: help cases model-check unit ci-bench ci-flow ci early signoff views clean
+.PHONY: help cases model-check unit ci-bench ci-flow ci early signoff clean
 
 help:
-	@echo "cases model-check unit ci-bench ci-flow early ci synth floorplan place check-floorplan signoff views"
+	@echo "cases model-check unit ci-bench ci-flow early ci synth floorplan place check-floorplan cts route gds signoff scan-sim reset-sim mbist-sim"
 
 # Reference model and the bench's vectors
 cases:
@@ -41,9 +41,16 @@ early: place
 
 ci: model-check unit ci-bench ci-flow
 
-# Full sign-off from a clean checkout
-signoff: place
+# Full sign-off from a clean checkout: the chip to GDS, the command, then the
+# project's own checks on the final database
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+
+signoff: gds
 	signoff run $(SIGNOFF_CONFIG)
+	openroad -python -no_init scripts/check_floorplan.py flow/config.mk $(PLACED_ODB)
+	ODB=$(FINAL_ODB) openroad -exit -no_init scripts/clock_report.tcl
+	openroad -python -no_init scripts/spare_distance.py $(FINAL_ODB)
+	$(MAKE) scan-sim reset-sim mbist-sim NETLIST=$(FINAL_ODB)
 
 clean:
 	rm -rf build/*

@@ -8,18 +8,12 @@ whoever takes the hand-off views into a package or a larger assembly.
 Hand-off views
 --------------
 
-``make views`` builds them from a clean checkout into ``build/views/``:
-
-=====================  =====================================================================
-view                   contents
-=====================  =====================================================================
-linden_rbb.gds         merged layout with pads, seal ring and fill
-linden_rbb.lef         abstract of the die
-linden_rbb_*.lib       timing views, one per corner, each written in a session of its own
-linden_rbb.v           final netlist, with scan chains, spare cells and fill
-linden_rbb_*.spef      parasitics per corner
-linden_rbb_*.sdc       constraints per mode (``func``, ``shift``, ``mbist``)
-=====================  =====================================================================
+The hand-off views are the merged GDS with pads, seal ring and fill, an abstract of the die,
+timing views for each corner (each written in a session of its own), the final netlist with
+scan chains, spare cells and fill, parasitics for each corner, and the constraints of each
+mode (``constraints/func.sdc``, ``shift.sdc`` and ``mbist.sdc``). The flow builds the
+merged GDS with ``make gds``. The make target that writes the other views from the final
+database is not written yet, since no routed database exists.
 
 Board
 -----
