@@ -7,41 +7,54 @@ recovers the outbound frames of the strongest beam and hands them to a host over
 one chip in IHP SG13G2 at 120 MHz with 49 pads, eight SRAMs and about 37,600 logic cells,
 implemented flat as the single level `linden_rbb`.
 
-![placement](runs/placement.png)
+![placement at 16 lanes (run 02)](runs/placement.png)
 
 ## Targets and results
 
-Measured figures come from the runs named, on the commits in `runs/index.rst`; the chip has
-not been through the clock tree, routing or the full sign-off yet.
+Figures are from commit `4fcd27d` and the runs that `runs/index.rst` lists with their own
+commits. The chip has been taken through the clock tree and global routing, not yet through
+detailed routing, and the full sign-off has not been run.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at placement (slow corner, OCV, 250 ps) | 8.333 ns, worst slack no worse than -0.42 ns | +0.683 ns, no failing endpoint | runs/04 |
+| core clock, setup at placement (slow corner, 5% OCV, 250 ps) | 8.333 ns, worst slack no worse than -0.42 ns | +0.683 ns, no failing endpoint | runs/04 |
+| setup after the tree and global routing, slow corner | 8.333 ns | +0.055 ns after repair | runs/06 |
+| hold after global routing | 0 ns | -0.646 ns, repair not converged | runs/06 |
 | pass time (`pass_cycles`) | at most 527 cycles | 512 | bench `workload` |
 | tracking latency (`track_latency_cycles`) | at most 12 cycles | 7 (12 by design at worst) | bench `workload` |
 | logic cells | about 33,000 (sign-off bar 66,000) | 37,562 at 16 lanes | runs/01, runs/04 |
 | starting core utilization, square die | 52% | 51.3%, 2,510 um die | runs/02 |
+| clock insertion delay / skew, slow corner | 3.5 ns / 0.6 ns | 3.186 ns / 0.516 ns (placement parasitics) | runs/06 |
+| spare groups within reach of every flop | 300 um | 221.1 um | runs/06 |
 | mutants caught | 26 of 30, 14 of 20 | 26 to 27, 18 | runs/03 |
-| clock insertion delay / skew | 3.5 ns / 0.6 ns | not built yet | |
+| coverage of lines / branches | 90% / 90% | 99.2% / 97.3% | CI |
 | static IR drop | 1.6% at the workload's power | not run yet | |
 | DRC, antenna, LVS | clean | not run yet | |
 
 ## What is closed and what is open
 
 Closed: the specification and interface specification; the review of the plan
-(`doc/design_review.rst`), with every finding covered by a named test; the full RTL at 16
-lanes (the lane count that brought synthesis nearest its planned size); the bit-accurate
-model and the bench's vectors; unit benches of every unit against the model; the
-self-checking chip bench (eleven runs, all passing on the RTL); mutants over both bars; the
-floorplan, pad ring, power grid and scan insertion through placement, held by
-`scripts/check_floorplan.py`; setup at placement within the period; the netlist
-simulations of scan shift, reset and MBIST on the placed netlist.
+(`doc/design_review.rst`), every finding covered by a named test; the full RTL at 16 lanes
+(the lane count that brought synthesis nearest its planned size); the bit-accurate model and
+the bench's vectors; unit benches of every unit against the model; the self-checking chip
+bench (eleven runs, all passing on the RTL), with mutants over both bars and coverage over
+90%; the floorplan, pad ring, power grid and scan through placement, held by
+`scripts/check_floorplan.py`; setup at placement within the period; crossings, structure,
+equivalence and gate-level simulation on the placed netlist (runs/05); the netlist
+simulations of scan shift, reset and MBIST on the placed netlist; the clock tree within its
+insertion and skew limits and the spare groups within reach.
 
-Open: the clock tree, routing, fill and the merged GDS; the full sign-off (`make
-signoff`), which has not been run, so gate-level simulation, equivalence, crossings, timing
-with parasitics in every mode, IR drop, DRC and LVS are all unchecked; coverage, which
-joins CI at RTL freeze; RTL freeze itself. The chip is not signed off. Items that a sign-off
-run has failed stand in `signoff/pending` with their figures.
+Open:
+- hold repair after global routing, detailed routing, antennas on the routed wires, fill
+  and the merged GDS with seal ring and metal fill;
+- the full sign-off run (`make signoff`): timing with extracted parasitics in every mode and
+  corner, the final netlist against the RTL, power and IR drop, DRC and LVS have not been
+  run;
+- the make target for the hand-off views (LEF, Liberty, netlist, SPEF);
+- RTL freeze, which waits for the first full sign-off run.
+
+The chip is not signed off. `signoff/pending` lists each item that a sign-off run has
+failed, with its figure; it is empty because no run has yet reached those checks.
 
 ## Building and testing
 
