@@ -105,6 +105,9 @@ export POST_CTS_TCL = $(HOOKS)/cts_repair.tcl
 export FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.05
+# Setup repair after global routing removed hold buffers in front of the
+# capture SRAMs, and hold repair then stalled in the full capture channels.
+export SKIP_BUFFER_REMOVAL = 1
 
 # Routing
 # Diodes at the SRAM pins and the layer capacities go in before global
@@ -112,6 +115,7 @@ export SETUP_SLACK_MARGIN = 0.05
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/route_prepare.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/route_repair.tcl
 export PRE_DETAIL_ROUTE_TCL = $(HOOKS)/decap.tcl
 export DECAP_TARGET_PF = 800

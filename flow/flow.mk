@@ -1,4 +1,4 @@
-# ORFS flow of the flat chip through global placement, and the floorplan check.
+# ORFS flow of the flat chip to the merged GDS, and the floorplan check.
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= build/linden_rbb
@@ -37,18 +37,17 @@ LAYOUT_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.le
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
 DIE_UM = $(shell sed -n 's/^Outline: .*die side \([0-9.]*\) um$$/\1/p' $(FLOW_WORK)/logs/ihp-sg13g2/linden_rbb/base/2_1_floorplan.log)
 
-cts:
+cts: place
 	$(ORFS) cts
 
-route:
+route: cts
 	$(ORFS) route
 
-$(SEAL_RING): $(FLOW_RESULTS)/2_floorplan.odb
-	mkdir -p $(dir $@)
+# The seal ring spans the die, whose side the floorplan log gives.
+gds: route
+	mkdir -p $(FLOW_OBJECTS)
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
-	  -r $(KLAYOUT_SCRIPTS)/sealring.py -rd width=$(DIE_UM) -rd height=$(DIE_UM) -rd output=$(abspath $@)
-
-gds: $(SEAL_RING)
+	  -r $(KLAYOUT_SCRIPTS)/sealring.py -rd width=$(DIE_UM) -rd height=$(DIE_UM) -rd output=$(abspath $(SEAL_RING))
 	$(ORFS) $(abspath $(MERGED_GDS))
 	$(PYTHON) scripts/metal_fill.py $(MERGED_GDS) $(FINAL_GDS) linden_rbb
 	$(PYTHON) scripts/layout_image.py $(FLOW_RESULTS)/6_final.def $(FLOW_WORK)/layout.png $(LAYOUT_LEFS)

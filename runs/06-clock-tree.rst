@@ -38,3 +38,9 @@ detailed routing attempt was stopped at 60% with 5,089 violations. The clock tre
 routing were run again after that with more repair steps, and hold repair after global
 routing had not converged when the session ended (356 endpoints, worst -0.646 ns at the
 capture SRAMs' address pins).
+
+The last change before the session ended, whose run had not finished global routing: setup
+repair after global routing had removed hold buffers in front of the capture SRAMs, so
+buffer removal is now skipped, and hold is repaired on placement estimates, because on the
+routed parasitics the repair legalized the whole chip after every buffer in the full capture
+channels and made no progress in twenty minutes.

@@ -1,18 +1,34 @@
-# After global routing: clock slew, then slew and fanout repair, on the routed parasitics.
+# After global routing: electrical limits, setup and hold, on the routed parasitics.
 
 # Repair after the tree works from placement estimates, and the antenna
 # diodes added since load their nets further. Nets that cross an SRAM or run
-# along the capture channels then break the SRAM pins' 0.38 ns slew limit,
-# and a few clock leaves the 150 ps limit on clock pins. The new buffers are
-# legalized and only the nets they touch are routed again.
-global_route -start_incremental
+# along the capture channels then break the SRAM pins' 0.38 ns slew limit.
+# After each repair the new buffers are legalized and only the nets they
+# touch are routed again.
 estimate_parasitics -global_routing
-source [file join [file dirname [info script]] clock_slew.tcl]
 repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing_helper -setup
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# Hold is repaired on placement estimates. On routed parasitics the repair
+# legalized the whole chip after every buffer in the full capture channels
+# and made no progress in twenty minutes.
+estimate_parasitics -placement
+repair_timing_helper -hold
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_route_repair.rpt
 
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max
+report_tns -max
 report_worst_slack -min
+report_tns -min
