@@ -419,13 +419,24 @@ Floorplan
 ---------
 
 The outline is square and follows from the area at a starting utilization of 52%. The eight
-SRAMs take 861,017 um2. The synthesized logic at 16 lanes took 772,800 um2 of standard cells
-before scan (run 01), so the core needs (861,017 + 772,800) / 0.52 = 3.14 mm2, a side of
-1,772 um. The flow rounds the side up to whole 30.24 um steps (the least common multiple of
+SRAMs take 861,017 um2. The frozen netlist (see RTL freeze below) has 784,300 um2 of standard
+cells before scan, so the core needs (861,017 + 784,300) / 0.52 = 3.164 mm2, a side of
+1,778.8 um. The flow rounds the side up to whole 30.24 um steps (the least common multiple of
 the 0.48 um site and the 3.78 um row), 1,784.16 um, and puts the core 362.88 um inside the die
 edge, which leaves room for the 180 um pads, the bond pads, the seal ring and a 40 um core
 ring. The die is 2,510 um square. Scan, the clock tree and repair then raise the placed
-utilization to about 56%.
+utilization to about 56%. The trial netlist of run 01 (772,800 um2) gave the same rounded
+side, so the floorplan did not move at the freeze.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``6f0f708``, the last commit that changed ``rtl/``. Its synthesis
+gives 47,520 cells, of which 37,562 are logic cells (9,286 flops and 118 clock gates), 9,901
+buffers and ties, eight SRAMs and 49 pads, with 784,300 um2 of standard cells. The outline
+that this fixes is the one above: a 2,510 um square die and a 1,784.16 um square core whose
+south-west corner lies at (362.88, 362.88) um. A later RTL change needs a reason from a
+report, a review finding or a failing test, and is listed with it in the run records.
 
 The SRAMs are placed from the data flow (coordinates from the core's south-west corner,
 in um):

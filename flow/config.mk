@@ -45,9 +45,8 @@ export DONT_USE_CELLS += sg13g2_IOPad*
 
 # Floorplan
 # The die follows from these figures (outline.tcl). LOGIC_AREA_UM2 is the
-# standard-cell area of the synthesized netlist at 16 lanes, before scan; it is
-# fixed with the outline at RTL freeze.
-export LOGIC_AREA_UM2 = 772800
+# standard-cell area of the frozen netlist before scan, which fixes the outline.
+export LOGIC_AREA_UM2 = 784300
 export PLANNED_UTILIZATION = 52
 export CORE_RING_MARGIN = 40
 export PRE_FLOORPLAN_TCL = $(HOOKS)/outline.tcl
@@ -116,6 +115,8 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/route_prepare.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/route_repair.tcl
 export PRE_DETAIL_ROUTE_TCL = $(HOOKS)/decap.tcl
 export DECAP_TARGET_PF = 800
