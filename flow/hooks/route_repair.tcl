@@ -1,4 +1,4 @@
-# After global routing: electrical limits, setup and hold, on the routed parasitics.
+# After global routing: electrical limits, setup, hold and antennas.
 
 # Repair after the tree works from placement estimates, and the antenna
 # diodes added since load their nets further. Nets that cross an SRAM or run
@@ -19,12 +19,20 @@ global_route -end_incremental
 
 # Hold is repaired on placement estimates. On routed parasitics the repair
 # legalized the whole chip after every buffer in the full capture channels
-# and made no progress in twenty minutes.
+# and made no progress in twenty minutes. The incremental router then
+# crashed in legalization, so the chip is routed again from the start, which
+# takes about a minute.
 estimate_parasitics -placement
 repair_timing_helper -hold
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_route_repair.rpt
+global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_post_route_repair.rpt
+
+# Antennas
+# The flow's own antenna repair is skipped, because the repairs above fail
+# on the parasitics of the nets it has changed. It runs here, after them.
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -violators
