@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/linden_rbb.toml
 .PHONY: help cases model-check unit ci-bench ci-flow ci early signoff clean
 
 help:
-	@echo "cases model-check unit ci-bench ci-flow early ci synth floorplan place check-floorplan cts route gds signoff scan-sim reset-sim mbist-sim"
+	@echo "cases model-check unit ci-bench ci-flow early ci synth floorplan place check-floorplan cts route gds views signoff scan-sim reset-sim mbist-sim"
 
 # Reference model and the bench's vectors
 cases:
@@ -29,6 +29,7 @@ include tests/netlist/netlist.mk
 
 # Implementation
 include flow/flow.mk
+include flow/views.mk
 
 # Continuous integration: function, then the flow through global placement
 ci-bench:
@@ -43,14 +44,17 @@ ci: model-check unit ci-bench ci-flow
 
 # Full sign-off from a clean checkout: the chip to GDS, the command, then the
 # project's own checks on the final database
-FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+FINAL_ODB = $(ECO_RESULTS)/6_final.odb
 
+# Every check runs even when an earlier one fails, and the target fails if any did.
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG)
-	openroad -python -no_init scripts/check_floorplan.py flow/config.mk $(PLACED_ODB)
-	ODB=$(FINAL_ODB) openroad -exit -no_init scripts/clock_report.tcl
-	openroad -python -no_init scripts/spare_distance.py $(FINAL_ODB)
-	$(MAKE) scan-sim reset-sim mbist-sim NETLIST=$(FINAL_ODB)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	openroad -python -no_init scripts/check_floorplan.py flow/config.mk $(PLACED_ODB) || status=1; \
+	ODB=$(FINAL_ODB) openroad -exit -no_init scripts/clock_report.tcl || status=1; \
+	openroad -python -no_init scripts/spare_distance.py $(FINAL_ODB) || status=1; \
+	$(MAKE) -k scan-sim reset-sim mbist-sim NETLIST=$(FINAL_ODB) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -8,12 +8,29 @@ whoever takes the hand-off views into a package or a larger assembly.
 Hand-off views
 --------------
 
-The hand-off views are the merged GDS with pads, seal ring and fill, an abstract of the die,
-timing views for each corner (each written in a session of its own), the final netlist with
-scan chains, spare cells and fill, parasitics for each corner, and the constraints of each
-mode (``constraints/func.sdc``, ``shift.sdc`` and ``mbist.sdc``). The flow builds the
-merged GDS with ``make gds``. The make target that writes the other views from the final
-database is not written yet, since no routed database exists.
+``make views`` writes the hand-off views of the final database into
+``build/linden_rbb/views``:
+
+======================  ============================================================
+file                    contents
+======================  ============================================================
+``linden_rbb.gds``      merged layout with pads, seal ring and metal fill
+``linden_rbb.lef``      abstract of the die, with each port's pin on its bond pad
+``linden_rbb.v``        final netlist with scan chains, spare cells and decap
+``linden_rbb_pg.v``     the same netlist with supply ports and connections
+``linden_rbb_slow.lib`` timing view at the slow corner (1.08 V, 125 C)
+``linden_rbb_fast.lib`` timing view at the fast corner (1.32 V, -40 C)
+``linden_rbb.spef``     parasitics extracted by the flow from the final database
+``linden_rbb_*.sdc``    constraints of the ``func``, ``shift`` and ``mbist`` modes
+======================  ============================================================
+
+Each timing view is written in an OpenROAD session of its own with only its corner's Liberty
+loaded. With both corners loaded, the fast view got the slow delays (11.95 ns from
+``smp_clk`` to ``frame_pulse`` against 6.00 ns), which would hide hold misses at the board.
+The timing views cover the functional mode only, so the scan and MBIST ports carry no arcs.
+Their output tables reach 15 pF, beyond the 10 pF at which the tri-state pad's own table
+ends. The extraction is one set of parasitics at the rules' typical values, the same set
+that the flow's final report uses.
 
 Board
 -----

@@ -26,10 +26,6 @@ check-floorplan: place
 	openroad -python -no_init scripts/check_floorplan.py flow/config.mk $(PLACED_ODB)
 
 # Clock tree, routing and the merged layout
-FLOW_OBJECTS = $(FLOW_WORK)/objects/ihp-sg13g2/linden_rbb/base
-SEAL_RING = $(FLOW_OBJECTS)/sealring.gds
-MERGED_GDS = $(FLOW_RESULTS)/6_1_merged.gds
-FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 KLAYOUT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 LAYOUT_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
@@ -43,11 +39,27 @@ cts: place
 route: cts
 	$(ORFS) route
 
-# The seal ring spans the die, whose side the floorplan log gives.
+# Final layout
+# The base variant is routed and extracted, a round of ECO on its extracted
+# parasitics (clock skew, slow edges, hold) writes the eco variant, and the GDS is streamed from
+# the eco variant's final database. The seal ring spans the die, whose side
+# the floorplan log gives.
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/linden_rbb/eco
+ECO_OBJECTS = $(FLOW_WORK)/objects/ihp-sg13g2/linden_rbb/eco
+ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/linden_rbb/eco
+ECO_GDS = $(ECO_RESULTS)/6_final.gds
+
 gds: route
-	mkdir -p $(FLOW_OBJECTS)
+	$(ORFS) $(abspath $(FLOW_WORK)/logs/ihp-sg13g2/linden_rbb/base/6_report.log)
+	BASE_RESULTS=$(abspath $(FLOW_RESULTS)) ECO_RESULTS=$(abspath $(ECO_RESULTS)) ECO_REPORTS=$(abspath $(ECO_REPORTS)) \
+	  HOLD_ECO_CELL=sg13g2_dlygate4sd1_1 HOLD_ECO_MARGIN_NS=0.05 HOLD_ECO_SETUP_NS=0.6 HOLD_ECO_SLEW_BUFFER=sg13g2_buf_4 \
+	  CLOCK_SKEW_TARGET_NS=0.45 CLOCK_PAD_BUFFERS="sg13g2_buf_8 sg13g2_buf_2" CLOCK_PAD_LIMIT=4 CLOCK_PAD_STEP_NS=0.1 NUM_CORES=8 \
+	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
+	  openroad -exit -no_init -threads 8 flow/hooks/hold_eco.tcl
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	mkdir -p $(ECO_OBJECTS)
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
-	  -r $(KLAYOUT_SCRIPTS)/sealring.py -rd width=$(DIE_UM) -rd height=$(DIE_UM) -rd output=$(abspath $(SEAL_RING))
-	$(ORFS) $(abspath $(MERGED_GDS))
-	$(PYTHON) scripts/metal_fill.py $(MERGED_GDS) $(FINAL_GDS) linden_rbb
-	$(PYTHON) scripts/layout_image.py $(FLOW_RESULTS)/6_final.def $(FLOW_WORK)/layout.png $(LAYOUT_LEFS)
+	  -r $(KLAYOUT_SCRIPTS)/sealring.py -rd width=$(DIE_UM) -rd height=$(DIE_UM) -rd output=$(abspath $(ECO_OBJECTS))/sealring.gds
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(PYTHON) scripts/metal_fill.py $(ECO_RESULTS)/6_1_merged.gds $(ECO_GDS) linden_rbb
+	$(PYTHON) scripts/layout_image.py $(ECO_RESULTS)/6_final.def $(FLOW_WORK)/layout.png $(LAYOUT_LEFS)

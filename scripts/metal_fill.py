@@ -12,9 +12,11 @@ import klayout.db as db
 # Fill keeps off the seal ring and the bond pads behind it.
 FRAME_MARGIN = 70.0
 
-# Cells whose own layout is dense and complete: SRAMs and the pad ring.
-# Metal fill keeps off them whole, so their inside is never flattened.
-DENSE_CELLS = ("RM_IHPSG13_*", "sg13g2_IOPad*", "sg13g2_Corner", "sg13g2_Filler*", "bondpad_*")
+# SRAMs are dense and complete on Metal1 to Metal5. Metal fill keeps off
+# them whole, so their inside is never flattened. The pad ring is filled
+# around its own shapes like the rest, because Metal2 cannot reach its
+# minimum density in the core between the signal wires.
+DENSE_CELLS = ("RM_IHPSG13_*",)
 
 # name: drawing layers, filler layer, box width and height, clearance to
 # drawn shapes, and whether dense cells are kept off whole, then the gaps
@@ -32,18 +34,28 @@ METALS = {
 }
 DENSITY_CEILING = 0.57
 
+# Areas that the pad cells mark as no fill, their slits, and the TRANS marker
+NO_METAL_FILL = (160, 0)
+TRANS = (26, 0)
+
+# Second pass between the wires, where the recommended box does not fit:
+# 1 um squares, as the kit's own filler script draws, 0.6 um apart and 0.42
+# um clear of drawn metal.
+SMALL_BOX = 1.0
+SMALL_GAP = 0.6
+SMALL_CLEARANCE = 0.42
+
 # Front-end fill goes only where no cell stands, 1.1 um clear of every
 # instance. The cells and pads bring Activ near its minimum density but
-# little GatPoly, so a tile holds three GatPoly bars and one Activ square,
-# each 1.1 um clear of the other layer.
+# little GatPoly, so a tile holds one Activ square and a larger GatPoly
+# square, 1.1 um apart.
 FRONT_CLEARANCE = 1.1
 ACTIV = (1, 0)
 ACTIV_FILLER = (1, 22)
 GATPOLY = (5, 0)
 GATPOLY_FILLER = (5, 22)
-FRONT_TILE = (5.8, 13.2)
-FRONT_SHAPES = [(ACTIV_FILLER, (0.0, 8.7, 3.4, 12.1))] + \
-    [(GATPOLY_FILLER, (0.0, bottom, 5.0, bottom + 2.0)) for bottom in (0.0, 2.8, 5.6)]
+FRONT_TILE = (10.4, 5.6)
+FRONT_SHAPES = [(ACTIV_FILLER, (0.0, 0.0, 3.4, 3.4)), (GATPOLY_FILLER, (4.5, 0.0, 9.3, 4.8))]
 
 
 def um(value):
@@ -57,6 +69,15 @@ def density(layout, top, layers, area):
         if index is not None:
             region += db.Region(top.begin_shapes_rec(index))
     return region.merged().area() / area
+
+
+def marked(layout, top, layers):
+    region = db.Region()
+    for layer, datatype in layers:
+        index = layout.find_layer(layer, datatype)
+        if index is not None:
+            region += db.Region(top.begin_shapes_rec(index))
+    return region.merged()
 
 
 def fill_cell(layout, name, shapes):
@@ -115,6 +136,8 @@ def main():
         keepout = keepout.merged().sized(um(clearance))
         if skip_dense:
             keepout += dense.sized(um(clearance))
+        keepout += marked(layout, top, [(drawing[0][0], 23), (drawing[0][0], 24), NO_METAL_FILL])
+        keepout += marked(layout, top, [TRANS]).sized(um(1.0))
         free = frame - keepout
         box = db.Box(0, 0, um(width), um(height))
         cell = fill_cell(layout, f"linden_fill_{name}", [(filler, box)])
@@ -127,6 +150,14 @@ def main():
             for instance in list(top.each_inst()):
                 if instance.cell_index == cell.cell_index():
                     instance.delete()
+        if skip_dense and after < DENSITY_CEILING:
+            placed = db.Region(top.begin_shapes_rec(layout.layer(*filler)))
+            narrow = frame - (keepout.sized(um(SMALL_CLEARANCE - clearance)) + placed.sized(um(SMALL_GAP)))
+            small = db.Box(0, 0, um(SMALL_BOX), um(SMALL_BOX))
+            small_cell = fill_cell(layout, f"linden_fill_{name}_small", [(filler, small)])
+            top.fill_region(narrow, small_cell.cell_index(), small, db.Vector(um(SMALL_BOX + SMALL_GAP), 0),
+                            db.Vector(0, um(SMALL_BOX + SMALL_GAP)), db.Point(0, 0))
+            after = density(layout, top, drawing + [filler], chip_area)
         report.append((name, before, after))
 
     # Activ and GatPoly

@@ -3,10 +3,15 @@ include = "signoff/linden_rbb.limits.toml"
 design = "design.json"
 patience = 4
 
+# The final database is the ECO variant of the flow; -D variant=base judges the
+# routed database before the ECO.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/linden_rbb/results/ihp-sg13g2/linden_rbb/base/1_2_yosys.v"
-odb = "build/linden_rbb/results/ihp-sg13g2/linden_rbb/base/6_final.odb"
-gds = "build/linden_rbb/results/ihp-sg13g2/linden_rbb/base/6_final.gds"
+odb = "build/linden_rbb/results/ihp-sg13g2/linden_rbb/$variant/6_final.odb"
+gds = "build/linden_rbb/results/ihp-sg13g2/linden_rbb/$variant/6_final.gds"
 
 # Modes
 [[mode]]

@@ -1,10 +1,11 @@
 # Early leaves of the core clock tree padded with a buffer at a time.
 
-# The tree builder balances each gated tree on its own, and leaves near the
-# tap arrive well ahead of those in the capture channels and the corridor. A
-# leaf whose earliest register arrives more than the skew target before the
-# latest one gets a buffer in front of its registers, as long as its own
-# latest register stays ahead of the overall latest.
+# The tree builder balances each net on its own, so gated registers, SRAM
+# pins and the leaves near each branch end arrive well ahead of the far ones.
+# Every register and SRAM clock pin should arrive within the skew target of
+# the latest one. Subtrees that are early as a whole get buffers in front of
+# them, as high in the tree as possible, and no buffer may make a register
+# below it later than the latest one.
 set block [ord::get_db_block]
 set target $::env(CLOCK_SKEW_TARGET_NS)
 
