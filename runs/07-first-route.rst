@@ -76,4 +76,4 @@ detailed route violations       5,089 at 60%    0                0
 antenna violations              not run         0                0
 ==============================  ==============  ===============  ==============
 
-The ECO stage that follows is recorded in run 08.
+The full sign-off run on this database, and the ECO stage after it, are recorded in run 08.

@@ -3,7 +3,9 @@ Runs
 
 Every run that decided something, with its record. Slack is at the slow corner in the
 functional mode (setup WNS and TNS in ns), hold at the same corner before the clock tree
-unless the stage says otherwise; area is the placed standard-cell area. The mutant runs
+unless the stage says otherwise (from run 07 on, hold is the worst over all corners with
+extracted parasitics); area is the placed standard-cell area, and for run 08 the core's
+design area with its utilization. The mutant runs
 are recorded in ``03-mutants.rst``.
 
 ===  =====================  ==========  =========  ========  =======  ========  =====  ==========  ===============================
@@ -14,4 +16,6 @@ run  stage reached          commit      WNS        TNS       hold     overflow  
 04   detailed placement     6f0f708     +0.683     0.00      -0.34    n/a       n/a    0.95        ``04-placed-timing.rst``
 05   global placement, CI   fa99159     n/a        n/a       n/a      n/a       n/a    n/a         ``05-netlist-checks.rst``
 06   global routing         see record  +0.055     0.00      -0.646   0         n/a    n/a         ``06-clock-tree.rst``
+07   detailed routing       e642196     +0.17      0.00      -0.09    0         0      2.01 (63%)  ``07-first-route.rst``
+08   full sign-off, routed  0dbc434     -0.407     -3.268    -0.066   0         n/a    2.01 (63%)  ``08-first-signoff.rst``
 ===  =====================  ==========  =========  ========  =======  ========  =====  ==========  ===============================

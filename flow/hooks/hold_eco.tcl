@@ -179,8 +179,20 @@ if { [check_antennas] } {
 check_antennas -report_file $::env(ECO_REPORTS)/eco_antennas.log
 
 # Fillers and supplies
+# global_connect passes over dont_touch instances, which left every spare
+# gate and tie without supply connections in the routed database.
 filler_placement $::env(FILL_CELLS)
+set spares {}
+foreach inst [$block getInsts] {
+  if { [string match "spare_*" [$inst getName]] && [$inst isDoNotTouch] } {
+    lappend spares $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $spares {
+  $inst setDoNotTouch 1
+}
 check_placement
 
 file mkdir $eco

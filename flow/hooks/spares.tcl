@@ -170,6 +170,18 @@ for { set column 0 } { $column < $columns } { incr column } {
   }
 }
 
+# global_connect passes over dont_touch instances, so the spares' own marks
+# are lifted while it runs.
+set spares {}
+foreach inst [$block getInsts] {
+  if { [string match "spare_*" [$inst getName]] && [$inst isDoNotTouch] } {
+    lappend spares $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $spares {
+  $inst setDoNotTouch 1
+}
 utl::report [format "Spares: %d groups on a %dx%d grid, %.1f by %.1f um" $groups $columns $rows \
   [ord::dbu_to_microns [expr { round($step_x) }]] [ord::dbu_to_microns [expr { round($step_y) }]]]

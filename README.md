@@ -7,54 +7,69 @@ recovers the outbound frames of the strongest beam and hands them to a host over
 one chip in IHP SG13G2 at 120 MHz with 49 pads, eight SRAMs and about 37,600 logic cells,
 implemented flat as the single level `linden_rbb`.
 
-![placement at 16 lanes (run 02)](runs/placement.png)
+![routed chip, before the ECO stage (run 07)](runs/route.png)
 
 ## Targets and results
 
-Figures are from commit `4fcd27d` and the runs that `runs/index.rst` lists with their own
-commits. The chip has been taken through the clock tree and global routing, not yet through
-detailed routing, and the full sign-off has not been run.
+Figures are from commit `0dbc434` (the RTL frozen at `6f0f708`) and the runs that
+`runs/index.rst` lists. The chip has been routed clean and signed off once in full on the
+routed database before its ECO stage (run 08). It is not signed off: `signoff/pending` lists
+each miss with its figure.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at placement (slow corner, 5% OCV, 250 ps) | 8.333 ns, worst slack no worse than -0.42 ns | +0.683 ns, no failing endpoint | runs/04 |
-| setup after the tree and global routing, slow corner | 8.333 ns | +0.055 ns after repair | runs/06 |
-| hold after global routing | 0 ns | -0.646 ns, repair not converged | runs/06 |
+| core clock setup, slow corner, extracted, 5% OCV, 250 ps | 0 ns slack | -0.407 ns, 12 endpoints at cloned clock-gate enables | runs/08 |
+| hold, every mode and corner | 0 ns slack | -0.066 ns fast (7 endpoints), -0.012 ns typical (3) | runs/08 |
+| `spi_miso` output budget in `shift` | 0 ns slack | -0.611 ns | runs/08 |
 | pass time (`pass_cycles`) | at most 527 cycles | 512 | bench `workload` |
 | tracking latency (`track_latency_cycles`) | at most 12 cycles | 7 (12 by design at worst) | bench `workload` |
-| logic cells | about 33,000 (sign-off bar 66,000) | 37,562 at 16 lanes | runs/01, runs/04 |
-| starting core utilization, square die | 52% | 51.3%, 2,510 um die | runs/02 |
-| clock insertion delay / skew, slow corner | 3.5 ns / 0.6 ns | 3.186 ns / 0.516 ns (placement parasitics) | runs/06 |
-| spare groups within reach of every flop | 300 um | 221.1 um | runs/06 |
-| mutants caught | 26 of 30, 14 of 20 | 26 to 27, 18 | runs/03 |
-| coverage of lines / branches | 90% / 90% | 99.2% / 97.3% | CI |
-| static IR drop | 1.6% at the workload's power | not run yet | |
-| DRC, antenna, LVS | clean | not run yet | |
+| logic cells | about 33,000 (sign-off bar 66,000) | 37,562 at 16 lanes | runs/01, `doc/specification.rst` |
+| starting core utilization, square die | 52% | 51.3%, 2,510 um die, fixed at RTL freeze | `doc/specification.rst` |
+| clock insertion delay, slow corner | 3.5 ns | 2.993 ns (extracted) | runs/08 |
+| clock skew, slow corner | 0.6 ns | 0.648 ns (extracted), 0.505 ns on placement estimates | runs/08, runs/07 |
+| spare groups within reach of every flop | 300 um | 223.7 um | runs/08 |
+| supply pads, signal layers, keep-outs, chains | plan | pass (`scripts/check_floorplan.py`) | runs/08 |
+| mutants caught | 85% of 30, 70% of 20 | pass, 5 survivors listed below | runs/08 |
+| coverage of lines / branches | 90% / 90% | pass (99.2% / 97.3% in run 03) | runs/08, CI |
+| static IR drop | 1.6% at the workload's power | not measured: the check stopped on the spares' open supply pins | runs/08 |
+| detailed route, antennas (check_antennas) | clean | 0 violations, 0 antenna violations | runs/07, runs/08 |
+| LVS | clean | pass (SRAMs and pads as the kit's black boxes) | runs/08 |
+| DRC | clean | the kit's deck had not finished when these figures were taken | runs/08 |
+| slew, capacitance | Liberty's limits | 93 slew and 25 capacitance pins over | runs/08 |
 
 ## What is closed and what is open
 
 Closed: the specification and interface specification; the review of the plan
-(`doc/design_review.rst`), every finding covered by a named test; the full RTL at 16 lanes
-(the lane count that brought synthesis nearest its planned size); the bit-accurate model and
-the bench's vectors; unit benches of every unit against the model; the self-checking chip
-bench (eleven runs, all passing on the RTL), with mutants over both bars and coverage over
-90%; the floorplan, pad ring, power grid and scan through placement, held by
-`scripts/check_floorplan.py`; setup at placement within the period; crossings, structure,
-equivalence and gate-level simulation on the placed netlist (runs/05); the netlist
-simulations of scan shift, reset and MBIST on the placed netlist; the clock tree within its
-insertion and skew limits and the spare groups within reach.
+(`doc/design_review.rst`), every finding covered by a named test; the full RTL at 16 lanes,
+frozen at `6f0f708` with the outline that it fixes (`doc/specification.rst`, RTL freeze); the
+bit-accurate model and the bench's vectors; unit benches of every unit against the model;
+the self-checking chip bench (eleven runs, all passing on the RTL), with mutants over both
+bars and coverage over 90%, both in CI; the floorplan, pad ring, power grid and scan, held
+by `scripts/check_floorplan.py`; the clock tree, global routing without overflow, hold
+repair after it and detailed routing without a violation (runs/07); a full `signoff run` in
+all three modes on the routed database, in which the bench, gate-level simulation,
+equivalence, RTL match, crossings, structure, routing, antennas, power and LVS pass (runs/08);
+scan shift through all four chains, the four-state reset simulation and MBIST on the routed
+netlist; the hand-off views target `make views`.
 
-Open:
-- hold repair after global routing, detailed routing, antennas on the routed wires, fill
-  and the merged GDS with seal ring and metal fill;
-- the full sign-off run (`make signoff`): timing with extracted parasitics in every mode and
-  corner, the final netlist against the RTL, power and IR drop, DRC and LVS have not been
-  run;
-- the make target for the hand-off views (LEF, Liberty, netlist, SPEF);
-- RTL freeze, which waits for the first full sign-off run.
-
-The chip is not signed off. `signoff/pending` lists each item that a sign-off run has
-failed, with its figure; it is empty because no run has yet reached those checks.
+Open, each with its figure in `signoff/pending` and runs/08:
+- the ECO stage on the routed database (clock padding, slow edges, hold), which was stopped
+  before it wrote its database and has not been signed off; the views have been tried only on
+  the placed database;
+- setup at the cloned clock-gate enables (-0.407 ns), hold (-0.066 ns), slew and
+  capacitance at the capture SRAM inputs and on long enable nets;
+- the spares' supply pins, which `global_connect` left open (fixed in the scripts, not yet
+  rebuilt), and with them the IR drop check;
+- clock skew on routed wires (0.648 ns against 0.6 ns);
+- `shift` mode: `spi_miso`'s output budget and the port-register skew of the test clock
+  paths;
+- `spi_miso`'s pad load, 10.25 pF against its table's 10 pF;
+- five surviving mutants, which the bench does not catch though the bars pass:
+  `walk_search_end` inverted (`rtl/search_unit.sv`), `bist_read` inverted in a collar
+  (`rtl/mbist_collar.sv`), a FIFO pointer synchronizer stage without reset (`rtl/sync_bit.sv`),
+  `write_now` inverted (`rtl/tracking_loop.sv`) and bit 11 of `pass_interval` stuck at 0
+  (`rtl/search_unit.sv`); each needs a sharper test;
+- the stricter antenna deck of the kit, which has not been run.
 
 ## Building and testing
 
@@ -64,9 +79,14 @@ through global placement, the floorplan check and `signoff run --early` on the p
 database. `make scan-sim`, `make reset-sim` and `make mbist-sim` run the netlist
 simulations on the flow's latest database.
 
-`make signoff` rebuilds the chip from a clean checkout and runs the whole sign-off. Other
-targets: `make unit`, `make cases` (regenerates `tests/cases` from the model), `make place`,
-`make check-floorplan`.
+`make signoff` rebuilds the chip from a clean checkout to the final GDS (routing, the ECO
+stage, seal ring and metal fill), runs `signoff run signoff/linden_rbb.toml` and then the
+project's own checks on the final database: the floorplan check, `scripts/clock_report.tcl`
+(insertion delay and skew), `scripts/spare_distance.py`, and the scan shift, four-state reset
+and MBIST simulations. `make views` writes the hand-off views (GDS, LEF, Liberty at the slow
+and fast corners, netlists, SPEF and the SDC of each mode) into `build/linden_rbb/views`.
+Other targets: `make unit`, `make cases` (regenerates `tests/cases` from the model), `make
+place`, `make check-floorplan`, `make route`, `make gds`.
 
 The project needs these installed tools: `signoff` (the project's sign-off command), Yosys
 with `read_slang`, OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), Verilator, Icarus
