@@ -78,6 +78,10 @@ The project's own scripts on the same database:
    largest flop to spare distance 223.7 um (... to spare_2_0), limit 300.0 um
    PASS spare distance
    FLOORPLAN PASS: 0 items failed
+   SCAN PASS 6_final: chains of 2322, 2322, 2321, 2321 flops shift 512 bits each in 2321, 2322, 2321, 2321 cycles
+   RESET PASS 6_final: every control output known in 466 cycles from 4 cycles into reset, spi_miso released with spi_cs_n high, ID 4c524242
+   MBIST PASS 6_final: mbist_done after 20502 cycles and mbist_fail 0 with no fault
+   MBIST PASS 6_final: mbist_done after 20502 cycles and mbist_fail 1 with B_DOUT[21] of u_capture.u_bank2 stuck at 1
 
 The skew on routed wires is 0.14 ns wider than on placement estimates (0.505 ns in run 07).
 
@@ -94,5 +98,25 @@ none as well, but the run stopped in its last lines, because the script was edit
 ran (the spare supply fix above). It has been started again. No database after the ECO
 has been signed off yet.
 
-Not run or not judged: the kit's DRC deck result is listed below once it ends; the stricter
-antenna deck was not run; IR drop was not measured by sign-off (see above).
+DRC
+---
+
+The kit's decks ran on the merged GDS with seal ring and fill (``metal_fill.py`` took
+2,142 s and raised Metal2 from 16.1% to 35.4% and GatPoly from 10.9% to 14.3% of the die).
+The density deck took 2,362 s and found the fill short in two ways:
+
+.. code-block:: text
+
+   'GFil.g'   Global Density Violation
+   'M2Fil.h'  Local Density Window Violation   (1200,400;2000,1200) and three more
+   'M3Fil.h'  Local Density Window Violation   (1200,800;2000,1600), (1200,1200;2000,2000)
+   'M4Fil.h'  Local Density Window Violation   (1200,800;2000,1600)
+
+GatPoly is 14.3% against a minimum of 15%, and the 800 um windows over the dense logic east
+of the capture column have less than 25% of Metal2 to Metal4, where the wires leave little
+room for the 1 um fill squares. Five more of the decks had ended with no marker when these
+figures were taken; the largest ones (the maximal rule set with and without front end) had
+not, and their result is not recorded here.
+
+Not run or not judged: the stricter antenna deck was not run, and IR drop was not measured
+by sign-off (see above).

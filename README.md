@@ -34,7 +34,7 @@ each miss with its figure.
 | static IR drop | 1.6% at the workload's power | not measured: the check stopped on the spares' open supply pins | runs/08 |
 | detailed route, antennas (check_antennas) | clean | 0 violations, 0 antenna violations | runs/07, runs/08 |
 | LVS | clean | pass (SRAMs and pads as the kit's black boxes) | runs/08 |
-| DRC | clean | the kit's deck had not finished when these figures were taken | runs/08 |
+| DRC | clean | density fails (GatPoly 14.3% of 15%, seven 800 um windows under 25% on Metal2 to Metal4); five other decks clean, the two largest not finished | runs/08 |
 | slew, capacitance | Liberty's limits | 93 slew and 25 capacitance pins over | runs/08 |
 
 ## What is closed and what is open
@@ -64,11 +64,17 @@ Open, each with its figure in `signoff/pending` and runs/08:
 - `shift` mode: `spi_miso`'s output budget and the port-register skew of the test clock
   paths;
 - `spi_miso`'s pad load, 10.25 pF against its table's 10 pF;
-- five surviving mutants, which the bench does not catch though the bars pass:
-  `walk_search_end` inverted (`rtl/search_unit.sv`), `bist_read` inverted in a collar
-  (`rtl/mbist_collar.sv`), a FIFO pointer synchronizer stage without reset (`rtl/sync_bit.sv`),
-  `write_now` inverted (`rtl/tracking_loop.sv`) and bit 11 of `pass_interval` stuck at 0
-  (`rtl/search_unit.sv`); each needs a sharper test;
+- five mutants survive while both bars pass. Each was worked through from the RTL, and four
+  were also run on a mutated copy: `walk_search_end` inverted (`rtl/search_unit.sv`) toggles an even number
+  of times before it is read; bit 11 of `pass_interval` stuck at 0 cannot matter, since pass
+  starts are always 512 cycles apart; `write_now` inverted (`rtl/tracking_loop.sv`) writes
+  the same average a few cycles late; the unreset FIFO synchronizer stage
+  (`rtl/sync_bit.sv`) is flushed before the read side leaves reset; and `bist_read`
+  inverted in a port-A collar (`rtl/mbist_collar.sv`) shows only with a memory fault on
+  port A alone, such as a stuck address bit, which the chip bench cannot plant from the
+  pins. None of them changes what the pins show in a specified use;
+- metal fill: GatPoly and the 800 um windows over the logic miss the density deck's
+  minimums, and the two largest DRC decks had not ended when these figures were taken;
 - the stricter antenna deck of the kit, which has not been run.
 
 ## Building and testing
