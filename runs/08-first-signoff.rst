@@ -114,9 +114,21 @@ The density deck took 2,362 s and found the fill short in two ways:
 
 GatPoly is 14.3% against a minimum of 15%, and the 800 um windows over the dense logic east
 of the capture column have less than 25% of Metal2 to Metal4, where the wires leave little
-room for the 1 um fill squares. Five more of the decks had ended with no marker when these
-figures were taken; the largest ones (the maximal rule set with and without front end) had
-not, and their result is not recorded here.
+room for the 1 um fill squares.
+
+The back-end deck found 645 markers of the recommended rule Pad.fR, which asks for at least
+7 um of metal exit from a bond pad:
+
+.. code-block:: text
+
+   373 'Pad.fR_M2'   49 'Pad.fR_M3'   49 'Pad.fR_M4'   49 'Pad.fR_M5'   49 'Pad.fR_TM1'   76 'Pad.fR_TM2'
+   'Pad.fR_M3' polygon: (395,143;395,147;465,147;465,143)
+
+Each is a 70 um strip at the inner edge of a bond pad, where it meets its pad cell, on every
+one of the 49 pads, so it comes from how the pad ring is assembled rather than from the
+routing. The front-end, well and four further decks ended with no marker. The maximal rule
+set had run for 80 minutes and not ended when these figures were taken, and its result is not
+recorded here.
 
 Not run or not judged: the stricter antenna deck was not run, and IR drop was not measured
 by sign-off (see above).

@@ -34,7 +34,7 @@ each miss with its figure.
 | static IR drop | 1.6% at the workload's power | not measured: the check stopped on the spares' open supply pins | runs/08 |
 | detailed route, antennas (check_antennas) | clean | 0 violations, 0 antenna violations | runs/07, runs/08 |
 | LVS | clean | pass (SRAMs and pads as the kit's black boxes) | runs/08 |
-| DRC | clean | density fails (GatPoly 14.3% of 15%, seven 800 um windows under 25% on Metal2 to Metal4); five other decks clean, the two largest not finished | runs/08 |
+| DRC | clean | density fails (GatPoly 14.3% of 15%, seven 800 um windows under 25% on Metal2 to Metal4); 645 markers of the recommended pad-exit rule Pad.fR at the 49 bond pads; front-end and well decks clean; the maximal rule set not finished | runs/08 |
 | slew, capacitance | Liberty's limits | 93 slew and 25 capacitance pins over | runs/08 |
 
 ## What is closed and what is open
@@ -74,7 +74,8 @@ Open, each with its figure in `signoff/pending` and runs/08:
   port A alone, such as a stuck address bit, which the chip bench cannot plant from the
   pins. None of them changes what the pins show in a specified use;
 - metal fill: GatPoly and the 800 um windows over the logic miss the density deck's
-  minimums, and the two largest DRC decks had not ended when these figures were taken;
+  minimums; the recommended pad-exit rule (Pad.fR) flags every bond pad's joint with its pad
+  cell; the maximal DRC rule set had not ended when these figures were taken;
 - the stricter antenna deck of the kit, which has not been run.
 
 ## Building and testing
