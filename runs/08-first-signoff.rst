@@ -116,19 +116,26 @@ GatPoly is 14.3% against a minimum of 15%, and the 800 um windows over the dense
 of the capture column have less than 25% of Metal2 to Metal4, where the wires leave little
 room for the 1 um fill squares.
 
-The back-end deck found 645 markers of the recommended rule Pad.fR, which asks for at least
-7 um of metal exit from a bond pad:
+The DRC check ended after 6,990 s with 3 of its 7 items passed, and the four density rules
+as its only failures:
 
 .. code-block:: text
 
-   373 'Pad.fR_M2'   49 'Pad.fR_M3'   49 'Pad.fR_M4'   49 'Pad.fR_M5'   49 'Pad.fR_TM1'   76 'Pad.fR_TM2'
-   'Pad.fR_M3' polygon: (395,143;395,147;465,147;465,143)
+   FAIL  drc          3 of 7 items passed, 6990 s
+           fail rule/GFil.g: 1 of '5.9. GFil.g: Min. global GatPoly density [%]: 15.00.' at (1255.00, 1255.00) in linden_rbb
+           fail rule/M2Fil.h: 4 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio ... [%]: 25.00' at (1600.00, 800.00) ...
+           fail rule/M3Fil.h: 2 of '5.18. M3Fil.h: ...' at (1600.00, 1200.00), (1600.00, 1600.00)
+           fail rule/M4Fil.h: 1 of '5.18. M4Fil.h: ...' at (1600.00, 1200.00)
 
-Each is a 70 um strip at the inner edge of a bond pad, where it meets its pad cell, on every
-one of the 49 pads, so it comes from how the pad ring is assembled rather than from the
-routing. The front-end, well and four further decks ended with no marker. The maximal rule
-set had run for 80 minutes and not ended when these figures were taken, and its result is not
-recorded here.
+Its back-end report also holds 645 markers of the recommended rule Pad.fR (metal exit from
+a bond pad at least 7 um), a 70 um strip at the inner edge of each of the 49 bond pads where
+it meets its pad cell, which the check does not count as failures. The verdict of the run:
+
+.. code-block:: text
+
+   SIGNOFF FAIL linden_rbb (not signed off): 23 passed; failed: grid, ir, drc, slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+``record`` failed because ``runs/signoff.csv`` had no row yet; run 09 wrote it.
 
 Not run or not judged: the stricter antenna deck was not run, and IR drop was not measured
 by sign-off (see above).

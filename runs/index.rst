@@ -17,5 +17,6 @@ run  stage reached          commit      WNS        TNS       hold     overflow  
 05   global placement, CI   fa99159     n/a        n/a       n/a      n/a       n/a    n/a         ``05-netlist-checks.rst``
 06   global routing         see record  +0.055     0.00      -0.646   0         n/a    n/a         ``06-clock-tree.rst``
 07   detailed routing       e642196     +0.17      0.00      -0.09    0         0      2.01 (63%)  ``07-first-route.rst``
-08   full sign-off, routed  0dbc434     -0.407     -3.268    -0.066   0         653    2.01 (63%)  ``08-first-signoff.rst``
+08   full sign-off, routed  0dbc434     -0.407     -3.268    -0.066   0         8      2.01 (63%)  ``08-first-signoff.rst``
+09   ECO, partial sign-off  63f517c     -0.512     -1.438    -0.768   0         n/a    2.02 (63%)  ``09-eco.rst``
 ===  =====================  ==========  =========  ========  =======  ========  =====  ==========  ===============================

@@ -11,31 +11,32 @@ implemented flat as the single level `linden_rbb`.
 
 ## Targets and results
 
-Figures are from commit `0dbc434` (the RTL frozen at `6f0f708`) and the runs that
-`runs/index.rst` lists. The chip has been routed clean and signed off once in full on the
-routed database before its ECO stage (run 08). It is not signed off: `signoff/pending` lists
-each miss with its figure.
+Figures are from commits `0dbc434` and `63f517c` (the RTL frozen at `6f0f708`) and the runs
+that `runs/index.rst` lists. The chip has been routed clean and signed off once in full on the
+routed database before its ECO stage (run 08); the database after the ECO, which is the final
+one, has had a partial sign-off (run 09). Where the two differ, both are given as before /
+after the ECO. The chip is not signed off: `signoff/pending` lists each miss with its figure.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock setup, slow corner, extracted, 5% OCV, 250 ps | 0 ns slack | -0.407 ns, 12 endpoints at cloned clock-gate enables | runs/08 |
-| hold, every mode and corner | 0 ns slack | -0.066 ns fast (7 endpoints), -0.012 ns typical (3) | runs/08 |
-| `spi_miso` output budget in `shift` | 0 ns slack | -0.611 ns | runs/08 |
+| core clock setup, slow corner, extracted, 5% OCV, 250 ps | 0 ns slack | -0.407 / -0.512 ns in func, -0.407 / -1.692 ns in mbist | runs/08, runs/09 |
+| hold, every mode and corner | 0 ns slack | -0.066 / -0.768 ns | runs/08, runs/09 |
+| `spi_miso` output budget in `shift` | 0 ns slack | -0.611 / -0.919 ns | runs/08, runs/09 |
 | pass time (`pass_cycles`) | at most 527 cycles | 512 | bench `workload` |
 | tracking latency (`track_latency_cycles`) | at most 12 cycles | 7 (12 by design at worst) | bench `workload` |
 | logic cells | about 33,000 (sign-off bar 66,000) | 37,562 at 16 lanes | runs/01, `doc/specification.rst` |
 | starting core utilization, square die | 52% | 51.3%, 2,510 um die, fixed at RTL freeze | `doc/specification.rst` |
-| clock insertion delay, slow corner | 3.5 ns | 2.993 ns (extracted) | runs/08 |
-| clock skew, slow corner | 0.6 ns | 0.648 ns (extracted), 0.505 ns on placement estimates | runs/08, runs/07 |
+| clock insertion delay, slow corner | 3.5 ns | 2.993 / 3.051 ns (extracted) | runs/08, runs/09 |
+| clock skew, slow corner | 0.6 ns | 0.648 / 0.497 ns (extracted) | runs/08, runs/09 |
 | spare groups within reach of every flop | 300 um | 223.7 um | runs/08 |
 | supply pads, signal layers, keep-outs, chains | plan | pass (`scripts/check_floorplan.py`) | runs/08 |
 | mutants caught | 85% of 30, 70% of 20 | pass, 5 survivors listed below | runs/08 |
 | coverage of lines / branches | 90% / 90% | pass (99.2% / 97.3% in run 03) | runs/08, CI |
-| static IR drop | 1.6% at the workload's power | not measured: the check stopped on the spares' open supply pins | runs/08 |
-| detailed route, antennas (check_antennas) | clean | 0 violations, 0 antenna violations | runs/07, runs/08 |
+| static IR drop | 1.6% at the workload's power | could not run / 0.709% on VDD, 0.550% on VSS at 69.3 mW | runs/08, runs/09 |
+| detailed route, antennas (check_antennas) | clean | clean / one net at a ratio of 210 (limit 200) | runs/08, runs/09 |
 | LVS | clean | pass (SRAMs and pads as the kit's black boxes) | runs/08 |
-| DRC | clean | density fails (GatPoly 14.3% of 15%, seven 800 um windows under 25% on Metal2 to Metal4); 645 markers of the recommended pad-exit rule Pad.fR at the 49 bond pads; front-end and well decks clean; the maximal rule set not finished | runs/08 |
-| slew, capacitance | Liberty's limits | 93 slew and 25 capacitance pins over | runs/08 |
+| DRC | clean | only density fails (GatPoly 14.3% of 15%, seven 800 um windows under 25% on Metal2 to Metal4) | runs/08 |
+| slew, capacitance, fanout | Liberty's limits | 93 / 122 slew pins, 25 / 30 capacitance pins and 5 fanout pins over | runs/08, runs/09 |
 
 ## What is closed and what is open
 
@@ -52,18 +53,18 @@ equivalence, RTL match, crossings, structure, routing, antennas, power and LVS p
 scan shift through all four chains, the four-state reset simulation and MBIST on the routed
 netlist; the hand-off views target `make views`.
 
-Open, each with its figure in `signoff/pending` and runs/08:
-- the ECO stage on the routed database (clock padding, slow edges, hold), which was stopped
-  before it wrote its database and has not been signed off; the views have been tried only on
-  the placed database;
-- setup at the cloned clock-gate enables (-0.407 ns), hold (-0.066 ns), slew and
-  capacitance at the capture SRAM inputs and on long enable nets;
-- the spares' supply pins, which `global_connect` left open (fixed in the scripts, not yet
-  rebuilt), and with them the IR drop check;
-- clock skew on routed wires (0.648 ns against 0.6 ns);
+Open, each with its figure in `signoff/pending` and runs/08 and 09:
+- the ECO stage on the routed database: it fixed the spares' supplies (grid and IR drop now
+  pass) and the clock skew, but its reroute of 2,685 nets made hold (-0.768 ns at the capture
+  SRAMs' port-A inputs), setup in `mbist` (-1.692 ns) and slew worse; DRC, LVS and the logic
+  checks have not been run on its database, and `make views` has been tried only on the
+  placed database;
+- setup at the cloned clock-gate enables and capture paths, hold, slew, capacitance and
+  fanout;
 - `shift` mode: `spi_miso`'s output budget and the port-register skew of the test clock
   paths;
-- `spi_miso`'s pad load, 10.25 pF against its table's 10 pF;
+- `spi_miso`'s pad load, 10.24 pF against its table's 10 pF;
+- one antenna net after the ECO;
 - five mutants survive while both bars pass. Each was worked through from the RTL, and four
   were also run on a mutated copy: `walk_search_end` inverted (`rtl/search_unit.sv`) toggles an even number
   of times before it is read; bit 11 of `pass_interval` stuck at 0 cannot matter, since pass
@@ -74,8 +75,8 @@ Open, each with its figure in `signoff/pending` and runs/08:
   port A alone, such as a stuck address bit, which the chip bench cannot plant from the
   pins. None of them changes what the pins show in a specified use;
 - metal fill: GatPoly and the 800 um windows over the logic miss the density deck's
-  minimums; the recommended pad-exit rule (Pad.fR) flags every bond pad's joint with its pad
-  cell; the maximal DRC rule set had not ended when these figures were taken;
+  minimums, the only DRC failures; the recommended pad-exit rule (Pad.fR), which the check
+  does not count, also marks every bond pad's joint with its pad cell;
 - the stricter antenna deck of the kit, which has not been run.
 
 ## Building and testing
