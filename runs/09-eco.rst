@@ -67,3 +67,8 @@ The project's own scripts on this database: ``clock_report.tcl`` (extracted) gav
 
 and ``spare_distance.py`` 223.7 um (pass). The netlist simulations were not run on this
 database.
+
+The metal fill of this database's GDS took 1,335 s and gave the same densities as run 08
+(GatPoly 14.3%, Metal2 35.4%), so the density failures stand; the decks were not run on it.
+``make views`` then wrote every hand-off view from this database in 93 s (GDS 130 MB, LEF,
+both netlists, Liberty at the slow and fast corners, SPEF and the three mode SDC files).

@@ -51,14 +51,14 @@ repair after it and detailed routing without a violation (runs/07); a full `sign
 all three modes on the routed database, in which the bench, gate-level simulation,
 equivalence, RTL match, crossings, structure, routing, antennas, power and LVS pass (runs/08);
 scan shift through all four chains, the four-state reset simulation and MBIST on the routed
-netlist; the hand-off views target `make views`.
+netlist; the hand-off views target `make views`, which wrote every view from the final
+database in 93 s (run 09).
 
 Open, each with its figure in `signoff/pending` and runs/08 and 09:
 - the ECO stage on the routed database: it fixed the spares' supplies (grid and IR drop now
   pass) and the clock skew, but its reroute of 2,685 nets made hold (-0.768 ns at the capture
   SRAMs' port-A inputs), setup in `mbist` (-1.692 ns) and slew worse; DRC, LVS and the logic
-  checks have not been run on its database, and `make views` has been tried only on the
-  placed database;
+  checks have not been run on its database;
 - setup at the cloned clock-gate enables and capture paths, hold, slew, capacitance and
   fanout;
 - `shift` mode: `spi_miso`'s output budget and the port-register skew of the test clock
