@@ -9,7 +9,7 @@ PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK))
 
-.PHONY: synth floorplan place check-floorplan cts route gds
+.PHONY: synth floorplan place check-floorplan cts route eco gds
 
 synth:
 	$(ORFS) synth
@@ -49,13 +49,17 @@ ECO_OBJECTS = $(FLOW_WORK)/objects/ihp-sg13g2/linden_rbb/eco
 ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/linden_rbb/eco
 ECO_GDS = $(ECO_RESULTS)/6_final.gds
 
-gds: route
+eco: route
 	$(ORFS) $(abspath $(FLOW_WORK)/logs/ihp-sg13g2/linden_rbb/base/6_report.log)
 	BASE_RESULTS=$(abspath $(FLOW_RESULTS)) ECO_RESULTS=$(abspath $(ECO_RESULTS)) ECO_REPORTS=$(abspath $(ECO_REPORTS)) \
-	  HOLD_ECO_CELL=sg13g2_dlygate4sd1_1 HOLD_ECO_MARGIN_NS=0.05 HOLD_ECO_SETUP_NS=0.6 HOLD_ECO_SLEW_BUFFER=sg13g2_buf_4 \
+	  FLOW_HOME=$(FLOW_HOME) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  HOLD_ECO_CELL=sg13g2_dlygate4sd1_1 HOLD_ECO_MARGIN_NS=0.05 HOLD_ECO_SETUP_NS=0.6 HOLD_ECO_ROUNDS=2 \
+	  HOLD_ECO_MAX_FANOUT=8 HOLD_ECO_SLEW_MARGIN=10 \
 	  CLOCK_SKEW_TARGET_NS=0.45 CLOCK_PAD_BUFFERS="sg13g2_buf_8 sg13g2_buf_2" CLOCK_PAD_LIMIT=4 CLOCK_PAD_STEP_NS=0.1 NUM_CORES=8 \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
 	  openroad -exit -no_init -threads 8 flow/hooks/hold_eco.tcl
+
+gds: eco
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	mkdir -p $(ECO_OBJECTS)
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
