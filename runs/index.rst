@@ -6,17 +6,18 @@ functional mode (setup WNS and TNS in ns), hold at the same corner before the cl
 unless the stage says otherwise (from run 07 on, hold is the worst over all corners with
 extracted parasitics); area is the placed standard-cell area, and for run 08 the core's
 design area with its utilization. The mutant runs
-are recorded in ``03-mutants.rst``.
+are recorded in ``03-mutants.rst``. The DRC column counts the decks' markers (176k in run 10, see its record).
 
-===  =====================  ==========  =========  ========  =======  ========  =====  ==========  ===============================
-run  stage reached          commit      WNS        TNS       hold     overflow  DRC    area (mm2)  record
-===  =====================  ==========  =========  ========  =======  ========  =====  ==========  ===============================
-01   synthesis, 32/16 lanes ffa02f5     n/a        n/a       n/a      n/a       n/a    0.77 (16)   ``01-trial-synthesis.rst``
-02   detailed placement     191afe4     -1.116     -227.4    -0.51    n/a       n/a    0.91        ``02-first-placement.rst``
-04   detailed placement     6f0f708     +0.683     0.00      -0.34    n/a       n/a    0.95        ``04-placed-timing.rst``
-05   global placement, CI   fa99159     n/a        n/a       n/a      n/a       n/a    n/a         ``05-netlist-checks.rst``
-06   global routing         see record  +0.055     0.00      -0.646   0         n/a    n/a         ``06-clock-tree.rst``
-07   detailed routing       e642196     +0.17      0.00      -0.09    0         0      2.01 (63%)  ``07-first-route.rst``
-08   full sign-off, routed  0dbc434     -0.407     -3.268    -0.066   0         8      2.01 (63%)  ``08-first-signoff.rst``
-09   ECO, partial sign-off  63f517c     -0.512     -1.438    -0.768   0         n/a    2.02 (63%)  ``09-eco.rst``
-===  =====================  ==========  =========  ========  =======  ========  =====  ==========  ===============================
+===  ========================  ==========  =========  ========  =======  ========  =====  ==========  ===============================
+run  stage reached             commit      WNS        TNS       hold     overflow  DRC    area (mm2)  record
+===  ========================  ==========  =========  ========  =======  ========  =====  ==========  ===============================
+01   synthesis, 32/16 lanes    ffa02f5     n/a        n/a       n/a      n/a       n/a    0.77 (16)   ``01-trial-synthesis.rst``
+02   detailed placement        191afe4     -1.116     -227.4    -0.51    n/a       n/a    0.91        ``02-first-placement.rst``
+04   detailed placement        6f0f708     +0.683     0.00      -0.34    n/a       n/a    0.95        ``04-placed-timing.rst``
+05   global placement, CI      fa99159     n/a        n/a       n/a      n/a       n/a    n/a         ``05-netlist-checks.rst``
+06   global routing            see record  +0.055     0.00      -0.646   0         n/a    n/a         ``06-clock-tree.rst``
+07   detailed routing          e642196     +0.17      0.00      -0.09    0         0      2.01 (63%)  ``07-first-route.rst``
+08   full sign-off, routed     0dbc434     -0.407     -3.268    -0.066   0         8      2.01 (63%)  ``08-first-signoff.rst``
+09   ECO, partial sign-off     63f517c     -0.512     -1.438    -0.768   0         n/a    2.02 (63%)  ``09-eco.rst``
+10   ECO, full sign-off        ea74946     -1.225     -16.02    +0.046   0         176k   2.02 (63%)  ``10-final-signoff.rst``
+===  ========================  ==========  =========  ========  =======  ========  =====  ==========  ===============================
