@@ -15,5 +15,3 @@ source constraints/common.sdc
 # flop selects only while scan_en is 1, and scan_en is held at 0 above. The
 # paths keep the shift bound: the 40 ns cycle less the 10 ns budget.
 set_max_delay 30.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-# The chain that starts on the SPI tree crosses to spi_sck here, see above
-set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks spi_sck]

@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before any design work by reviewers who had only the requirements and
-the plan, and a second set of cases came from a later reading of both. Each finding below was
+the plan, and a second set of cases came from a later reading of both. The last table holds
+faults that the full sign-off of the routed chip showed. Each finding below was
 worked through on a concrete case. The fix is now part of the specification, and the last
 column names the test or run that covers it. Bench runs are named by their ``+test=`` argument
 (``tb/linden_rbb_tb.sv``); unit benches by their make target.
@@ -86,7 +87,8 @@ Plan review
      - At 15 pF the 16 mA pads break their Liberty limits (2.1 to 2.2 pF, 1.2 ns), and the
        tri-state pad's tables end at 10 pF.
      - medium
-     - 10 pF board load and 16 mA pads, with their PAD pins held to their tables' range.
+     - 10 pF board load and 16 mA pads, with their PAD pins held to their tables' range
+       (``spi_miso`` was later set to 9.75 pF, see F1).
      - sign-off ``electrical`` and ``sdc`` in ``func`` and ``mbist``
    * - R10
      - With 40 um halos on both faces, each 120 um capture channel kept 40 um of rows, half
@@ -203,3 +205,49 @@ Found while writing the specification
        sampled once at a transfer's first edge and first used at its eighth, so a transfer
        is taken or ignored whole.
      - bench ``reset_rst``, ``spi``; ``unit-host``
+
+Found in the full sign-off
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Run 10 saw 10.25 pF at the ``spi_miso`` pad against the end of the tri-state pad's
+       delay table at 10 pF. The 10 pF board load did not count the 0.25 pF that the pad adds
+       at its PAD pin, so the pad's delay was read past its table. The push-pull pads' tables
+       reach 15 pF, so no other output is affected.
+     - medium
+     - ``spi_miso`` is specified into 9.75 pF of trace and host input, in the constraints and
+       in the sign-off configuration's port load. The other outputs stay at 10 pF.
+     - sign-off ``electrical``, capacitance items, in the next full sign-off run
+   * - F2
+     - Run 10 timed every pin in ``shift`` as a tester pin strobed at 10 ns. ``spi_miso``, whose
+       register sits on the SPI tree behind the test mux, missed by 0.859 ns, and the
+       port-register skew was 1.805 ns against 1.2 ns, because port registers on the sample
+       and SPI trees arrive later than the core tree.
+     - medium
+     - The shift test program in the specification holds the static pins, drives
+       ``scan_in``, strobes ``scan_out`` and masks ``spi_miso``, ``irq``, ``frame_pulse``,
+       ``mbist_done`` and ``mbist_fail``, each with its reason. Every chain begins and ends
+       on a flop of the core clock tree.
+     - sign-off ``slack`` and ``clocks`` in ``shift``, in the next full sign-off run
+   * - F3
+     - Run 10 missed setup by 1.225 ns at the slow corner at the cloned clock gates of the
+       tracking unit's dump gate. Their enable was a function of ``slot_process``, the
+       channel enables and the slot registers, one net across the die to gates that sample
+       it early in the clock tree.
+     - high
+     - The RTL registers the enable one cycle earlier, in the wipe stage
+       (``slot_dump_enable``), so one register with no logic after it drives the gates. The
+       dump registers may then load once more than before when the host disables a channel
+       in that very cycle, which is harmless because ``dump_valid`` still follows the slot
+       stage and the loop unit reads the dump registers only when ``dump_valid`` is set.
+     - every bench run; ``unit-tracking``; slow-corner setup of the routed database before
+       the ECO, in the next run

@@ -2,79 +2,327 @@ Integration notes
 =================
 
 Linden-RBB is delivered as a complete chip: one flat level, ``linden_rbb``, with its pad ring,
-seal ring and metal fill. These notes are for the board and the host software, and for
-whoever takes the hand-off views into a package or a larger assembly.
+seal ring and metal fill. These notes are for the board and the host software, the tester,
+and whoever takes the hand-off views into a package or a larger assembly.
 
-Hand-off views
---------------
+Figures measured on the chip come from the last full sign-off run (run 10), on the final
+database after the ECO stage, unless another run is named. That database is not signed off,
+and the release run will replace every figure taken from run 10.
 
-``make views`` writes the hand-off views of the final database into
-``build/linden_rbb/views``:
+Pad ring
+--------
 
-======================  ============================================================
-file                    contents
-======================  ============================================================
-``linden_rbb.gds``      merged layout with pads, seal ring and metal fill
-``linden_rbb.lef``      abstract of the die, with each port's pin on its bond pad
-``linden_rbb.v``        final netlist with scan chains, spare cells and decap
-``linden_rbb_pg.v``     the same netlist with supply ports and connections
-``linden_rbb_slow.lib`` timing view at the slow corner (1.08 V, 125 C)
-``linden_rbb_fast.lib`` timing view at the fast corner (1.32 V, -40 C)
-``linden_rbb.spef``     parasitics extracted by the flow from the final database
-``linden_rbb_*.sdc``    constraints of the ``func``, ``shift`` and ``mbist`` modes
-======================  ============================================================
+The ring holds 49 pads: 30 signal pads, five ``VDD`` and five ``VSS`` core supply pads, and
+four ``IOVDD`` and five ``IOVSS`` pad ring supply pads. South and north run from west to east,
+east and west from south to north. Every pad sits on its own 70 um bond pad
+(``bondpad_70x70``), the four corners hold ``sg13g2_Corner`` cells, and I/O fillers separate
+every pair of pads, because the kit's supply pads break its rules where they abut another pad.
 
-Each timing view is written in an OpenROAD session of its own with only its corner's Liberty
-loaded. With both corners loaded, the fast view got the slow delays (11.95 ns from
-``smp_clk`` to ``frame_pulse`` against 6.00 ns), which would hide hold misses at the board.
-The timing views cover the functional mode only, so the scan and MBIST ports carry no arcs.
-Their output tables reach 15 pF, beyond the 10 pF at which the tri-state pad's own table
-ends. The extraction is one set of parasitics at the rules' typical values, the same set
-that the flow's final report uses.
+=====  =================  ==========================  =====  ===============  ========================
+south  pad                cell                        east   pad              cell
+=====  =================  ==========================  =====  ===============  ========================
+1      ``clk_core``       ``sg13g2_IOPadIn``          1      ``scan_out[0]``  ``sg13g2_IOPadOut16mA``
+2      ``rst_n``          ``sg13g2_IOPadIn``          2      ``scan_out[1]``  ``sg13g2_IOPadOut16mA``
+3      IOVSS              ``sg13g2_IOPadIOVss``       3      VDD              ``sg13g2_IOPadVdd``
+4      VDD                ``sg13g2_IOPadVdd``         4      ``scan_out[2]``  ``sg13g2_IOPadOut16mA``
+5      ``test_mode``      ``sg13g2_IOPadIn``          5      ``scan_out[3]``  ``sg13g2_IOPadOut16mA``
+6      ``scan_en``        ``sg13g2_IOPadIn``          6      IOVSS            ``sg13g2_IOPadIOVss``
+7      ``scan_in[0]``     ``sg13g2_IOPadIn``          7      ``mbist_en``     ``sg13g2_IOPadIn``
+8      ``scan_in[1]``     ``sg13g2_IOPadIn``          8      VSS              ``sg13g2_IOPadVss``
+9      VSS                ``sg13g2_IOPadVss``         9      ``mbist_done``   ``sg13g2_IOPadOut16mA``
+10     ``scan_in[2]``     ``sg13g2_IOPadIn``          10     ``mbist_fail``   ``sg13g2_IOPadOut16mA``
+11     ``scan_in[3]``     ``sg13g2_IOPadIn``          11     IOVDD            ``sg13g2_IOPadIOVdd``
+12     IOVDD              ``sg13g2_IOPadIOVdd``       12     IOVSS            ``sg13g2_IOPadIOVss``
+=====  =================  ==========================  =====  ===============  ========================
+
+=====  =================  ==========================  =====  ===============  ========================
+north  pad                cell                        west   pad              cell
+=====  =================  ==========================  =====  ===============  ========================
+1      IOVDD              ``sg13g2_IOPadIOVdd``       1      ``smp_i[0]``     ``sg13g2_IOPadIn``
+2      VSS                ``sg13g2_IOPadVss``         2      ``smp_i[1]``     ``sg13g2_IOPadIn``
+3      ``spi_sck``        ``sg13g2_IOPadIn``          3      ``smp_i[2]``     ``sg13g2_IOPadIn``
+4      ``spi_cs_n``       ``sg13g2_IOPadIn``          4      ``smp_i[3]``     ``sg13g2_IOPadIn``
+5      VDD                ``sg13g2_IOPadVdd``         5      ``smp_clk``      ``sg13g2_IOPadIn``
+6      ``spi_mosi``       ``sg13g2_IOPadIn``          6      ``smp_q[0]``     ``sg13g2_IOPadIn``
+7      ``spi_miso``       ``sg13g2_IOPadTriOut16mA``  7      ``smp_q[1]``     ``sg13g2_IOPadIn``
+8      IOVSS              ``sg13g2_IOPadIOVss``       8      ``smp_q[2]``     ``sg13g2_IOPadIn``
+9      ``irq``            ``sg13g2_IOPadOut16mA``     9      ``smp_q[3]``     ``sg13g2_IOPadIn``
+10     ``frame_pulse``    ``sg13g2_IOPadOut16mA``     10     VSS              ``sg13g2_IOPadVss``
+11     VDD                ``sg13g2_IOPadVdd``         11     VDD              ``sg13g2_IOPadVdd``
+12     VSS                ``sg13g2_IOPadVss``         12     IOVSS            ``sg13g2_IOPadIOVss``
+13     IOVDD              ``sg13g2_IOPadIOVdd``
+=====  =================  ==========================  =====  ===============  ========================
+
+The supply pads are spread over the four sides like this:
+
+======  ======================  =====  ====  =====  ====  =====
+supply  cell                    south  east  north  west  total
+======  ======================  =====  ====  =====  ====  =====
+VDD     ``sg13g2_IOPadVdd``     1      1     2      1     5
+VSS     ``sg13g2_IOPadVss``     1      1     2      1     5
+IOVDD   ``sg13g2_IOPadIOVdd``   1      1     2      0     4
+IOVSS   ``sg13g2_IOPadIOVss``   1      2     1      1     5
+======  ======================  =====  ====  =====  ====  =====
+
+The core runs at 1.2 V and the pad ring at 3.3 V. The sign-off corners run from 1.08 V at
+125 C (pads at 3.0 V) to 1.32 V at -40 C (pads at 3.6 V).
 
 Board
 -----
 
-The outputs are 16 mA pads and are specified into 10 pF. The input pads are specified with a
-1 ns transition. ``clk_core`` should come from a clean 120 MHz source with its own supply
-return near the south-west corner, where the pad sits. ``smp_clk`` and the sample bus come
-from the front-end on the west side, in the order of the pinout.
+=====================================================  ==================================================
+item                                                   figure
+=====================================================  ==================================================
+load on ``irq``, ``frame_pulse``, ``scan_out[3:0]``,   10 pF
+``mbist_done``, ``mbist_fail``
+load on ``spi_miso``                                   9.75 pF of trace and host input
+transition at every input                              1 ns
+=====================================================  ==================================================
 
-Power-up and reset
-------------------
+The push-pull pads' delay tables reach 15 pF, so 10 pF lies well inside them. The tri-state
+pad of ``spi_miso`` adds about 0.25 pF of its own at its PAD pin, and its tables end at 10 pF.
+With 9.75 pF on the board its total is 10.0 pF, the end of the table. A heavier MISO trace
+puts the pad outside its characterized range, so its delay is then unknown.
+
+==============  ================================  ==================================  ==================================
+clock           source                            frequency                           note
+==============  ================================  ==================================  ==================================
+``clk_core``    board oscillator, south-west      120 MHz (8.333 ns) in operation     clean source with its own supply
+                corner pad                        and MBIST, 25 MHz from the tester   return near the corner
+                                                  in scan shift
+``smp_clk``     forwarded by the front-end on     16.32 MHz (61.27 ns)                the sample bus follows it in the
+                the west side                                                         pinout order
+``spi_sck``     host                              up to 20 MHz (50 ns)                low between transfers (mode 0)
+==============  ================================  ==================================  ==================================
+
+The three clocks are asynchronous to each other, so no phase relation is needed on the board.
+
+At power-up the pins must be held as follows:
+
+=================================  ===============================================================
+pin                                at power-up and while ``rst_n`` is low
+=================================  ===============================================================
+``rst_n``                          low until the supplies are stable and both clocks run
+``clk_core``                       running at 120 MHz before ``rst_n`` rises
+``smp_clk``                        running before ``rst_n`` rises, because the sample domain
+                                   leaves reset only on its edges
+``spi_cs_n``                       high
+``spi_sck``                        low
+``spi_mosi``, ``smp_i``,           any level
+``smp_q``
+``test_mode``, ``scan_en``,        low, and tied low on the board unless a tester drives them
+``mbist_en``
+``scan_in[3:0]``                   any level, and tied low on the board unless a tester drives them
+=================================  ===============================================================
+
+In return the chip drives ``irq``, ``frame_pulse``, ``mbist_done`` and ``mbist_fail`` low,
+releases ``spi_miso`` while ``spi_cs_n`` is high, and shows on each ``scan_out`` pin the last
+flop of its chain, which is known from reset on. The four-state reset simulation on the
+final netlist of run 10 (``make reset-sim``) checked these outputs over 466 cycles from four
+cycles into reset and found none unknown.
+
+Reset
+-----
+
+The power-up sequence is:
 
 1. Apply the core and I/O supplies with ``rst_n`` low, and start ``clk_core`` and ``smp_clk``.
-2. Release ``rst_n`` with ``spi_cs_n`` high. The SPI port accepts its first command at the
-   next falling edge of ``spi_cs_n``.
-3. Read ``ID`` (0x00); it returns 0x4C524242.
+2. Release ``rst_n`` with ``spi_cs_n`` high. The SPI port ignores its pins until ``spi_cs_n``
+   has been high for 50 ns, counted from the later of the rises of ``rst_n`` and
+   ``spi_cs_n``, and accepts its first command at the next fall of ``spi_cs_n``.
+3. Read ``ID`` (0x00). It returns 0x4C524242.
 4. Program the code, search, tracking and frame registers, then ``IRQ_ENABLE`` and
    ``CONTROL.frame_enable``.
 
-``test_mode``, ``scan_en`` and ``mbist_en`` must be tied low on the board unless a tester
-drives them.
+The host can also reset one domain alone. The interface specification gives the full rules.
+What the host sees is:
+
+============================  ================================================  ================================================
+reset                         while it is applied                               after it ends
+============================  ================================================  ================================================
+``rst_n``                     the whole chip is in reset                        sample 0 is the value at the third rising edge
+                                                                                of ``smp_clk``, and the SPI port waits as in step 2
+``CONTROL.capture_reset``     acts at once, even with ``smp_clk`` stopped.      released two ``smp_clk`` edges after the bit is
+                              ``frozen`` falls and a running search stops as    cleared. Sample numbers and ``LIVE_COUNT`` start
+                              if aborted, with no interrupt. Registers,         again from 0, and a freeze completes only once
+                              tracking, frames, ``irq`` and ``frame_pulse``     8,192 new samples are in
+                              are left alone
+``CONTROL.datapath_reset``    search, tracking and frame units are held.        channels whose ``CH_CONTROL.enable`` is set
+                              Results and channel status read as their reset    re-arm at once and start by their ``CH_START``
+                              values, and the host's frame is lost. The FIFO    rule. A new search must be started
+                              keeps delivering and ``LIVE_COUNT`` counts on
+``spi_cs_n`` high             the SPI bit counter, shift register and command   the next transfer starts at the fall of
+                              decode are held and ``spi_miso`` is released.     ``spi_cs_n``. A partial word of a write is
+                              Requests on their way to the core are kept        discarded
+============================  ================================================  ================================================
+
+Neither ``capture_reset`` nor ``datapath_reset`` makes ``irq`` or ``frame_pulse`` move. After
+MBIST the chip must be reset with ``rst_n`` before functional use.
+
+Timing at the pins
+------------------
+
+The budgets are those of the interface specification and of the shift test program in the
+specification. The slack is the worst over the three corners, with extracted parasitics and
+5% OCV, as run 10 reported it. Setup includes recovery at asynchronous resets, and hold
+includes removal.
+
+Functional mode (``func``):
+
+==================================  ==============================================  =========  =========
+pins                                budget at the pin                               setup      hold
+==================================  ==============================================  =========  =========
+``smp_i``, ``smp_q``                valid 0 to 25 ns after ``smp_clk`` rises        +32.640    +0.162
+``spi_mosi``                        changes 0 to 20 ns after ``spi_sck`` rises      +26.634    +0.184
+``spi_cs_n``                        changes 0 to 20 ns after ``spi_sck`` rises      +4.133     +0.780
+``spi_miso``                        settles within the half cycle from the falling  +6.343     +0.908
+                                    edge of ``spi_sck``, less 10 ns
+``irq``, ``frame_pulse``            settle within the ``smp_clk`` cycle less 30 ns  +22.874    +2.535
+``scan_in[3:0]``                    changes 5 to 10 ns after ``clk_core`` rises     +17.850    +2.372
+``rst_n``                           asynchronous (bounded at one core period)       +5.505     none
+``scan_out``, ``mbist_done``,       static levels (bounded at one sample period)    +51.428    none
+``mbist_fail``
+==================================  ==============================================  =========  =========
+
+MBIST mode (``mbist``) keeps the SPI, ``scan_in`` and test output budgets of the functional
+mode, with the same slack except ``rst_n`` (+5.724 ns). The sample domain is held in reset
+and runs on ``clk_core``, so the sample bus and the event outputs are bounded by one sample
+period instead of their budgets:
+
+==================================  ==============================================  =========  =========
+pins                                budget at the pin                               setup      hold
+==================================  ==============================================  =========  =========
+``smp_i``, ``smp_q``                within one sample period, into registers held   +30.770    none
+                                    in reset
+``irq``, ``frame_pulse``            within one sample period                        +25.359    none
+==================================  ==============================================  =========  =========
+
+Scan shift mode (``shift``) times only the pins that the tester drives and strobes. Run 10
+came before that test program and timed every pin as a tester pin strobed at 10 ns. Its figures for ``scan_in`` and
+``scan_out`` stand, while the ``spi_miso`` miss (-0.859 ns) concerned a pin that the test
+program now masks. The chains' first and last flops move to the core clock tree in the next
+run, so these figures will change.
+
+==================================  ==============================================  =========  =========
+pins                                budget at the pin                               setup      hold
+==================================  ==============================================  =========  =========
+``scan_in[3:0]``                    changes 5 to 10 ns after ``clk_core`` rises     +10.719    +2.372
+``scan_out[3:0]``                   settles 10 ns before the next rising edge       +20.405    +2.900
+==================================  ==============================================  =========  =========
+
+Two port items also failed in run 10. The skew of the port registers in shift was 1.805 ns at
+the slow corner against the specification's 1.2 ns, and ``spi_miso``'s pad drove 10.25 pF
+against its table's 10 pF, with the 10 pF board load of that time.
+
+Test program
+------------
+
+**Scan.** Every flop is on one of four chains, from ``scan_in[3:0]`` to ``scan_out[3:0]``,
+with 2,322, 2,322, 2,321 and 2,321 flops (run 10, as traced from the final netlist). The
+tester shifts at 25 MHz on ``clk_core``, so one load of the chains takes about 2,322 cycles
+(93 us). The full test program is given in the specification, under Scan. In short, the
+tester holds these pins static for the whole shift:
+
+======================================================  =====
+pin                                                     level
+======================================================  =====
+``test_mode``, ``scan_en``, ``rst_n``, ``spi_cs_n``     1
+``mbist_en``, ``smp_clk``, ``spi_sck``, ``smp_i``,      0
+``smp_q``, ``spi_mosi``
+======================================================  =====
+
+It drives ``scan_in[3:0]`` in every cycle, changing 5 to 10 ns after each rising edge of
+``clk_core``, and strobes ``scan_out[3:0]`` 10 ns before the next rising edge. It masks
+``spi_miso``, ``irq``, ``frame_pulse``, ``mbist_done`` and ``mbist_fail``.
+
+``make scan-sim`` shows this on a netlist. It traces the chains from the netlist, resets the
+chip, then drives ``scan_in`` 8 ns after each rising edge and samples ``scan_out`` 10 ns
+before the next one, with the other pins held as above. It shifts 512 bits through each
+chain (walking one, walking zero and random bits) and compares every bit. On the final
+netlist of run 10 it printed:
+
+.. code-block:: text
+
+   SCAN PASS 6_final: chains of 2322, 2322, 2321, 2321 flops shift 512 bits each
+
+**Memory BIST.** After a reset with ``rst_n``, the tester keeps ``test_mode`` and ``scan_en``
+low and ``clk_core`` at 120 MHz, and raises ``mbist_en``. ``smp_clk`` and ``spi_sck`` may run
+meanwhile. The sequencer runs a March C- test over every SRAM port, as the specification
+describes. ``mbist_done`` rises when the test ends, and ``mbist_fail`` rises with it if any
+read differed. Both stay until ``mbist_en`` falls. On the final netlist of run 10 the test
+took 20,502 cycles from ``mbist_en`` to ``mbist_done``, about 171 us. The tester then drops
+``mbist_en`` and pulses ``rst_n`` before functional use.
+
+``make mbist-sim`` runs the test twice on a netlist with ``smp_clk`` running, once without a
+fault and once with bit 21 of port B's data output of capture SRAM 2 stuck at 1. It checks
+that ``mbist_done`` and ``mbist_fail`` stay low until the end and then hold their levels. On
+the final netlist of run 10:
+
+.. code-block:: text
+
+   MBIST PASS 6_final: mbist_done after 20502 cycles and mbist_fail 0 with no fault
+   MBIST PASS 6_final: mbist_done after 20502 cycles and mbist_fail 1 with B_DOUT[21] of u_capture.u_bank2 stuck at 1
 
 Host software
 -------------
 
-A typical acquisition goes like this. The host writes ``COMMAND.search_start``; the chip
+A typical acquisition goes like this. The host writes ``COMMAND.search_start``, and the chip
 freezes the ring as soon as it holds 8,192 samples and runs the search. On ``search_done``
 the host reads the result, computes the code phase at the ring's oldest sample
-(``FREEZE_COUNT - 8191``) as ``P0 + bin / 4`` chips, and derives the sample number at which the
-code next starts its chip 0. It writes that number to ``CH_START``, the Doppler word to
+(``FREEZE_COUNT - 8191``) as ``P0 + bin / 4`` chips, and derives the sample number at which
+the code next starts its chip 0. It writes that number to ``CH_START``, the Doppler word to
 ``CH_CARRIER`` and sets ``CH_CONTROL.enable`` with both loops. The channel starts at that
-sample. Frames then arrive with ``frame_ready``; the host reads ``FRAME_STATUS``, bursts the
+sample. Frames then arrive with ``frame_ready``. The host reads ``FRAME_STATUS``, bursts the
 frame out of ``FRAME_DATA`` and writes ``COMMAND.frame_release``.
 
 The sample numbers wrap after 2^32 samples (about 263 s). ``CH_START`` compares as a signed
 difference, so a start number up to 2^31 samples in the past starts the channel at once.
 
-Test
-----
+**Tracking latency.** From the cycle in which a sample is readable at the FIFO's head to the
+cycle in which channel 5's accumulators hold it, 7 cycles (58.3 ns) pass when the sample finds
+the rotation free, and at most 12 cycles (100 ns) when it waits behind the previous sample.
+The host calibrates this latency out of its ranging. ``TRACK_LATENCY`` reports the longest
+latency seen since reset. The chip bench's workload run measured 7 cycles (run 10), so no
+sample in that run waited behind another.
 
-Scan shift runs at 25 MHz on ``clk_core`` with ``test_mode`` and ``scan_en`` high: the clock
-muxes put every flop on ``clk_core``. There are four chains from ``scan_in[3:0]`` to
-``scan_out[3:0]``.
+Power
+-----
 
-Memory BIST runs with ``mbist_en`` high and ``clk_core`` running; ``smp_clk`` and ``spi_sck``
-may run meanwhile. ``mbist_done`` rises after about 20,500 cycles, with ``mbist_fail`` valid.
-Drop ``mbist_en`` and pulse ``rst_n`` before functional use.
+On the peak workload (a full search with all six channels tracking and frames streaming out
+over SPI, with the activity of the chip bench's workload run) the chip takes 69.24 mW
+(run 10). The specification allows a static drop of 2% per rail at 1.25 times that power,
+which is 1.6% at the workload's own power. The static IR drop at 69.24 mW was:
+
+====  ===========  =======
+rail  static drop  limit
+====  ===========  =======
+VDD   0.708%       1.6%
+VSS   0.550%       1.6%
+====  ===========  =======
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off views of the final database into
+``build/linden_rbb/views``. In run 10 it wrote them in about two minutes.
+
+=========================  ============================================================
+file                       contents
+=========================  ============================================================
+``linden_rbb.gds``         merged layout with pads, seal ring and metal fill
+``linden_rbb.lef``         abstract of the die, with each port's pin on its bond pad
+``linden_rbb.v``           final netlist with scan chains, spare cells and decap
+``linden_rbb_pg.v``        the same netlist with supply ports and connections
+``linden_rbb_slow.lib``    timing view at the slow corner (1.08 V, 125 C)
+``linden_rbb_fast.lib``    timing view at the fast corner (1.32 V, -40 C)
+``linden_rbb.spef``        parasitics extracted by the flow from the final database
+``linden_rbb_*.sdc``       constraints of the ``func``, ``shift`` and ``mbist`` modes
+=========================  ============================================================
+
+Each timing view is written in an OpenROAD session of its own with only its corner's Liberty
+loaded. With both corners loaded, the fast view got the slow delays, which would hide hold
+misses at the board. The timing views cover the functional mode only, so the scan and MBIST
+ports carry no arcs. Their output tables reach 15 pF, beyond the 10 pF at which the
+tri-state pad's own table ends, so the ``spi_miso`` load must be kept to its 9.75 pF by the
+board and not by the view. The extraction is one set of parasitics at the rules' typical
+values, the same set that the flow's final report uses.

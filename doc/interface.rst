@@ -3,7 +3,7 @@ Linden-RBB interface specification
 
 This is what the host, the front-end and the tester see of Linden-RBB: the pads, the SPI
 protocol, the registers and the behaviour around resets and conflicting requests. The
-function behind the registers is described in the specification (``doc/specification.rst``).
+function behind the registers is described in the specification.
 
 Pads
 ----
@@ -32,7 +32,10 @@ mbist_fail     out    sg13g2_IOPadOut16mA           BIST found a fault (valid wi
 =============  =====  ============================  ===================================================
 
 The core is supplied by five ``VDD`` and five ``VSS`` pads, the pad ring by four ``IOVDD`` and five
-``IOVSS`` pads. Outputs are specified into 10 pF and inputs with a 1 ns transition.
+``IOVSS`` pads. Inputs are specified with a 1 ns transition. The push-pull outputs are specified
+into 10 pF of board load. ``spi_miso`` is specified into 9.75 pF of trace and host input,
+because its tri-state pad adds about 0.25 pF of its own at the PAD pin and the pad's delay
+tables end at 10.0 pF.
 
 Port timing
 ~~~~~~~~~~~
@@ -46,9 +49,10 @@ SPI output              ``spi_miso`` is launched on the falling edge of ``spi_sc
                         the half cycle less 10 ns
 host events             ``irq``, ``frame_pulse`` change after the rising edge of ``smp_clk`` and settle
                         within the cycle less 30 ns
-scan shift              every input changes 5 to 10 ns after the rising edge of ``clk_core``, and
-                        every output settles within the 40 ns shift cycle less 10 ns; ``scan_in``
-                        keeps that window in the other modes
+scan shift              the tester drives ``scan_in``, strobes ``scan_out`` and holds or masks every
+                        other pin, as the shift test program in the specification (Scan) sets out
+scan inputs             ``scan_in`` changes 5 to 10 ns after the rising edge of ``clk_core`` in
+                        every mode
 static test inputs      ``test_mode``, ``mbist_en`` change only while the chip is idle or in reset;
                         ``mbist_done`` and ``mbist_fail`` are static levels
 ======================  ==========================================================================

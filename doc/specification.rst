@@ -10,7 +10,7 @@ pads, eight SRAMs and about 33,000 standard cells, signed off flat as the single
 
 This document is the plan: what each unit computes, exactly enough to build a bit-accurate
 model from it, and how the chip is clocked and laid out. The pins, the SPI protocol and the
-registers are in the interface specification (``doc/interface.rst``).
+registers are in the interface specification.
 
 Data flow
 ---------
@@ -431,12 +431,26 @@ side, so the floorplan did not move at the freeze.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ``6f0f708``, the last commit that changed ``rtl/``. Its synthesis
-gives 47,520 cells, of which 37,562 are logic cells (9,286 flops and 118 clock gates), 9,901
-buffers and ties, eight SRAMs and 49 pads, with 784,300 um2 of standard cells. The outline
-that this fixes is the one above: a 2,510 um square die and a 1,784.16 um square core whose
-south-west corner lies at (362.88, 362.88) um. A later RTL change needs a reason from a
-report, a review finding or a failing test, and is listed with it in the run records.
+The RTL was frozen at commit ``6f0f708``. Its synthesis gives 47,520 cells, of which 37,562
+are logic cells (9,286 flops and 118 clock gates), 9,901 buffers and ties, eight SRAMs and 49
+pads, with 784,300 um2 of standard cells. The outline that this fixes is the one above: a
+2,510 um square die and a 1,784.16 um square core whose south-west corner lies at (362.88,
+362.88) um. A later RTL change needs a reason from a report, a review finding or a failing
+test, and is listed with it here and in the run records.
+
+**Dump gate enable.** The full sign-off of run 10 missed setup by 1.225 ns at the slow corner
+at the cloned clock gates of the tracking unit's dump gate (``u_dump_gate``). Their enable was
+formed in the slot stage from ``slot_process``, the channel enables and the slot registers,
+and that one net ran across the die to gates that sample it early in the clock tree. The
+enable is now registered one cycle earlier, in the wipe stage, as ``slot_dump_enable``, so
+one register with no logic after it drives the gates. It sees the channel enable one cycle
+sooner than before. When the host clears a channel's enable in the very cycle of that
+channel's slot, the dump registers therefore load once more than they used to. That load is
+harmless, because ``dump_valid`` still follows the slot stage and the loop unit reads the
+dump registers only while ``dump_valid`` is set, so nothing at the pins changes. The change
+adds one flop, and the outline stays as fixed above. It is covered by the chip testbench and
+the tracking unit bench, and by the slow-corner setup of the routed database before the ECO
+in the next run.
 
 The SRAMs are placed from the data flow (coordinates from the core's south-west corner,
 in um):
@@ -463,10 +477,43 @@ Scan
 ----
 
 Every flop is a scan flop. Four chains run from ``scan_in[3:0]`` to ``scan_out[3:0]``, cut
-from one order into lengths that differ by one flop at most: falling-edge flops first, then
-the flops of each clock tree along a serpentine of 60 um bands, so that shift paths cross
-between trees only a few times. No chain ends on a synchronizer's first stage or on a flop
-whose reset is tied off.
+from one order into lengths that differ by one flop at most. The order puts the falling-edge
+flops first and then the flops of each clock tree along a serpentine of 60 um bands, so that
+shift paths cross between trees only a few times. Each chain begins and ends on a
+rising-edge flop of the core clock tree, which the flow moves to the chain's ends when it cuts
+the order. In shift the sample and SPI trees run on ``clk_core`` behind the test muxes and
+arrive later than the core tree, so this keeps the registers that meet ``scan_in`` and
+``scan_out`` on one tree. No chain ends on a synchronizer's first stage or on a flop whose
+reset is tied off.
+
+Shift test program
+~~~~~~~~~~~~~~~~~~
+
+The tester shifts at 25 MHz on ``clk_core`` (a 40 ns cycle). It sets the held pins before the
+first shift cycle and keeps them static until the last one. Only ``scan_in`` and ``scan_out``
+are timed, and the shift constraints follow this table.
+
+==========================  =======  ==============================================================
+pin                         tester   level, timing or reason
+==========================  =======  ==============================================================
+``test_mode``               held     1, so the clock muxes put the sample and SPI trees on
+                                     ``clk_core``
+``scan_en``                 held     1, so every flop takes its scan input
+``mbist_en``                held     0
+``rst_n``                   held     1 (in test mode every internal reset follows ``rst_n``)
+``smp_clk``, ``spi_sck``    held     0, since the test muxes take ``clk_core`` in their place
+``smp_i``, ``smp_q``,       held     0. They reach only functional data pins, which a flop
+``spi_mosi``                         ignores while ``scan_en`` is 1
+``spi_cs_n``                held     1, which keeps the ``spi_miso`` driver off
+``scan_in[3:0]``            driven   changes 5 to 10 ns after each rising edge of ``clk_core``
+``scan_out[3:0]``           strobed  10 ns before the next rising edge of ``clk_core``
+``spi_miso``                masked   not driven, since ``spi_cs_n`` is held high, and its register
+                                     is a chain member
+``irq``, ``frame_pulse``    masked   the event registers shift as chain members, so these pins
+                                     carry chain data and not events
+``mbist_done``,             masked   the MBIST controller's flops shift with the chains
+``mbist_fail``
+==========================  =======  ==============================================================
 
 Power
 -----

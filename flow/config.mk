@@ -98,6 +98,12 @@ export CLOCK_SLEW_LIMIT_NS = 0.14
 export CLOCK_SLEW_BUFFER = sg13g2_buf_8
 export CLOCK_SLEW_SPLIT_UM = 150
 
+# Repair margins
+# Sign-off judges slew and capacitance on its own extraction at the slow
+# corner, which reads a little above the flow's estimates.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+
 # Repair after the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOKS)/cts_repair.tcl
@@ -117,6 +123,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/route_prepare.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export ANTENNA_RATIO_MARGIN = 20
 export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/route_repair.tcl
 export PRE_DETAIL_ROUTE_TCL = $(HOOKS)/decap.tcl
 export DECAP_TARGET_PF = 800

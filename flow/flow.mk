@@ -40,24 +40,45 @@ route: cts
 	$(ORFS) route
 
 # Final layout
-# The base variant is routed and extracted, a round of ECO on its extracted
-# parasitics (clock skew, slow edges, hold) writes the eco variant, and the GDS is streamed from
-# the eco variant's final database. The seal ring spans the die, whose side
-# the floorplan log gives.
+# The base variant is routed and extracted, and the ECO (hold_eco.tcl) works on
+# it in rounds: the first repairs the spares' supplies, clock skew, the
+# electrical limits, setup and hold, later ones only hold. Each round's
+# database is extracted in a process of its own (eco_extract.tcl), and a
+# further round runs only while hold misses its target. A round whose log holds
+# EST-0027 (a repair on wire-load models) fails the stage. The last round is
+# the eco variant's 6_1_fill.odb, from which the GDS is streamed. The seal ring
+# spans the die, whose side the floorplan log gives.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/linden_rbb/eco
 ECO_OBJECTS = $(FLOW_WORK)/objects/ihp-sg13g2/linden_rbb/eco
 ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/linden_rbb/eco
+ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/linden_rbb/eco
 ECO_GDS = $(ECO_RESULTS)/6_final.gds
+ECO_ROUNDS = 3
+ECO_HOLD_TARGET_NS = 0.02
+ECO_ENV = FLOW_HOME=$(FLOW_HOME) ECO_REPORTS=$(abspath $(ECO_REPORTS)) ECO_SDC=$(abspath $(FLOW_RESULTS))/6_1_fill.sdc \
+  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+  HOLD_ECO_CELL=sg13g2_dlygate4sd1_1 HOLD_ECO_MARGIN_NS=0.06 HOLD_ECO_SETUP_NS=0.6 HOLD_ECO_SETUP_MARGIN_NS=0.1 \
+  HOLD_ECO_MAX_FANOUT=8 HOLD_ECO_SLEW_MARGIN=15 ECO_DIODE_LENGTH_UM=250 ANTENNA_RATIO_MARGIN=20 \
+  CLOCK_SKEW_TARGET_NS=0.45 CLOCK_PAD_BUFFERS="sg13g2_buf_8 sg13g2_buf_2" CLOCK_PAD_LIMIT=4 CLOCK_PAD_STEP_NS=0.1 NUM_CORES=8 \
+  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"
 
 eco: route
 	$(ORFS) $(abspath $(FLOW_WORK)/logs/ihp-sg13g2/linden_rbb/base/6_report.log)
-	BASE_RESULTS=$(abspath $(FLOW_RESULTS)) ECO_RESULTS=$(abspath $(ECO_RESULTS)) ECO_REPORTS=$(abspath $(ECO_REPORTS)) \
-	  FLOW_HOME=$(FLOW_HOME) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-	  HOLD_ECO_CELL=sg13g2_dlygate4sd1_1 HOLD_ECO_MARGIN_NS=0.05 HOLD_ECO_SETUP_NS=0.6 HOLD_ECO_ROUNDS=2 \
-	  HOLD_ECO_MAX_FANOUT=8 HOLD_ECO_SLEW_MARGIN=10 \
-	  CLOCK_SKEW_TARGET_NS=0.45 CLOCK_PAD_BUFFERS="sg13g2_buf_8 sg13g2_buf_2" CLOCK_PAD_LIMIT=4 CLOCK_PAD_STEP_NS=0.1 NUM_CORES=8 \
-	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
-	  openroad -exit -no_init -threads 8 flow/hooks/hold_eco.tcl
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	input=$(abspath $(FLOW_RESULTS))/6_final.odb; spef=$(abspath $(FLOW_RESULTS))/6_final.spef; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  output=$(abspath $(ECO_RESULTS))/eco_round_$$round.odb; \
+	  $(ECO_ENV) ECO_ROUND=$$round ECO_INPUT=$$input ECO_SPEF=$$spef ECO_OUTPUT=$$output \
+	    openroad -exit -no_init -threads 8 flow/hooks/hold_eco.tcl 2>&1 | tee $(ECO_LOGS)/eco_round_$$round.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	  ! grep -q EST-0027 $(ECO_LOGS)/eco_round_$$round.log || { echo "EST-0027 in ECO round $$round"; exit 1; }; \
+	  $(ECO_ENV) ECO_ROUND=$$round ECO_OUTPUT=$$output \
+	    openroad -exit -no_init -threads 8 flow/hooks/eco_extract.tcl 2>&1 | tee $(ECO_LOGS)/eco_extract_$$round.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	  input=$$output; spef=$${output%.odb}.spef; \
+	  awk '/^hold/ { exit !($$2 >= $(ECO_HOLD_TARGET_NS)) }' $${output%.odb}.slack && break; \
+	done; \
+	cp $$input $(ECO_RESULTS)/6_1_fill.odb; cp $${input%.odb}.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
 gds: eco
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc

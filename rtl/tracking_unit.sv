@@ -304,6 +304,21 @@ module tracking_unit
     slot_select <= wipe_select;
   end
 
+  // Dump gate enable, one cycle ahead
+  // The dump gate's copies are spread over the die and sample their enable early in the clock
+  // tree, so the enable comes straight from a register. It takes the channel enable in the wipe
+  // stage: if the host clears it in the slot cycle, the dump registers load once with dump_valid
+  // low, and nothing reads them then.
+  logic slot_dump_enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_dump_enable <= 1'b0;
+    end else begin
+      slot_dump_enable <= wipe_valid & wipe_process & ~start_now & (wipe_dump_count >= dump_last);
+    end
+  end
+
   always_ff @(posedge clk) begin
     slot_process  <= wipe_process;
     slot_start    <= start_now;
@@ -519,7 +534,7 @@ module tracking_unit
 
   clock_gate u_dump_gate (
     .clk         (clk),
-    .enable      (slot_dump),
+    .enable      (slot_dump_enable),
     .test_enable (scan_en),
     .gated_clk   (dump_clk)
   );

@@ -83,3 +83,8 @@ max = 527
 [[goal]]
 figure = "bench_track_latency_cycles"
 max = 12
+
+# Outline fixed at RTL freeze: a square die whose core starts at 52% utilization, 2,510 um on a side.
+[[goal]]
+figure = "die_area_um2"
+max = 6300100

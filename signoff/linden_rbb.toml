@@ -53,10 +53,14 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[timing.macro_pin]]
 name = ["u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_frame_pulse/pad", "u_pad_mbist_done/pad", "u_pad_mbist_fail/pad",
         "u_pad_scan_out_0/pad", "u_pad_scan_out_1/pad", "u_pad_scan_out_2/pad", "u_pad_scan_out_3/pad"]
-reason = "the specification's 10 pF board load lies above the 16 mA pads' Liberty max_capacitance; they are held to their delay tables, which reach 10 pF"
+reason = "the specification's board loads (10 pF, 9.75 pF on spi_miso) lie above the 16 mA pads' Liberty max_capacitance; they are held to their delay tables, which reach 10 pF on the tri-state pad"
 
 [[timing.port]]
-name = ["frame_pulse", "irq", "spi_miso", "mbist_done", "mbist_fail", "scan_out*"]
+name = ["spi_miso"]
+load_ff = 9750
+
+[[timing.port]]
+name = ["frame_pulse", "irq", "mbist_done", "mbist_fail", "scan_out*"]
 load_ff = 10000
 
 # Scan and test ports, from the interface specification's port timing
@@ -65,13 +69,14 @@ name = ["scan_in*"]
 modes = ["func", "mbist"]
 input_ns = [5.0, 10.0]
 
+# Shift: the tester drives scan_in, strobes scan_out and holds or masks the other pins
 [[timing.port]]
-name = ["rst_n", "mbist_en", "scan_in*", "smp_clk", "smp_i*", "smp_q*", "spi_sck", "spi_cs_n", "spi_mosi"]
+name = ["scan_in*"]
 modes = ["shift"]
 input_ns = [5.0, 10.0]
 
 [[timing.port]]
-name = ["frame_pulse", "irq", "spi_miso", "mbist_done", "mbist_fail", "scan_out*"]
+name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 10.0]
 

@@ -1,23 +1,20 @@
-# Routing ECO on the extracted parasitics of the routed chip: supplies of the
-# spare groups, clock skew, slew, capacitance and fanout, then hold. It reads
-# the base variant's final database and writes the eco variant's
-# 6_1_fill.odb, from which the flow makes the final reports and the GDS again.
+# One round of the routing ECO on the routed chip: supplies of the spare
+# groups, clock skew, slew, capacitance, fanout and setup in the first round,
+# hold in every round. It reads ECO_INPUT and its extracted ECO_SPEF and
+# writes ECO_OUTPUT, routed but not extracted: eco_extract.tcl extracts that
+# copy in a process of its own, since extract_parasitics in this session
+# dropped the router's minimum-area patches from the database written after
+# it (8,428 Metal2 violations in run 10).
 #
-# Every round changes only new and resized cells: the cells that stood before
-# are locked while the new ones are legalized, and only nets whose pins
-# changed or moved lose their wires. After each round the chip is routed and
-# extracted again, and the next round judges the new parasitics. A first
-# version moved every cell near a new one and routed 2,685 nets again; its
-# new nets had no parasitics in the session, so it saw hold met where
-# sign-off then found -0.768 ns.
+# Cells that stood before are locked while the new and resized ones are
+# legalized, and only nets whose pins changed or moved lose their wires.
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
-set base $::env(BASE_RESULTS)
-set eco $::env(ECO_RESULTS)
+set round $::env(ECO_ROUND)
 set reports $::env(ECO_REPORTS)
-file mkdir $eco $reports
+file mkdir [file dirname $::env(ECO_OUTPUT)] $reports
 
 # Design at both corners
 define_corners slow fast
@@ -29,16 +26,13 @@ foreach macro $macros {
   read_liberty -corner slow $srams/${macro}_slow_1p08V_125C.lib
   read_liberty -corner fast $srams/${macro}_fast_1p32V_m55C.lib
 }
-read_db $base/6_final.odb
-read_sdc $base/6_1_fill.sdc
+read_db $::env(ECO_INPUT)
+read_sdc $::env(ECO_SDC)
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
-read_spef -corner slow $base/6_final.spef
-read_spef -corner fast $base/6_final.spef
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
-# Extraction after each round uses the platform's rules, as the flow's final
-# report does.
-define_process_corner -ext_model_index 0 X
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
@@ -46,7 +40,7 @@ set block [ord::get_db_block]
 proc ::eco_report { title } {
   utl::report "$title: worst hold [format %.3f [worst_slack -min]] ns, worst setup [format %.3f [worst_slack -max]] ns"
 }
-::eco_report "ECO start"
+::eco_report "ECO round $round start"
 
 # Plain fillers go and come back at the end; decap stays.
 foreach inst [$block getInsts] {
@@ -55,102 +49,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-# State of the database before a round: pins of each net, place, master and
-# placement status of each cell.
-proc ::eco_snapshot { } {
-  set block [ord::get_db_block]
-  set ::eco_pins [dict create]
-  foreach net [$block getNets] {
-    if { ![$net isSpecial] } {
-      dict set ::eco_pins [$net getName] [llength [$net getITerms]]
-    }
-  }
-  set ::eco_cells [dict create]
-  foreach inst [$block getInsts] {
-    dict set ::eco_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+# State before the edits: pins of each net, place, master and placement
+# status of each cell
+set net_pins [dict create]
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    dict set net_pins [$net getName] [llength [$net getITerms]]
   }
 }
-
-# Legalizes the new and resized cells with all others locked, then takes the
-# wires off every net whose pins changed or moved.
-proc ::eco_place_and_unroute { } {
-  set block [ord::get_db_block]
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { ![dict exists $::eco_cells $name] } {
-      continue
-    }
-    lassign [dict get $::eco_cells $name] location master status
-    if { $master == [[$inst getMaster] getName] && ![$inst isFixed] } {
-      $inst setPlacementStatus LOCKED
-      lappend locked [list $inst $status]
-    }
-  }
-  detailed_placement
-  foreach entry $locked {
-    lassign $entry inst status
-    $inst setPlacementStatus $status
-  }
-  set moved 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [dict exists $::eco_cells $name] && [lindex [dict get $::eco_cells $name] 0] != [$inst getLocation] } {
-      incr moved
-    }
-  }
-  set rerouted 0
-  foreach net [$block getNets] {
-    if { [$net isSpecial] || [$net getWire] == "NULL" } {
-      continue
-    }
-    set changed [expr { ![dict exists $::eco_pins [$net getName]]
-                        || [dict get $::eco_pins [$net getName]] != [llength [$net getITerms]] }]
-    if { !$changed } {
-      foreach iterm [$net getITerms] {
-        set name [[$iterm getInst] getName]
-        if { ![dict exists $::eco_cells $name]
-             || [lindex [dict get $::eco_cells $name] 0] != [[$iterm getInst] getLocation]
-             || [lindex [dict get $::eco_cells $name] 1] != [[[$iterm getInst] getMaster] getName] } {
-          set changed 1
-          break
-        }
-      }
-    }
-    if { $changed } {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
-  utl::report "ECO placement: $moved cells of before moved, $rerouted nets to route again"
-  return $rerouted
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
-
-# Detailed routing, antenna repair until clean (at most three rounds), and a
-# new extraction that the next round reads at both corners.
-proc ::eco_route { round } {
-  set reports $::env(ECO_REPORTS)
-  detailed_route -output_drc $reports/eco_route_${round}_drc.rpt -verbose 1
-  for { set pass 1 } { $pass <= 3 && [check_antennas] } { incr pass } {
-    utl::report "ECO round $round: antenna repair $pass"
-    global_route -start_incremental
-    repair_antennas
-    global_route -end_incremental
-    detailed_route -output_drc $reports/eco_route_${round}_drc.rpt -verbose 1
-  }
-  check_antennas -report_file $reports/eco_antennas_$round.log
-  set spef $reports/eco_$round.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-  ::eco_report "ECO round $round routed and extracted"
-  # A database after each round, so that a later round can start from it
-  write_db $::env(ECO_RESULTS)/eco_round_$round.odb
-}
-
-# Round 1: supplies, clock skew, slew, capacitance and fanout
-::eco_snapshot
 global_route -start_incremental
 
 # global_connect passes over dont_touch instances, which left every spare
@@ -170,70 +80,160 @@ proc ::eco_connect { } {
 }
 ::eco_connect
 
-# The leaves were balanced on placement estimates, and the routed tree came
-# out 0.1 to 0.2 ns wider. The same padding runs again on the extracted
-# arrivals.
-source [file join [file dirname [info script]] clock_balance.tcl]
+if { $round == 1 } {
+  # The leaves were balanced on placement estimates, and the routed tree came
+  # out 0.1 to 0.2 ns wider. The same padding runs again on the extracted
+  # arrivals.
+  source [file join [file dirname [info script]] clock_balance.tcl]
 
-# The enable of a cloned clock gate runs to every copy (4.66 ns at the slow
-# corner), some SRAM inputs cross their channel, and a few of the flow's
-# repair buffers drive more than eight loads.
-set_max_fanout $::env(HOLD_ECO_MAX_FANOUT) [current_design]
-repair_design -slew_margin $::env(HOLD_ECO_SLEW_MARGIN) -cap_margin $::env(HOLD_ECO_SLEW_MARGIN)
-::eco_report "ECO round 1 edited"
-::eco_place_and_unroute
-global_route -end_incremental
-::eco_route 1
+  # Electrical limits and setup
+  # The resizer estimates its own parasitics and cannot use the SPEF: on it,
+  # repair_design fell back to wire-load models (EST-0027) and chained the
+  # smallest buffer on a long enable net. It therefore works on placement
+  # estimates of every net, and the stage fails on an EST-0027 line.
+  estimate_parasitics -placement
+  set_max_fanout $::env(HOLD_ECO_MAX_FANOUT) [current_design]
+  repair_design -slew_margin $::env(HOLD_ECO_SLEW_MARGIN) -cap_margin $::env(HOLD_ECO_SLEW_MARGIN)
+  repair_timing -setup -setup_margin $::env(HOLD_ECO_SETUP_MARGIN_NS) -skip_pin_swap
+  ::eco_report "ECO round $round repaired on estimates"
+}
 
-# Hold rounds
+# Hold
 # A delay cell goes in front of each endpoint that misses hold, up to four
 # deep, as long as the endpoint keeps its setup slack. The resizer's own hold
 # repair legalized the whole chip after every buffer here and could not
-# finish. A new net has no parasitics until it is routed, so each round is
-# routed and extracted before the next one judges it.
+# finish. The first round judges hold on the estimates of its repairs, later
+# rounds on the extraction of the round before; each new net is a few
+# microns long.
 set delay_master $::env(HOLD_ECO_CELL)
 set target $::env(HOLD_ECO_MARGIN_NS)
-set ::hold_inserted 0
-for { set round 2 } { $round < 2 + $::env(HOLD_ECO_ROUNDS) } { incr round } {
-  ::eco_snapshot
-  global_route -start_incremental
-  set before $::hold_inserted
-  foreach pass {1 2 3 4} {
-    set endpoints {}
-    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $target] {
-      lappend endpoints [get_full_name [[$path_end path] pin]]
-    }
-    set added 0
-    foreach endpoint [lsort -unique $endpoints] {
-      set pin [get_pins $endpoint]
-      if { [get_property $pin slack_max] < $::env(HOLD_ECO_SETUP_NS) } {
-        continue
-      }
-      insert_buffer -buffer_cell $delay_master -load_pins [list $pin] -buffer_name hold_eco_$::hold_inserted \
-        -net_name hold_eco_${::hold_inserted}_net
-      incr ::hold_inserted
-      incr added
-    }
-    if { $added == 0 } {
-      break
-    }
+set inserted 0
+foreach pass {1 2 3 4} {
+  set endpoints {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $target] {
+    lappend endpoints [get_full_name [[$path_end path] pin]]
   }
-  utl::report "ECO round $round: [expr { $::hold_inserted - $before }] delay cells"
-  if { $::hold_inserted == $before } {
-    global_route -end_incremental
+  set added 0
+  foreach endpoint [lsort -unique $endpoints] {
+    set pin [get_pins $endpoint]
+    if { [get_property $pin slack_max] < $::env(HOLD_ECO_SETUP_NS) } {
+      continue
+    }
+    insert_buffer -buffer_cell $delay_master -load_pins [list $pin] -buffer_name hold_eco_${round}_$inserted \
+      -net_name hold_eco_${round}_${inserted}_net
+    incr inserted
+    incr added
+  }
+  if { $added == 0 } {
     break
   }
-  ::eco_place_and_unroute
-  global_route -end_incremental
-  ::eco_route $round
+  if { $round == 1 } {
+    estimate_parasitics -placement
+  }
 }
+utl::report "ECO round $round: $inserted delay cells"
+::eco_report "ECO round $round edited"
+
+# Diodes on long new nets
+# Routed after everything else, the ECO's long nets broke the antenna rule on
+# 32 of 159 nets in a trial on run 10's database, and each repair costs
+# another detailed route of the chip. Every input on a changed net longer
+# than ECO_DIODE_LENGTH_UM gets a diode beside it now.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_length [ord::microns_to_dbu $::env(ECO_DIODE_LENGTH_UM)]
+set diodes 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} } {
+    continue
+  }
+  if { [dict exists $net_pins [$net getName]] && [dict get $net_pins [$net getName]] == [llength [$net getITerms]] } {
+    continue
+  }
+  set box [$net getTermBBox]
+  if { [$box dx] + [$box dy] < $diode_length } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] == "sg13g2_antennanp" } {
+      continue
+    }
+    set inst [odb::dbInst_create $block $diode "eco_antenna_${round}_$diodes"]
+    lassign [[$iterm getInst] getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    incr diodes
+  }
+}
+global_connect
+utl::report "ECO round $round: $diodes diodes on long changed nets"
+
+# Legalize the new and resized cells with all others locked, then take the
+# wires off every net whose pins changed or moved.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $cells $name] } {
+    continue
+  }
+  lassign [dict get $cells $name] location master status
+  if { $master == [[$inst getMaster] getName] && ![$inst isFixed] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked [list $inst $status]
+  }
+}
+detailed_placement
+foreach entry $locked {
+  lassign $entry inst status
+  $inst setPlacementStatus $status
+}
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $cells $name] && [lindex [dict get $cells $name] 0] != [$inst getLocation] } {
+    incr moved
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getWire] == "NULL" } {
+    continue
+  }
+  set changed [expr { ![dict exists $net_pins [$net getName]]
+                      || [dict get $net_pins [$net getName]] != [llength [$net getITerms]] }]
+  if { !$changed } {
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      if { ![dict exists $cells $name]
+           || [lindex [dict get $cells $name] 0] != [[$iterm getInst] getLocation]
+           || [lindex [dict get $cells $name] 1] != [[[$iterm getInst] getMaster] getName] } {
+        set changed 1
+        break
+      }
+    }
+  }
+  if { $changed } {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+utl::report "ECO round $round placement: $moved cells of before moved, $rerouted nets to route again"
+global_route -end_incremental
+
+# Detailed routing, then antenna repair until clean, at most three times
+detailed_route -output_drc $reports/eco_route_${round}_drc.rpt -verbose 1
+for { set pass 1 } { $pass <= 3 && [check_antennas] } { incr pass } {
+  utl::report "ECO round $round: antenna repair $pass"
+  global_route -start_incremental
+  repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_route_${round}_drc.rpt -verbose 1
+}
+check_antennas -report_file $reports/eco_antennas_$round.log
 
 # Fillers and supplies
 filler_placement $::env(FILL_CELLS)
 ::eco_connect
 check_placement
-::eco_report "ECO end"
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
-
-write_db $eco/6_1_fill.odb
-write_sdc -no_timestamp $eco/6_1_fill.sdc
+write_db $::env(ECO_OUTPUT)
+write_sdc -no_timestamp [file rootname $::env(ECO_OUTPUT)].sdc

@@ -27,10 +27,23 @@ repair_timing_helper -hold
 detailed_placement
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_post_route_repair.rpt
 
+# Long nets once more
+# Hold buffers in front of the SRAMs drive nets across their channels, and
+# those broke the SRAM pins' slew limits (B_BIST_ADDR[7] at 1.02 ns against
+# 0.6 ns in run 10). The routed estimates of this global route judge them.
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
 # Antennas
 # The flow's own antenna repair is skipped, because the repairs above fail
-# on the parasitics of the nets it has changed. It runs here, after them.
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+# on the parasitics of the nets it has changed. It runs here, after them,
+# with a margin on the ratio: without one, detailed routing still found 33
+# violations, and the flow's three rounds of repair after it each routed the
+# chip again (55 minutes of the 2 h 03 min route stage in run 10).
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 

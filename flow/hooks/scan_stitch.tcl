@@ -120,6 +120,17 @@ set flops [lsort -index 2 -integer $flops]
 set flops [lsort -index 1 $flops]
 set flops [lsort -index 0 -integer $flops]
 
+# Chain ends on the core tree
+# In shift the sample and SPI trees run on clk_core behind the test muxes and
+# arrive later than the core tree, so the registers that meet scan_in and
+# scan_out are taken from the core tree, which keeps the port registers on one
+# tree.
+set core_root [[[::pad_net $block clk_core p2c] getInst] getName]
+
+proc ::core_member { member root } {
+  return [expr { [lindex $member 0] && [lindex $member 1] eq $root }]
+}
+
 # Chains
 set total [llength $flops]
 set start 0
@@ -128,12 +139,28 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set members [lrange $flops $start [expr { $start + $length - 1 }]]
   incr start $length
 
-  # End on a flop that is no synchronizer stage and has a reset, taking a
-  # rising-edge one from further up the chain if needed.
-  if { [lindex $members end 5] || [lindex $members end 6] } {
+  # Begin on a core flop, moving the first one of the chain to the front.
+  if { ![::core_member [lindex $members 0] $core_root] } {
+    set first -1
+    for { set index 1 } { $index < $length } { incr index } {
+      if { [::core_member [lindex $members $index] $core_root] } {
+        set first $index
+        break
+      }
+    }
+    if { $first < 0 } {
+      utl::error FLW 934 "Chain $chain has no core flop to begin on"
+    }
+    set head [lindex $members $first]
+    set members [linsert [lreplace $members $first $first] 0 $head]
+  }
+
+  # End on a core flop that is no synchronizer stage and has a reset, taking
+  # one from further up the chain if needed.
+  if { [lindex $members end 5] || [lindex $members end 6] || ![::core_member [lindex $members end] $core_root] } {
     set swap -1
-    for { set index [expr { $length - 2 }] } { $index >= 0 } { incr index -1 } {
-      if { ![lindex $members $index 5] && ![lindex $members $index 6] && [lindex $members $index 0] } {
+    for { set index [expr { $length - 2 }] } { $index >= 1 } { incr index -1 } {
+      if { ![lindex $members $index 5] && ![lindex $members $index 6] && [::core_member [lindex $members $index] $core_root] } {
         set swap $index
         break
       }

@@ -60,6 +60,7 @@ unit-infra-lint: $(INFRA_WAIVERS)
 
 # Sample input, capture ring and FIFO
 $(INFRA_BUILD)/capture/Vcapture_path_tb: $(INFRA_RTL) tests/unit/capture_path_tb.sv
+	mkdir -p $(INFRA_BUILD)
 	$(INFRA_VERILATOR) --top-module capture_path_tb --Mdir $(INFRA_BUILD)/capture \
 	  $(INFRA_RTL) $(INFRA_MODELS) tests/unit/capture_path_tb.sv > $(INFRA_BUILD)/capture_build.log 2>&1 \
 	  || (tail -30 $(INFRA_BUILD)/capture_build.log; false)
@@ -68,14 +69,16 @@ unit-infra-capture: $(INFRA_BUILD)/capture/Vcapture_path_tb
 	$< +verilator+seed+7 > $(INFRA_BUILD)/capture_path.log 2>&1; status=$$?; \
 	  cat $(INFRA_BUILD)/capture_path.log; exit $$status
 
-# MBIST on good memories, then with one stuck bit in each kind of memory
+# MBIST on good memories, then with one stuck bit in each kind of memory and
+# with a port-A read fault in the two-port memory
 $(INFRA_BUILD)/mbist/Vmbist_tb: $(INFRA_RTL) tests/unit/mbist_tb.sv
+	mkdir -p $(INFRA_BUILD)
 	$(INFRA_VERILATOR) --top-module mbist_tb --Mdir $(INFRA_BUILD)/mbist \
 	  $(INFRA_RTL) $(INFRA_MODELS) tests/unit/mbist_tb.sv > $(INFRA_BUILD)/mbist_build.log 2>&1 \
 	  || (tail -30 $(INFRA_BUILD)/mbist_build.log; false)
 
 unit-infra-mbist: $(INFRA_BUILD)/mbist/Vmbist_tb
-	for fault in 0 1 2 3; do \
+	for fault in 0 1 2 3 4; do \
 	  $< +fault=$$fault > $(INFRA_BUILD)/mbist_fault$$fault.log 2>&1; status=$$?; \
 	  cat $(INFRA_BUILD)/mbist_fault$$fault.log; \
 	  if [ $$status -ne 0 ]; then exit $$status; fi; \

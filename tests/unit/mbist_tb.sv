@@ -1,6 +1,7 @@
 // Unit bench of the SRAM wrappers and the memory BIST on the kit's SRAM models
 // +fault=0 runs on good memories; 1, 2 and 3 hold one bit of the two-port,
-// the 512-word and the 256-word memory stuck, and BIST must then fail.
+// the 512-word and the 256-word memory stuck, and 4 breaks one bit of the
+// two-port memory's port-A reads alone. BIST must fail on every fault.
 `timescale 1ns / 1ps
 
 module mbist_tb;
@@ -155,11 +156,27 @@ module mbist_tb;
     void'($value$plusargs("fault=%d", fault));
   end
 
+  // Port-A read fault
+  // Only a plain read through port A returns bit 5 high. The cells, port B and
+  // port A's write-through data stay good, so only the port-A collar's own
+  // read checks can find it.
+  logic port_a_read = 1'b0;
+
+  always @(posedge clk_sample) begin
+    port_a_read <= u_ring.u_macro.A_BIST_EN & u_ring.u_macro.A_BIST_MEN
+                   & u_ring.u_macro.A_BIST_REN & ~u_ring.u_macro.A_BIST_WEN;
+  end
+
   always @(negedge clk_core) begin
     case (fault)
       1:       u_ring.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[300][7] = 1'b1;
       2:       u_bins.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[17][31] = 1'b0;
       3:       u_frame.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[255][0] = 1'b1;
+      4: begin
+        if (port_a_read) begin
+          u_ring.u_macro.i_SRAM_2P_behavioral_bm_bist.dr_a_r[5] = 1'b1;
+        end
+      end
       default: ;
     endcase
   end

@@ -191,6 +191,35 @@ module tracking_tb;
     end
   end
 
+  // Each of the seven loop results of a dump reaches the channel exactly once, before its event.
+  // We count the write strobes, since a repeated or late write of the same value never shows in
+  // the status.
+  localparam int LOOP_RESULTS = 7;
+  localparam string RESULT_NAMES [LOOP_RESULTS] = '{"signal average", "noise average",
+    "carrier integrator", "carrier pending rate", "code integrator", "code pending rate", "estimate"};
+
+  int result_writes [LOOP_RESULTS];
+
+  always @(negedge clk) begin
+    logic [LOOP_RESULTS-1:0] strobes;
+    strobes = {dut.loop_estimate, dut.loop_code_pending, dut.loop_code_integrator, dut.loop_carrier_pending,
+               dut.loop_carrier_integrator, dut.loop_noise, dut.loop_signal};
+    for (int field = 0; field < LOOP_RESULTS; field++) begin
+      if (!rst_n) begin
+        result_writes[field] = 0;
+      end else begin
+        if (dump_event.valid) begin
+          if (result_writes[field] != 1) begin
+            fail($sformatf("event of channel %0d: %s written %0d times", dump_event.channel,
+                           RESULT_NAMES[field], result_writes[field]));
+          end
+          result_writes[field] = 0;
+        end
+        result_writes[field] += int'(strobes[field]);
+      end
+    end
+  end
+
   // The loop unit writes a channel only outside its slot.
   int slot_writes_avoided = 0;
 

@@ -1,0 +1,39 @@
+# Extraction of one ECO round's routed database, in a process of its own,
+# and the slack that decides whether another round is needed.
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set round $::env(ECO_ROUND)
+set odb $::env(ECO_OUTPUT)
+set spef [file rootname $odb].spef
+
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+foreach macro $macros {
+  read_liberty -corner slow $srams/${macro}_slow_1p08V_125C.lib
+  read_liberty -corner fast $srams/${macro}_fast_1p32V_m55C.lib
+}
+read_db $odb
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+# The platform's rules at one process corner, as the flow's final report uses
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+# Slack and electrical limits
+set hold [worst_slack -min]
+set setup [worst_slack -max]
+utl::report "ECO round $round routed and extracted: worst hold [format %.3f $hold] ns, worst setup [format %.3f $setup] ns"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(ECO_REPORTS)/eco_electrical_$round.rpt
+set stream [open [file rootname $odb].slack w]
+puts $stream "hold $hold"
+puts $stream "setup $setup"
+close $stream
