@@ -85,26 +85,17 @@ if { $round == 1 } {
   # out 0.1 to 0.2 ns wider. The same padding runs again on the extracted
   # arrivals.
   source [file join [file dirname [info script]] clock_balance.tcl]
-
-  # Electrical limits and setup
-  # The resizer estimates its own parasitics and cannot use the SPEF: on it,
-  # repair_design fell back to wire-load models (EST-0027) and chained the
-  # smallest buffer on a long enable net. It therefore works on placement
-  # estimates of every net, and the stage fails on an EST-0027 line.
-  estimate_parasitics -placement
-  set_max_fanout $::env(HOLD_ECO_MAX_FANOUT) [current_design]
-  repair_design -slew_margin $::env(HOLD_ECO_SLEW_MARGIN) -cap_margin $::env(HOLD_ECO_SLEW_MARGIN)
-  repair_timing -setup -setup_margin $::env(HOLD_ECO_SETUP_MARGIN_NS) -skip_pin_swap
-  ::eco_report "ECO round $round repaired on estimates"
 }
 
 # Hold
 # A delay cell goes in front of each endpoint that misses hold, up to four
-# deep, as long as the endpoint keeps its setup slack. The resizer's own hold
+# deep, as long as the endpoint keeps its setup slack; where that is short,
+# the smallest buffer goes in instead. The resizer's own hold
 # repair legalized the whole chip after every buffer here and could not
-# finish. The first round judges hold on the estimates of its repairs, later
-# rounds on the extraction of the round before; each new net is a few
-# microns long.
+# finish. Hold is judged on the extraction of the database that the round
+# reads, ahead of the first round's repairs: on placement estimates a trial
+# on run 10's database saw +0.060 ns where its extraction gave -0.085 ns.
+# Each new net is a few microns long.
 set delay_master $::env(HOLD_ECO_CELL)
 set target $::env(HOLD_ECO_MARGIN_NS)
 set inserted 0
@@ -116,10 +107,15 @@ foreach pass {1 2 3 4} {
   set added 0
   foreach endpoint [lsort -unique $endpoints] {
     set pin [get_pins $endpoint]
-    if { [get_property $pin slack_max] < $::env(HOLD_ECO_SETUP_NS) } {
+    set setup [get_property $pin slack_max]
+    if { $setup >= $::env(HOLD_ECO_SETUP_NS) } {
+      set master $delay_master
+    } elseif { $setup >= $::env(HOLD_ECO_SMALL_SETUP_NS) } {
+      set master $::env(HOLD_ECO_SMALL_CELL)
+    } else {
       continue
     }
-    insert_buffer -buffer_cell $delay_master -load_pins [list $pin] -buffer_name hold_eco_${round}_$inserted \
+    insert_buffer -buffer_cell $master -load_pins [list $pin] -buffer_name hold_eco_${round}_$inserted \
       -net_name hold_eco_${round}_${inserted}_net
     incr inserted
     incr added
@@ -127,11 +123,23 @@ foreach pass {1 2 3 4} {
   if { $added == 0 } {
     break
   }
-  if { $round == 1 } {
-    estimate_parasitics -placement
-  }
 }
 utl::report "ECO round $round: $inserted delay cells"
+report_checks -path_delay min -format end -group_path_count 10 -slack_max $target
+
+if { $round == 1 } {
+  # Electrical limits and setup
+  # The resizer estimates its own parasitics and cannot use the SPEF: on it,
+  # repair_design fell back to wire-load models (EST-0027) and chained the
+  # smallest buffer on a long enable net. It therefore works on placement
+  # estimates of every net, after hold has been judged on the extraction,
+  # and the stage fails on an EST-0027 line.
+  estimate_parasitics -placement
+  set_max_fanout $::env(HOLD_ECO_MAX_FANOUT) [current_design]
+  repair_design -slew_margin $::env(HOLD_ECO_SLEW_MARGIN) -cap_margin $::env(HOLD_ECO_SLEW_MARGIN)
+  repair_timing -setup -setup_margin $::env(HOLD_ECO_SETUP_MARGIN_NS) -skip_pin_swap
+}
+
 ::eco_report "ECO round $round edited"
 
 # Diodes on long new nets
