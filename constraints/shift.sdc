@@ -34,8 +34,13 @@ set_output_delay -clock clk_core -max 10.0 [get_ports {scan_out[*]}]
 set_output_delay -clock clk_core -min 0.0 [get_ports {scan_out[*]}]
 
 # Masked outputs
-# spi_miso is not driven, since spi_cs_n is held high, and its register is a chain member.
-set_false_path -to [get_ports spi_miso]
+# The tester's strobe window is set on them as on scan_out, and the tester
+# ignores what they show.
+set masked_outputs [get_ports {spi_miso irq frame_pulse mbist_done mbist_fail}]
+set_output_delay -clock clk_core -max 10.0 $masked_outputs
+set_output_delay -clock clk_core -min 0.0 $masked_outputs
+# spi_miso needs no exception: its driver is off while spi_cs_n is held high,
+# so no path reaches it.
 # The event registers are chain members, so irq and frame_pulse carry chain data, not events.
 set_false_path -to [get_ports {irq frame_pulse}]
 # The MBIST controller's flops shift with the chains, so its flags carry chain data.

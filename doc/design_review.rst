@@ -235,8 +235,9 @@ Found in the full sign-off
      - medium
      - The shift test program in the specification holds the static pins, drives
        ``scan_in``, strobes ``scan_out`` and masks ``spi_miso``, ``irq``, ``frame_pulse``,
-       ``mbist_done`` and ``mbist_fail``, each with its reason. Every chain begins and ends
-       on a flop of the core clock tree.
+       ``mbist_done`` and ``mbist_fail``, each with its reason. Every chain ends, and
+       every chain but the first begins, on a flop of the core clock tree; the first begins
+       with the SPI port's falling-edge flops.
      - sign-off ``slack`` and ``clocks`` in ``shift``, in the next full sign-off run
    * - F3
      - Run 10 missed setup by 1.225 ns at the slow corner at the cloned clock gates of the

@@ -479,12 +479,14 @@ Scan
 Every flop is a scan flop. Four chains run from ``scan_in[3:0]`` to ``scan_out[3:0]``, cut
 from one order into lengths that differ by one flop at most. The order puts the falling-edge
 flops first and then the flops of each clock tree along a serpentine of 60 um bands, so that
-shift paths cross between trees only a few times. Each chain begins and ends on a
-rising-edge flop of the core clock tree, which the flow moves to the chain's ends when it cuts
-the order. In shift the sample and SPI trees run on ``clk_core`` behind the test muxes and
-arrive later than the core tree, so this keeps the registers that meet ``scan_in`` and
-``scan_out`` on one tree. No chain ends on a synchronizer's first stage or on a flop whose
-reset is tied off.
+shift paths cross between trees only a few times. Every chain ends on a rising-edge flop of
+the core clock tree, and every chain but the first also begins on one, which the flow moves
+to the chain's ends when it cuts the order. In shift the sample and SPI trees run on
+``clk_core`` behind the test muxes and arrive later than the core tree, so this keeps most
+registers that meet ``scan_in`` and ``scan_out`` on one tree. The first chain begins with the
+SPI port's falling-edge flops, because a falling-edge flop placed after a rising-edge one
+would take its bit in the same cycle and shorten the chain by one shift. No chain ends on a
+synchronizer's first stage or on a flop whose reset is tied off.
 
 Shift test program
 ~~~~~~~~~~~~~~~~~~

@@ -76,7 +76,7 @@ modes = ["shift"]
 input_ns = [5.0, 10.0]
 
 [[timing.port]]
-name = ["scan_out*"]
+name = ["scan_out*", "spi_miso"]
 modes = ["shift"]
 output_ns = [0.0, 10.0]
 

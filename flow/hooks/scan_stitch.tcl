@@ -139,8 +139,10 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set members [lrange $flops $start [expr { $start + $length - 1 }]]
   incr start $length
 
-  # Begin on a core flop, moving the first one of the chain to the front.
-  if { ![::core_member [lindex $members 0] $core_root] } {
+  # Begin on a core flop, moving the first one of the chain to the front,
+  # unless the chain begins with the falling-edge flops, which must stay ahead
+  # of every rising-edge one.
+  if { [lindex $members 0 0] && ![::core_member [lindex $members 0] $core_root] } {
     set first -1
     for { set index 1 } { $index < $length } { incr index } {
       if { [::core_member [lindex $members $index] $core_root] } {
