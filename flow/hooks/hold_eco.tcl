@@ -133,13 +133,13 @@ if { $round == 1 } {
   # Electrical limits and setup
   # The resizer estimates its own parasitics and cannot use the SPEF: on it,
   # repair_design fell back to wire-load models (EST-0027) and chained the
-  # smallest buffer on a long enable net. It therefore works on the global
-  # routes of every net, which follow the detours that placement estimates
-  # miss, after hold has been judged on the extraction, and the stage fails
-  # on an EST-0027 line. Sign-off's extraction read the routed chip of run 12
-  # about 0.8 ns slower than the flow did on its routed estimates (weak
-  # drivers on nets of 100 to 300 fF), hence the setup margin.
-  estimate_parasitics -global_routing
+  # smallest buffer on a long enable net. It therefore works on placement
+  # estimates of every net (the incremental global router keeps no routes for
+  # -global_routing, EST-0005), after hold has been judged on the extraction,
+  # and the stage fails on an EST-0027 line. Sign-off's extraction read the
+  # routed chip of run 12 about 0.8 ns slower than the flow did on its routed
+  # estimates (weak drivers on nets of 100 to 300 fF), hence the setup margin.
+  estimate_parasitics -placement
   set_max_fanout $::env(HOLD_ECO_MAX_FANOUT) [current_design]
   repair_design -slew_margin $::env(HOLD_ECO_SLEW_MARGIN) -cap_margin $::env(HOLD_ECO_SLEW_MARGIN)
   repair_timing -setup -setup_margin $::env(HOLD_ECO_SETUP_MARGIN_NS) -skip_pin_swap
