@@ -226,7 +226,7 @@ Found in the full sign-off
      - medium
      - ``spi_miso`` is specified into 9.75 pF of trace and host input, in the constraints and
        in the sign-off configuration's port load. The other outputs stay at 10 pF.
-     - sign-off ``electrical``, capacitance items, in the next full sign-off run
+     - sign-off ``electrical``, capacitance items: the pad is off the list in run 12
    * - F2
      - Run 10 timed every pin in ``shift`` as a tester pin strobed at 10 ns. ``spi_miso``, whose
        register sits on the SPI tree behind the test mux, missed by 0.859 ns, and the
@@ -238,7 +238,7 @@ Found in the full sign-off
        ``mbist_done`` and ``mbist_fail``, each with its reason. Every chain ends, and
        every chain but the first begins, on a flop of the core clock tree; the first begins
        with the SPI port's falling-edge flops.
-     - sign-off ``slack`` and ``clocks`` in ``shift``, in the next full sign-off run
+     - sign-off ``slack`` and ``clocks`` in ``shift``: both pass in run 12
    * - F3
      - Run 10 missed setup by 1.225 ns at the slow corner at the cloned clock gates of the
        tracking unit's dump gate. Their enable was a function of ``slot_process``, the
@@ -250,5 +250,5 @@ Found in the full sign-off
        dump registers may then load once more than before when the host disables a channel
        in that very cycle, which is harmless because ``dump_valid`` still follows the slot
        stage and the loop unit reads the dump registers only when ``dump_valid`` is set.
-     - every bench run; ``unit-tracking``; slow-corner setup of the routed database before
-       the ECO, in the next run
+     - every bench run; ``unit-tracking``; slow-corner setup of run 12, where no path to
+       the dump gate misses (other paths still do, see ``signoff/pending``)

@@ -200,8 +200,8 @@ pins                                budget at the pin                           
 Scan shift mode (``shift``) times only the pins that the tester drives and strobes. Run 10
 came before that test program and timed every pin as a tester pin strobed at 10 ns. Its figures for ``scan_in`` and
 ``scan_out`` stand, while the ``spi_miso`` miss (-0.859 ns) concerned a pin that the test
-program now masks. The chains' first and last flops move to the core clock tree in the next
-run, so these figures will change.
+program now masks. From run 12 on, every chain ends on the core clock tree and chains 1 to
+3 also begin on it, so these figures will change.
 
 ==================================  ==============================================  =========  =========
 pins                                budget at the pin                               setup      hold

@@ -449,8 +449,8 @@ channel's slot, the dump registers therefore load once more than they used to. T
 harmless, because ``dump_valid`` still follows the slot stage and the loop unit reads the
 dump registers only while ``dump_valid`` is set, so nothing at the pins changes. The change
 adds one flop, and the outline stays as fixed above. It is covered by the chip testbench and
-the tracking unit bench, and by the slow-corner setup of the routed database before the ECO
-in the next run.
+the tracking unit bench, and by the slow-corner setup of run 12, in which no path to the
+dump gate misses.
 
 The SRAMs are placed from the data flow (coordinates from the core's south-west corner,
 in um):

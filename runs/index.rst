@@ -20,4 +20,12 @@ run  stage reached             commit      WNS        TNS       hold     overflo
 08   full sign-off, routed     0dbc434     -0.407     -3.268    -0.066   0         8      2.01 (63%)  ``08-first-signoff.rst``
 09   ECO, partial sign-off     63f517c     -0.512     -1.438    -0.768   0         n/a    2.02 (63%)  ``09-eco.rst``
 10   ECO, full sign-off        ea74946     -1.225     -16.02    +0.046   0         176k   2.02 (63%)  ``10-final-signoff.rst``
+11   ECO trial on run 10       0987e60     +0.377     n/a       -0.085   0         n/a    n/a         ``11-eco-trial.rst``
+12   rebuild, before the ECO   0987e60     -0.801     -6.592    -0.532   0         n/a    2.01 (63%)  ``12-rebuild.rst``
+12   rebuild, after the ECO    b39051a     -1.143     -6.935    -0.117   0         n/a    2.02 (63%)  ``12-rebuild.rst``
 ===  ========================  ==========  =========  ========  =======  ========  =====  ==========  ===============================
+
+Run 11's slack is the flow's, on its own extraction after the first ECO round; run 12's is
+sign-off's, before the ECO from ``-D variant=base`` and after it from the final database.
+Wall times of each stage are in the run records; run 12's rebuild, synthesis to the routed
+database, took 3 h 1 min with 8 threads, its route stage 2 h 8 min of that.
