@@ -15,10 +15,10 @@ The chip is not signed off. Figures are from run 12, a rebuild from synthesis: t
 commit `0987e60` to the routed database, the ECO stage and the GDS at `b39051a`, with the RTL
 as changed at `0987e60` (the specification's RTL freeze section), unless the source column
 names another run; `runs/index.rst` lists the runs. Run 12's final database was signed off in
-part: every class but DRC, mutants and coverage (those two ran in CI on the same RTL), and
-LVS in a run of its own. DRC was not run on it, because the kit's decks take about two hours;
-the new metal fill was checked with DRC on run 10's layout instead. `signoff/pending` lists
-each open item with its figure and cause.
+part: every class but DRC, LVS, mutants and coverage (the last two passed in CI on the same
+RTL). DRC and LVS were not run on it in the time left, since the kit's DRC decks alone take
+about two hours; the new metal fill was checked with DRC on run 10's layout instead.
+`signoff/pending` lists each open item with its figure and cause.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -61,7 +61,8 @@ a metal fill on die-anchored grids in four minutes instead of 32; on run 12's fi
 sign-off's clocks, antenna, equivalence, crossings, grid, power, parasitics, corners,
 structure, macros, placement, constraints and bench checks, and scan shift through all four
 chains, the four-state reset simulation and MBIST on the final netlist (runs/12); the hand-off
-views target `make views` (run 10).
+views target `make views -o gds`, which wrote every view from run 12's final database in 2 min
+41 s (Liberty at the slow and fast corners only; the typical view is not written yet).
 
 Open, each with its figure and cause in `signoff/pending` and runs/12:
 - setup in func and mbist (-1.143 ns after the ECO, -0.801 ns before it): weak cells on long
