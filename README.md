@@ -18,7 +18,8 @@ names another run; `runs/index.rst` lists the runs. Run 12's final database was 
 part: every class but DRC, LVS, mutants and coverage (the last two passed in CI on the same
 RTL). DRC and LVS were not run on it in the time left, since the kit's DRC decks alone take
 about two hours; the new metal fill was checked with DRC on run 10's layout instead.
-`signoff/pending` lists each open item with its figure and cause.
+`signoff/pending` lists each open item with its figure and cause. CI (`.ci/run` in a clean
+clone) passed on `e209b22` in 15 min 48 s; the commits after it change the README only.
 
 | target | limit | measured | source |
 |---|---|---|---|
