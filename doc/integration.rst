@@ -304,7 +304,7 @@ Hand-off views
 --------------
 
 ``make views`` writes the hand-off views of the final database into
-``build/linden_rbb/views``. In run 10 it wrote them in about two minutes.
+``build/linden_rbb/views``. In run 12 it wrote them in under three minutes.
 
 =========================  ============================================================
 file                       contents
@@ -314,15 +314,19 @@ file                       contents
 ``linden_rbb.v``           final netlist with scan chains, spare cells and decap
 ``linden_rbb_pg.v``        the same netlist with supply ports and connections
 ``linden_rbb_slow.lib``    timing view at the slow corner (1.08 V, 125 C)
+``linden_rbb_typ.lib``     timing view at the typical corner (1.20 V, 25 C)
 ``linden_rbb_fast.lib``    timing view at the fast corner (1.32 V, -40 C)
-``linden_rbb.spef``        parasitics extracted by the flow from the final database
+``linden_rbb_slow.spef``   parasitics at maximum RC, for the slow corner
+``linden_rbb_typ.spef``    parasitics at nominal RC, for the typical corner
+``linden_rbb_fast.spef``   parasitics at minimum RC, for the fast corner
 ``linden_rbb_*.sdc``       constraints of the ``func``, ``shift`` and ``mbist`` modes
 =========================  ============================================================
 
 Each timing view is written in an OpenROAD session of its own with only its corner's Liberty
-loaded. With both corners loaded, the fast view got the slow delays, which would hide hold
-misses at the board. The timing views cover the functional mode only, so the scan and MBIST
-ports carry no arcs. Their output tables reach 15 pF, beyond the 10 pF at which the
-tri-state pad's own table ends, so the ``spi_miso`` load must be kept to its 9.75 pF by the
-board and not by the view. The extraction is one set of parasitics at the rules' typical
-values, the same set that the flow's final report uses.
+and its corner's SPEF loaded. With two corners loaded, the fast view got the slow delays,
+which would hide hold misses at the board. The timing views cover the functional mode only,
+so the scan and MBIST ports carry no arcs. Their output tables reach 15 pF, beyond the 10 pF
+at which the tri-state pad's own table ends, so the ``spi_miso`` load must be kept to its
+9.75 pF by the board and not by the view. The three SPEF files come from one nominal
+extraction with the kit's rules. The slow and fast files scale its wire capacitance by 1.12
+and 0.88, the RC corners at which sign-off reads the chip.

@@ -527,3 +527,27 @@ from all four sides. Static drop must stay within 2% per rail at 1.25 times the 
 peak workload, so within 1.6% at the workload's own power. The peak workload is a full search
 with all six channels tracking and frames streaming out over SPI, which the bench's
 ``workload`` run performs.
+
+Timing closure
+--------------
+
+Sign-off extracts the routed chip with the kit's rules and reads the slow corner at maximum RC
+and the fast corner at minimum RC, with wire capacitance 12% above and below the nominal
+extraction. The platform's wire figures and the flow's own extraction are nominal, so
+``flow/hooks/rc_corners.tcl`` scales them in the same way for every estimate and every
+extraction that the flow reads, from placement to the ECO stage. Without that, the flow's
+timing of run 12's routed chip read a setup slack of -0.10 ns where sign-off read -0.80 ns,
+and its repairs left weak drivers on long nets.
+
+The repair margins cover what the estimates still miss against the routed wires: setup
+repair aims at 0.1 ns of slack after the clock tree and after global routing, hold repair at
+0.1 ns, and slew and capacitance repair at 10% inside the Liberty limits. The smallest buffer
+(``sg13g2_buf_1``) is not used from global routing on.
+
+The ECO stage works on the routed and extracted database, in rounds. Each round sizes cells on
+the extraction first (a cell on a failing path, or one that drives a pin over its slew or
+capacitance limit, is swapped for the next stronger cell of the same function, which leaves
+every net and its wires as they were), then puts a delay cell in front of each endpoint that
+misses hold, legalizes only the changed cells, routes only the changed nets and extracts the
+result in a process of its own. The first round also sizes and splits clock nets whose edges
+are slow, and pads early leaves of the core tree.

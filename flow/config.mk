@@ -19,6 +19,8 @@ export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
 
 # Libraries
+# Wire parasitics follow sign-off's RC corners (rc_corners.tcl).
+export LAYER_PARASITICS_FILE = $(HOOKS)/rc_corners.tcl
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach macro,$(SRAMS),$(SRAM_DIR)/lef/$(macro).lef)
@@ -109,7 +111,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOKS)/cts_repair.tcl
 export FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.1
 # Setup repair after global routing removed hold buffers in front of the
 # capture SRAMs, and hold repair then stalled in the full capture channels.
 export SKIP_BUFFER_REMOVAL = 1
@@ -123,7 +125,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/route_prepare.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export ANTENNA_RATIO_MARGIN = 20
+export ANTENNA_RATIO_MARGIN = 40
 export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/route_repair.tcl
 export PRE_DETAIL_ROUTE_TCL = $(HOOKS)/decap.tcl
 export DECAP_TARGET_PF = 800

@@ -57,9 +57,9 @@ ECO_ROUNDS = 2
 ECO_HOLD_TARGET_NS = 0.02
 ECO_ENV = FLOW_HOME=$(FLOW_HOME) ECO_REPORTS=$(abspath $(ECO_REPORTS)) ECO_SDC=$(abspath $(FLOW_RESULTS))/6_1_fill.sdc \
   RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-  HOLD_ECO_CELL=sg13g2_dlygate4sd1_1 HOLD_ECO_MARGIN_NS=0.06 HOLD_ECO_SETUP_NS=0.6 HOLD_ECO_SETUP_MARGIN_NS=0.3 \
+  HOLD_ECO_CELL=sg13g2_dlygate4sd1_1 HOLD_ECO_MARGIN_NS=0.1 HOLD_ECO_SETUP_NS=0.6 ECO_SETUP_TARGET_NS=0.05 \
   HOLD_ECO_SMALL_CELL=sg13g2_buf_1 HOLD_ECO_SMALL_SETUP_NS=0.3 \
-  HOLD_ECO_MAX_FANOUT=8 HOLD_ECO_SLEW_MARGIN=15 ECO_DIODE_LENGTH_UM=250 ANTENNA_RATIO_MARGIN=20 \
+  ECO_DIODE_LENGTH_UM=120 ANTENNA_RATIO_MARGIN=40 \
   CLOCK_SKEW_TARGET_NS=0.45 CLOCK_PAD_BUFFERS="sg13g2_buf_8 sg13g2_buf_2" CLOCK_PAD_LIMIT=4 CLOCK_PAD_STEP_NS=0.1 NUM_CORES=8 \
   CLOCK_SLEW_LIMIT_NS=0.14 CLOCK_SLEW_BUFFER=sg13g2_buf_8 CLOCK_SLEW_SPLIT_UM=150 \
   FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"
@@ -78,7 +78,7 @@ eco: route
 	    openroad -exit -no_init -threads 8 flow/hooks/eco_extract.tcl 2>&1 | tee $(ECO_LOGS)/eco_extract_$$round.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	  input=$$output; spef=$${output%.odb}.spef; \
-	  awk '/^hold/ { exit !($$2 >= $(ECO_HOLD_TARGET_NS)) }' $${output%.odb}.slack && break; \
+	  awk '/^hold/ { hold = $$2 } /^setup/ { setup = $$2 } END { exit !(hold >= $(ECO_HOLD_TARGET_NS) && setup >= 0) }' $${output%.odb}.slack && break; \
 	done; \
 	cp $$input $(ECO_RESULTS)/6_1_fill.odb; cp $${input%.odb}.sdc $(ECO_RESULTS)/6_1_fill.sdc
 

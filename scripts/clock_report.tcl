@@ -39,14 +39,15 @@ if { $tap == "NULL" } {
   puts "FAIL no clock trunk in $::env(ODB)"
   exit 1
 }
-source $platform/setRC.tcl
+# Each corner reads the wires at its own RC corner, as sign-off does.
+source flow/hooks/rc_corners.tcl
 if { [$tap getWire] != "NULL" } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   close [file tempfile spef .spef]
   write_spef $spef
-  read_spef $spef
-  file delete $spef
+  read_spef_corners $spef
+  file delete $spef {*}[glob -nocomplain [file rootname $spef].*.spef]
   set source "extracted"
 } else {
   estimate_parasitics -placement

@@ -1,6 +1,7 @@
 # Hand-off views of the final database.
 # openroad -exit -no_init scripts/write_views.tcl, from the repository, with VIEW_STEP
-# (abstract, slow or fast), VIEW_ODB, VIEW_SPEF (a file or none) and VIEW_DIR in the environment.
+# (abstract, slow, typ or fast), VIEW_ODB, VIEW_SPEF (this corner's file, or none) and VIEW_DIR
+# in the environment.
 
 set step $::env(VIEW_STEP)
 set views $::env(VIEW_DIR)
@@ -85,6 +86,11 @@ switch $step {
     read_liberty $platform/sg13g2_stdcell_slow_1p08V_125C.lib
     read_liberty $platform/sg13g2_io_slow_1p08V_3p0V_125C.lib
     set sram_corner slow_1p08V_125C
+  }
+  typ {
+    read_liberty $platform/sg13g2_stdcell_typ_1p20V_25C.lib
+    read_liberty $platform/sg13g2_io_typ_1p2V_3p3V_25C.lib
+    set sram_corner typ_1p20V_25C
   }
   fast {
     read_liberty $platform/sg13g2_stdcell_fast_1p32V_m40C.lib

@@ -25,8 +25,8 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+source [file join [file dirname [info script]] rc_corners.tcl]
+read_spef_corners $spef
 
 # Slack and electrical limits
 set hold [worst_slack -min]

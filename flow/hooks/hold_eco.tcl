@@ -1,10 +1,11 @@
 # One round of the routing ECO on the routed chip: supplies of the spare
-# groups, clock skew, slew, capacitance, fanout and setup in the first round,
-# hold in every round. It reads ECO_INPUT and its extracted ECO_SPEF and
-# writes ECO_OUTPUT, routed but not extracted: eco_extract.tcl extracts that
-# copy in a process of its own, since extract_parasitics in this session
-# dropped the router's minimum-area patches from the database written after
-# it (8,428 Metal2 violations in run 10).
+# groups and clock skew in the first round, slew, capacitance, setup and hold
+# in every round, all judged on the extraction at sign-off's RC corners. It
+# reads ECO_INPUT and its extracted ECO_SPEF and writes ECO_OUTPUT, routed but
+# not extracted: eco_extract.tcl extracts that copy in a process of its own,
+# since extract_parasitics in this session dropped the router's minimum-area
+# patches from the database written after it (8,428 Metal2 violations in run
+# 10).
 #
 # Cells that stood before are locked while the new and resized ones are
 # legalized, and only nets whose pins changed or moved lose their wires.
@@ -28,10 +29,10 @@ foreach macro $macros {
 }
 read_db $::env(ECO_INPUT)
 read_sdc $::env(ECO_SDC)
-source $platform/setRC.tcl
+source [file join [file dirname [info script]] rc_corners.tcl]
+source [file join [file dirname [info script]] eco_sizing.tcl]
 set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(ECO_SPEF)
-read_spef -corner fast $::env(ECO_SPEF)
+read_spef_corners $::env(ECO_SPEF)
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_thread_count $::env(NUM_CORES)
@@ -61,6 +62,18 @@ set cells [dict create]
 foreach inst [$block getInsts] {
   dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
+
+# Nets made since the start of the round
+proc ::eco_new_nets { } {
+  upvar #0 net_pins before
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] && ![dict exists $before [$net getName]] } {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
 global_route -start_incremental
 
 # global_connect passes over dont_touch instances, which left every spare
@@ -84,20 +97,30 @@ if { $round == 1 } {
   # The leaves were balanced and the slow clock edges split on placement
   # estimates, and the routed tree came out 0.1 to 0.2 ns wider, with a few
   # SRAM clock pins over their slew limit (0.65 ns at A_CLK of a capture SRAM,
-  # typical corner, run 12). Both run again on the extracted tree.
+  # typical corner, run 12). Both run again on the extracted tree. The nets
+  # they make get wire loads, so that the padding and the hold step below see
+  # the new buffers' wires: without them, the skew after run 12's ECO rose to
+  # 0.747 ns and hold at a capture SRAM missed by 0.12 ns.
   source [file join [file dirname [info script]] clock_slew.tcl]
+  ::load_new_nets [::eco_new_nets]
   source [file join [file dirname [info script]] clock_balance.tcl]
+  ::load_new_nets [::eco_new_nets]
 }
+
+# Electrical limits and setup by sizing on the extraction, ahead of hold,
+# whose delay cells follow each endpoint's setup slack
+set electrical [::size_electrical 4]
+set setup [::size_setup $::env(ECO_SETUP_TARGET_NS) 8]
+utl::report "ECO round $round: $electrical cells sized for slew and capacitance, $setup for setup"
 
 # Hold
 # A delay cell goes in front of each endpoint that misses hold, up to four
 # deep, as long as the endpoint keeps its setup slack; where that is short,
-# the smallest buffer goes in instead. The resizer's own hold
-# repair legalized the whole chip after every buffer here and could not
-# finish. Hold is judged on the extraction of the database that the round
-# reads, ahead of the first round's repairs: on placement estimates a trial
-# on run 10's database saw +0.060 ns where its extraction gave -0.085 ns.
-# Each new net is a few microns long.
+# the smallest buffer goes in instead. The resizer's own hold repair
+# legalized the whole chip after every buffer here and could not finish. Hold
+# is judged on the extraction of the database that the round reads, since on
+# placement estimates a trial on run 10's database saw +0.060 ns where its
+# extraction gave -0.085 ns. Each new net is a few microns long.
 set delay_master $::env(HOLD_ECO_CELL)
 set target $::env(HOLD_ECO_MARGIN_NS)
 set inserted 0
@@ -125,41 +148,37 @@ foreach pass {1 2 3 4} {
   if { $added == 0 } {
     break
   }
+  ::load_new_nets [::eco_new_nets]
 }
 utl::report "ECO round $round: $inserted delay cells"
 report_checks -path_delay min -format end -group_path_count 10 -slack_max $target
 
-if { $round == 1 } {
-  # Electrical limits and setup
-  # The resizer estimates its own parasitics and cannot use the SPEF: on it,
-  # repair_design fell back to wire-load models (EST-0027) and chained the
-  # smallest buffer on a long enable net. It therefore works on placement
-  # estimates of every net (the incremental global router keeps no routes for
-  # -global_routing, EST-0005), after hold has been judged on the extraction,
-  # and the stage fails on an EST-0027 line. Sign-off's extraction read the
-  # routed chip of run 12 about 0.8 ns slower than the flow did on its routed
-  # estimates (weak drivers on nets of 100 to 300 fF), hence the setup margin.
-  estimate_parasitics -placement
-  set_max_fanout $::env(HOLD_ECO_MAX_FANOUT) [current_design]
-  repair_design -slew_margin $::env(HOLD_ECO_SLEW_MARGIN) -cap_margin $::env(HOLD_ECO_SLEW_MARGIN)
-  repair_timing -setup -setup_margin $::env(HOLD_ECO_SETUP_MARGIN_NS) -skip_pin_swap
-}
-
 ::eco_report "ECO round $round edited"
 
-# Diodes on long new nets
+# Diodes on long changed nets
 # Routed after everything else, the ECO's long nets broke the antenna rule on
 # 32 of 159 nets in a trial on run 10's database, and each repair costs
-# another detailed route of the chip. Every input on a changed net longer
-# than ECO_DIODE_LENGTH_UM gets a diode beside it now.
+# another detailed route of the chip. Every input on a long net that will be
+# routed again, because its pins changed or one of its cells is new or was
+# sized, gets a diode beside it now. Counting only nets with new pins left 19
+# violations after the sizing step in a trial on run 12's database.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_length [ord::microns_to_dbu $::env(ECO_DIODE_LENGTH_UM)]
 set diodes 0
 foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} } {
+  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
     continue
   }
-  if { [dict exists $net_pins [$net getName]] && [dict get $net_pins [$net getName]] == [llength [$net getITerms]] } {
+  set changed [expr { ![dict exists $net_pins [$net getName]]
+                      || [dict get $net_pins [$net getName]] != [llength [$net getITerms]] }]
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if { ![dict exists $cells $name] || [lindex [dict get $cells $name] 1] != [[[$iterm getInst] getMaster] getName] } {
+      set changed 1
+      break
+    }
+  }
+  if { !$changed } {
     continue
   }
   set box [$net getTermBBox]

@@ -5,6 +5,9 @@
 # along the capture channels then break the SRAM pins' 0.38 ns slew limit.
 # After each repair the new buffers are legalized and only the nets they
 # touch are routed again.
+# The smallest buffer is left out from here on: in run 12 repair put it on
+# long nets whose routed load (up to 246 fF) it drove with 2 ns edges.
+set_dont_use sg13g2_buf_1
 estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
