@@ -42,6 +42,7 @@ proc ::eco_report { title } {
   utl::report "$title: worst hold [format %.3f [worst_slack -min]] ns, worst setup [format %.3f [worst_slack -max]] ns"
 }
 ::eco_report "ECO round $round start"
+set antennas_before [check_antennas]
 
 # Plain fillers go and come back at the end; decap stays.
 foreach inst [$block getInsts] {
@@ -153,6 +154,11 @@ foreach pass {1 2 3 4} {
 utl::report "ECO round $round: $inserted delay cells"
 report_checks -path_delay min -format end -group_path_count 10 -slack_max $target
 
+# The delay cells load the nets in front of them: in the trial on run 12 a
+# register then drove 314 fF and two SRAM data pins saw 0.62 ns edges.
+set electrical [::size_electrical 2]
+utl::report "ECO round $round: $electrical cells sized after the delay cells"
+
 ::eco_report "ECO round $round edited"
 
 # Diodes on long changed nets
@@ -252,15 +258,26 @@ foreach net [$block getNets] {
 utl::report "ECO round $round placement: $moved cells of before moved, $rerouted nets to route again"
 global_route -end_incremental
 
-# Detailed routing, then antenna repair until clean, at most three times
+# Detailed routing, then antenna repair, at most three times
+# Each repair routes the chip again (16 minutes on run 12), so the repair
+# stops once a pass makes no progress or only the nets that failed before
+# this round are left: the route stage of run 13 left one net that five
+# repairs there could not mend.
 detailed_route -output_drc $reports/eco_route_${round}_drc.rpt -verbose 1
-for { set pass 1 } { $pass <= 3 && [check_antennas] } { incr pass } {
+set antennas [check_antennas]
+for { set pass 1 } { $pass <= 3 && $antennas > $antennas_before } { incr pass } {
   utl::report "ECO round $round: antenna repair $pass"
   global_route -start_incremental
   repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
   global_route -end_incremental
   detailed_route -output_drc $reports/eco_route_${round}_drc.rpt -verbose 1
+  set previous $antennas
+  set antennas [check_antennas]
+  if { $antennas >= $previous } {
+    break
+  }
 }
+utl::report "ECO round $round: $antennas antenna nets, $antennas_before before the round"
 check_antennas -report_file $reports/eco_antennas_$round.log
 
 # Fillers and supplies
