@@ -42,7 +42,45 @@ proc ::eco_report { title } {
   utl::report "$title: worst hold [format %.3f [worst_slack -min]] ns, worst setup [format %.3f [worst_slack -max]] ns"
 }
 ::eco_report "ECO round $round start"
-set antennas_before [check_antennas]
+
+# Antenna violations left by the route stage
+# The route stage of run 13 repaired one net five times and left a clock
+# gate's enable over the ratio, since each new diode went elsewhere on the
+# net. A diode goes beside each pin that is still over, and the net is
+# routed again with the round's own nets.
+set antenna_report $reports/eco_antennas_before_$round.log
+set antennas_before [check_antennas -report_file $antenna_report]
+set stream [open $antenna_report]
+set antenna_lines [split [read $stream] \n]
+close $stream
+set antenna_pins {}
+foreach line $antenna_lines {
+  if { [regexp {^Net:\s+(\S+)} $line -> antenna_net] } {
+    continue
+  }
+  if { [regexp {Pin:\s+(\S+)/(\S+)} $line -> antenna_inst antenna_term] } {
+    continue
+  }
+  if { [string match "*VIOLATED*" $line] } {
+    lappend antenna_pins [list $antenna_net $antenna_inst]
+  }
+}
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+foreach entry [lsort -unique $antenna_pins] {
+  lassign $entry net_name inst_name
+  set net [$block findNet $net_name]
+  set inst [$block findInst $inst_name]
+  if { $net == "NULL" || $inst == "NULL" } {
+    utl::warn FLW 951 "Antenna violation on $net_name at $inst_name, not found in the database"
+    continue
+  }
+  set diode_inst [odb::dbInst_create $block $diode_master "eco_antenna_left_${round}_[llength [$net getITerms]]_[$inst getId]"]
+  lassign [$inst getLocation] x y
+  $diode_inst setLocation $x $y
+  $diode_inst setPlacementStatus PLACED
+  [$diode_inst findITerm A] connect $net
+}
+utl::report "ECO round $round: $antennas_before antenna nets from before, [llength [lsort -unique $antenna_pins]] diodes beside their pins"
 
 # Plain fillers go and come back at the end; decap stays.
 foreach inst [$block getInsts] {
