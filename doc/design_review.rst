@@ -252,3 +252,31 @@ Found in the full sign-off
        stage and the loop unit reads the dump registers only when ``dump_valid`` is set.
      - every bench run; ``unit-tracking``; slow-corner setup of run 12, where no path to
        the dump gate misses (other paths still do, see ``signoff/pending``)
+   * - F4
+     - The ECO of run 10 extracted its parasitics in the session that then wrote the
+       database, which dropped the router's minimum-area patches: the routing rules found
+       9,932 violations and the decks 45,693 ``M2.d`` markers on the final layout.
+     - high
+     - Each ECO round writes its routed database first and extracts a written copy in a
+       process of its own (``eco_extract.tcl``).
+     - sign-off ``routing`` on run 11's and run 13's ECO output
+   * - F5
+     - The flow timed the routed chip of run 12 at a setup slack of -0.10 ns, sign-off at
+       -0.80 ns. Sign-off reads the slow corner at maximum RC (12% more wire capacitance
+       than the nominal extraction) and the fast corner at minimum RC, and every estimate
+       and extraction in the flow was nominal. Repairs therefore left weak drivers on long
+       nets, and the ECO's own repairs made setup worse.
+     - high
+     - ``rc_corners.tcl`` scales the flow's wire capacitance to the same corners from
+       placement to the ECO, and the ECO sizes cells on the extraction instead of repairing
+       on placement estimates.
+     - run 13: the flow's timing of run 12's routed database equals sign-off's (-0.801 ns,
+       -0.532 ns); the ECO trial on it signs off at +0.146 ns setup
+   * - F6
+     - The metal fill of run 10 broke ``GFil.j`` 2,733 times and the filler spacing 207
+       times, and left fill off the 5 nm grid (up to 46,568 markers a layer), because each
+       free polygon got a grid of its own.
+     - medium
+     - The fill runs in passes on one grid anchored to the die, on the manufacturing grid,
+       with filler spacing kept across passes and GatPoly squares over their Activ squares.
+     - the kit's decks on run 10's layout with the new fill (runs/12): no fill marker

@@ -23,9 +23,15 @@ run  stage reached             commit      WNS        TNS       hold     overflo
 11   ECO trial on run 10       0987e60     +0.377     n/a       -0.085   0         n/a    n/a         ``11-eco-trial.rst``
 12   rebuild, before the ECO   0987e60     -0.801     -6.592    -0.532   0         n/a    2.01 (63%)  ``12-rebuild.rst``
 12   rebuild, after the ECO    b39051a     -1.143     -6.935    -0.117   0         n/a    2.02 (63%)  ``12-rebuild.rst``
+13   ECO trial on run 12       013a993     +0.146     0.00      -0.121   0         n/a    n/a         ``13-rc-corners.rst``
+13   rebuild, before the ECO   013a993     -1.043     -1.043    -0.781   0         n/a    2.02 (63%)  ``13-rc-corners.rst``
 ===  ========================  ==========  =========  ========  =======  ========  =====  ==========  ===============================
 
 Run 11's slack is the flow's, on its own extraction after the first ECO round; run 12's is
 sign-off's, before the ECO from ``-D variant=base`` and after it from the final database.
 Wall times of each stage are in the run records; run 12's rebuild, synthesis to the routed
 database, took 3 h 1 min with 8 threads, its route stage 2 h 8 min of that.
+
+Run 13's slack is sign-off's, at the RC corners that sign-off extracts at and that the flow
+now uses too (``13-rc-corners.rst``). Its rebuild took 3 h 51 min from synthesis to the routed
+database with 8 threads, the route stage 2 h 41 min of that.
