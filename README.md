@@ -16,8 +16,9 @@ from synthesis at commit `013a993` to the routed database, whose routed database
 ECO was signed off in part (slack, electrical, clocks, antenna), and from the trial of the new
 ECO stage on run 12's routed database in the same run. Where the source column names run 12
 or an earlier run, the figure was not measured again. `runs/index.rst` lists the runs and
-`signoff/pending` each open item with its figure and cause. CI (`.ci/run` in a clean clone)
-passed on `e209b22` in 15 min 48 s; it was not run on the commits of run 13.
+`signoff/pending` each open item with its figure and cause. CI (`.ci/run` in a clean clone,
+empty HOME) passed on `ff7b596` in 15 min 24 s; the commits after it change records and
+documents only.
 
 | target | limit | measured | source |
 |---|---|---|---|
