@@ -137,3 +137,43 @@ this item only because its chain 0 put a core flop first, which the floorplan ch
 The next build must either balance the SPI tree against the core tree in shift (the test mux
 sits by the SPI pads, far from the core tree's tap) or move the falling-edge flops elsewhere
 in the chain with the shift count adjusted; neither fits an ECO.
+
+The ECO on the rebuild
+----------------------
+
+``make gds ECO_ROUNDS=1`` at commit ``ff7b596`` (12:40 to 14:07) stopped before it wrote
+its database:
+
+.. code-block:: text
+
+   ECO round 1 start: worst hold -0.781 ns, worst setup -1.043 ns
+   ECO round 1: 1 antenna nets from before, 1 diodes beside their pins
+   Clock slew: 4002 nets, 15 drivers sized up, 73 buffers added
+   Clock balance: 25 buffers, arrivals 2.808 to 3.253 ns
+   Electrical sizing pass 1: 21 swaps, 10 slew and 9 capacitance pins over   (9 of each are pads)
+   Setup sizing pass 1: 0 swaps, worst setup 0.102 ns
+   ECO round 1: 170 delay cells
+   ECO round 1 edited: worst hold 0.100 ns, worst setup 0.102 ns
+   ECO round 1: 490 diodes on long changed nets
+   ECO round 1 placement: 25 cells of before moved, 272 nets to route again
+   [INFO ANT-0002] Found 15 net violations.                    (after 34 min of detailed routing)
+   ECO round 1: antenna repair 1                               (18 min)
+   ECO round 1: antenna repair 2                               (18 min)
+   ECO round 1: 2 antenna nets, 1 before the round
+   [INFO DPL-0001] Placed 69571 filler instances.
+   [WARNING DPL-0005] Overlap check failed (1).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The edit step did what it should on the extraction: the one setup miss closed with the
+electrical swaps, every slew and capacitance miss but the pads' was mended, and hold reached
+its 0.1 ns margin. The round then failed its placement check after the fillers, with one
+overlap. The likely cause is a diode that ``repair_antennas`` put down between the routes,
+since nothing legalizes those diodes, and the check does not name the cell. The stage now
+legalizes each repair's diodes with every other cell held, and writes the placement check's
+report. That version has not been run. The 490 diodes on long rerouted nets did not prevent
+the antenna repairs either (15 nets after the first route, against 19 in the trial without
+them).
+
+There was no time left in the working day for another round, so run 13 has no final database,
+GDS, DRC, LVS or netlist simulation. Its figures are those of the routed database before the
+ECO and of the trial above.

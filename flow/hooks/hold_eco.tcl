@@ -306,7 +306,22 @@ set antennas [check_antennas]
 for { set pass 1 } { $pass <= 3 && $antennas > $antennas_before } { incr pass } {
   utl::report "ECO round $round: antenna repair $pass"
   global_route -start_incremental
+  set standing {}
+  foreach inst [$block getInsts] {
+    if { ![$inst isFixed] } {
+      lappend standing [list $inst [$inst getPlacementStatus]]
+      $inst setPlacementStatus LOCKED
+    }
+  }
   repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+  # The repair's diodes are legalized with every other cell held: in run 13
+  # one of them overlapped a cell, which only the final placement check found,
+  # after 1 h 43 min of the round.
+  detailed_placement
+  foreach entry $standing {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+  }
   global_route -end_incremental
   detailed_route -output_drc $reports/eco_route_${round}_drc.rpt -verbose 1
   set previous $antennas
@@ -321,6 +336,6 @@ check_antennas -report_file $reports/eco_antennas_$round.log
 # Fillers and supplies
 filler_placement $::env(FILL_CELLS)
 ::eco_connect
-check_placement
+check_placement -verbose -report_file_name $reports/eco_placement_$round.rpt
 write_db $::env(ECO_OUTPUT)
 write_sdc -no_timestamp [file rootname $::env(ECO_OUTPUT)].sdc
