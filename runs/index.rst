@@ -25,6 +25,7 @@ run  stage reached             commit      WNS        TNS       hold     overflo
 12   rebuild, after the ECO    b39051a     -1.143     -6.935    -0.117   0         n/a    2.02 (63%)  ``12-rebuild.rst``
 13   ECO trial on run 12       013a993     +0.146     0.00      -0.121   0         n/a    n/a         ``13-rc-corners.rst``
 13   rebuild, before the ECO   013a993     -1.043     -1.043    -0.781   0         n/a    2.02 (63%)  ``13-rc-corners.rst``
+13   ECO on the rebuild, fail  ff7b596     n/a        n/a       n/a      0         n/a    n/a         ``13-rc-corners.rst``
 ===  ========================  ==========  =========  ========  =======  ========  =====  ==========  ===============================
 
 Run 11's slack is the flow's, on its own extraction after the first ECO round; run 12's is

@@ -18,7 +18,7 @@ ECO stage on run 12's routed database in the same run. Where the source column n
 or an earlier run, the figure was not measured again. `runs/index.rst` lists the runs and
 `signoff/pending` each open item with its figure and cause. CI (`.ci/run` in a clean clone,
 empty HOME) passed on `ff7b596` in 15 min 24 s; the commits after it change records and
-documents only.
+documents and the ECO stage, which CI does not run.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -63,6 +63,10 @@ sign-off's to the picosecond, and the ECO's sizing on the extraction took it fro
 the slow, typical and fast corners.
 
 Open, each with its figure and cause in `signoff/pending` and runs/13:
+- run 13 has no final database. Its ECO round reached hold +0.100 ns and setup +0.102 ns on
+  the extraction in its edit step, then failed the placement check after the fillers (one
+  overlap, likely an antenna repair's diode), 1 h 43 min in, before writing its database.
+  The stage now legalizes those diodes, which has not been run yet;
 - hold at the capture SRAM inputs: one ECO round on extracted timing left -0.121 ns in the
   trial, since the clock slew step's new nets had no wires in the timing; the ECO now gives
   them wire loads and a 0.1 ns margin, and its committed default runs two rounds;
