@@ -304,7 +304,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the hand-off views of the final database into
-``build/linden_rbb/views``. In run 12 it wrote them in under three minutes.
+``build/linden_rbb/views``. From run 12's final database it wrote them in 2 min 21 s (run
+13).
 
 =========================  ============================================================
 file                       contents

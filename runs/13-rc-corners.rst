@@ -134,9 +134,24 @@ database: insertion delay 3.013 ns, skew 0.647 ns at the slow corner; spare dist
 specification asks, and the first of them (``spi_miso``'s register) sits on the SPI tree,
 which in shift arrives 1.73 ns after the mean of the other port registers. Run 12 passed
 this item only because its chain 0 put a core flop first, which the floorplan check rejects.
-The next build must either balance the SPI tree against the core tree in shift (the test mux
-sits by the SPI pads, far from the core tree's tap) or move the falling-edge flops elsewhere
-in the chain with the shift count adjusted; neither fits an ECO.
+The clock path of that register in shift, at the slow corner with maximum RC, shows why:
+
+.. code-block:: text
+
+   21.170 v u_pad_clk_core/p2c (sg13g2_IOPadIn)
+   ...      clock_trunk_0 to clock_trunk_5, clock_branch_north_west_0 to _2
+   22.947 v clkbuf_2_3_0_clock_branch_north_west_net_2/X (sg13g2_buf_16)
+   23.484 v clkbuf_leaf_11_clock_branch_north_west_net_2/X (sg13g2_buf_16)
+   23.737 v u_core.u_clocks.u_spi_clock_mux.u_cell/X (sg13g2_mux2_2)
+   24.185 v clkbuf_5_11__f_u_core.clk_spi/X (sg13g2_buf_16)
+   24.228 ^ u_core.u_host.u_spi_port.spi_miso$_DFF_NN0_/CLK (sg13g2_sdfrbpq_2)
+
+The tree builder treats the SPI clock mux's ``clk_core`` input as one more sink and drives it
+from a leaf of the core tree, so in shift the whole SPI tree (the mux, three buffer levels
+and the inverter) hangs below a full core-tree depth, 4.23 ns after the falling edge against
+about 2.7 ns at the core registers. The next build must drive that mux input from the branch
+above the leaves, as a tap of its own in ``clock_trunk.tcl``, so that the SPI tree takes the
+place of the lowest core levels. That does not fit an ECO on the routed database.
 
 The ECO on the rebuild
 ----------------------
@@ -177,3 +192,11 @@ them).
 There was no time left in the working day for another round, so run 13 has no final database,
 GDS, DRC, LVS or netlist simulation. Its figures are those of the routed database before the
 ECO and of the trial above.
+
+The views
+---------
+
+``make views -o gds VIEW_RESULTS=...`` on run 12's final database, with the new per-corner
+steps, wrote all thirteen files in 2 min 21 s, among them ``linden_rbb_typ.lib`` and the three
+SPEF files. Its typical session read a worst setup slack of +4.86 ns and hold of -0.07 ns on
+run 12's database.
