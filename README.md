@@ -60,7 +60,8 @@ die-anchored grids; the gap between the flow's timing and sign-off's, which was 
 (`doc/specification.rst`, Timing closure): the flow's timing of run 12's routed chip now equals
 sign-off's to the picosecond, and the ECO's sizing on the extraction took it from -0.801 to
 +0.146 ns in one round; the hand-off views target `make views`, now with Liberty and SPEF at
-the slow, typical and fast corners.
+the slow, typical and fast corners, one session per corner (all thirteen files from run 12's
+final database in 2 min 21 s).
 
 Open, each with its figure and cause in `signoff/pending` and runs/13:
 - run 13 has no final database. Its ECO round reached hold +0.100 ns and setup +0.102 ns on
@@ -73,8 +74,9 @@ Open, each with its figure and cause in `signoff/pending` and runs/13:
 - slew and capacitance, 2 and 3 pins after the ECO trial, and the register-file clock gates'
   enables before it (3.5 ns edges through `sg13g2_buf_1` chains from placement);
 - the shift port skew, 1.729 ns: chain 0 begins, as specified, with the SPI port's
-  falling-edge flops, whose tree arrives late in shift. It needs a tree or chain change in
-  the next build;
+  falling-edge flops, and the tree builder drives the SPI clock mux from a leaf of the core
+  tree, so in shift that tree arrives a full core-tree depth late. The next build must feed
+  the mux from the branch above the leaves;
 - one antenna net that the route stage's repair could not mend; the ECO now puts a diode
   beside each pin left over;
 - clock skew by the project's script (0.647 ns before the ECO);
