@@ -185,7 +185,11 @@ its 0.1 ns margin. The round then failed its placement check after the fillers, 
 overlap. The likely cause is a diode that ``repair_antennas`` put down between the routes,
 since nothing legalizes those diodes, and the check does not name the cell. The stage now
 legalizes each repair's diodes with every other cell held, and writes the placement check's
-report. That version has not been run. The 490 diodes on long rerouted nets did not prevent
+report. That version was run once more (14:11 to 15:57) and failed the same check, and its
+report named the overlap: the diode that the stage itself puts beside the pin left over by
+the route stage (``eco_antenna_left_1_14_7616``) on the clock gate ``u_cell_region_22``. The
+diode was created before the stage recorded the cells, so the legalization held it as an old
+cell. The diode step now follows that record. This last version has not been run. The 490 diodes on long rerouted nets did not prevent
 the antenna repairs either (15 nets after the first route, against 19 in the trial without
 them).
 

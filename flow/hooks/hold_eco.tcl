@@ -43,11 +43,45 @@ proc ::eco_report { title } {
 }
 ::eco_report "ECO round $round start"
 
+
+# Plain fillers go and come back at the end; decap stays.
+foreach inst [$block getInsts] {
+  if { [string match "sg13g2_fill_*" [[$inst getMaster] getName]] } {
+    odb::dbInst_destroy $inst
+  }
+}
+
+# State before the edits: pins of each net, place, master and placement
+# status of each cell
+set net_pins [dict create]
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    dict set net_pins [$net getName] [llength [$net getITerms]]
+  }
+}
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
+# Nets made since the start of the round
+proc ::eco_new_nets { } {
+  upvar #0 net_pins before
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] && ![dict exists $before [$net getName]] } {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
 # Antenna violations left by the route stage
 # The route stage of run 13 repaired one net five times and left a clock
 # gate's enable over the ratio, since each new diode went elsewhere on the
 # net. A diode goes beside each pin that is still over, and the net is
-# routed again with the round's own nets.
+# routed again with the round's own nets. The diodes come after the record of
+# the cells above, so that they are legalized as new cells: placed before it,
+# one was held in place over the gate in run 13.
 set antenna_report $reports/eco_antennas_before_$round.log
 set antennas_before [check_antennas -report_file $antenna_report]
 set stream [open $antenna_report]
@@ -82,37 +116,6 @@ foreach entry [lsort -unique $antenna_pins] {
 }
 utl::report "ECO round $round: $antennas_before antenna nets from before, [llength [lsort -unique $antenna_pins]] diodes beside their pins"
 
-# Plain fillers go and come back at the end; decap stays.
-foreach inst [$block getInsts] {
-  if { [string match "sg13g2_fill_*" [[$inst getMaster] getName]] } {
-    odb::dbInst_destroy $inst
-  }
-}
-
-# State before the edits: pins of each net, place, master and placement
-# status of each cell
-set net_pins [dict create]
-foreach net [$block getNets] {
-  if { ![$net isSpecial] } {
-    dict set net_pins [$net getName] [llength [$net getITerms]]
-  }
-}
-set cells [dict create]
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
-}
-
-# Nets made since the start of the round
-proc ::eco_new_nets { } {
-  upvar #0 net_pins before
-  set names {}
-  foreach net [[ord::get_db_block] getNets] {
-    if { ![$net isSpecial] && ![dict exists $before [$net getName]] } {
-      lappend names [$net getName]
-    }
-  }
-  return $names
-}
 global_route -start_incremental
 
 # global_connect passes over dont_touch instances, which left every spare

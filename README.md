@@ -66,8 +66,8 @@ final database in 2 min 21 s).
 Open, each with its figure and cause in `signoff/pending` and runs/13:
 - run 13 has no final database. Its ECO round reached hold +0.100 ns and setup +0.102 ns on
   the extraction in its edit step, then failed the placement check after the fillers (one
-  overlap, likely an antenna repair's diode), 1 h 43 min in, before writing its database.
-  The stage now legalizes those diodes, which has not been run yet;
+  overlap), 1 h 43 min in, before writing its database. A second run named the overlap, a
+  diode of the stage's own that its legalization held in place; the fix is not yet run;
 - hold at the capture SRAM inputs: one ECO round on extracted timing left -0.121 ns in the
   trial, since the clock slew step's new nets had no wires in the timing; the ECO now gives
   them wire loads and a 0.1 ns margin, and its committed default runs two rounds;
