@@ -75,6 +75,7 @@ proc ::eco_new_nets { } {
   }
   return $names
 }
+
 # Antenna violations left by the route stage
 # The route stage of run 13 repaired one net five times and left a clock
 # gate's enable over the ratio, since each new diode went elsewhere on the
