@@ -473,6 +473,27 @@ elsewhere, so the column ends at y = 1,619 um. The south-west corner, 760 by 340
 SRAM, so the clock trunk from the ``clk_core`` pad has a free path to the logic. The SRAMs
 use Metal1 to Metal4 and are never rotated, only mirrored. Signals route on Metal2 to Metal5.
 
+Clock tree
+~~~~~~~~~~
+
+``clk_core`` enters at the south-west pad, so the tree starts with a trunk of
+``sg13g2_buf_16`` every 450 um that runs diagonally through the free corner and then to a tap
+at the centroid of the core registers (1,415.6, 1,221.2 um in run 13). From the tap, each
+quadrant gets a buffered branch to the centroid of its sinks, and the tree builder makes the
+tree below each branch end, with clusters of at most eight sinks within 60 um, because
+Liberty's fanout limit of 8 also binds the clock nets. Clock gates whose registers spread
+wider than 250 um are cloned per region before the tree is built. After the tree, slow clock
+edges are split, and early leaves are padded with buffers until every register arrives
+within 0.4 ns of the latest one.
+
+The sample and SPI trees hang behind their test muxes. The sample mux takes ``clk_core`` from
+the core tree like any other sink. The SPI mux takes it from the tap through three buffers of
+its own. In shift the first register of chain 0 is the SPI port's falling-edge ``spi_miso``
+register, and the clock pad passes a falling edge about 1.1 ns later than a rising one at the
+slow corner. Hung below a leaf of the core tree, that register arrived 1.73 ns after the mean
+of the shift port registers in run 13, against a limit of 1.2 ns. With the feed from the tap
+the placed tree of run 14 puts it 0.74 ns after the mean, by the placement estimate.
+
 Scan
 ----
 

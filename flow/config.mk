@@ -86,6 +86,7 @@ export SPARE_PITCH_UM = 250
 export PRE_CTS_TCL = $(HOOKS)/clock_trunk.tcl
 export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
 export CLOCK_TRUNK_SPACING_UM = 450
+export CLOCK_FEED_MUXES = u_core.u_clocks.u_spi_clock_mux.u_cell
 export CLOCK_GATE_REGION_UM = 250
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60

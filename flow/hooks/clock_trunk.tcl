@@ -101,11 +101,33 @@ for { set stage 0 } { $stage < $stages } { incr stage } {
   }
 }
 
+# Test clock feeds
+# In shift the SPI tree runs on clk_core behind its mux, and chain 0 begins
+# with a falling-edge register, which the clock pad passes about 1.1 ns after
+# the rising edge at the slow corner. Hung below a leaf of the core tree, that
+# register came 1.73 ns after the mean of the port registers (run 13). The
+# mux's clk_core input is therefore fed from the tap by buffers of its own.
+set feed_pins {}
+foreach name $::env(CLOCK_FEED_MUXES) {
+  set mux [$block findInst $name]
+  if { $mux == "NULL" } {
+    utl::error FLW 963 "No clock mux $name"
+  }
+  foreach iterm [$mux getITerms] {
+    if { [$iterm getNet] == $root_net } {
+      lappend feed_pins $iterm
+    }
+  }
+}
+if { [llength $feed_pins] != [llength $::env(CLOCK_FEED_MUXES)] } {
+  utl::error FLW 964 "Not every mux in CLOCK_FEED_MUXES takes clk_core"
+}
+
 # Trunk buffers
 set buffer_master [$db findMaster $::env(CLOCK_TRUNK_BUFFER)]
 set sinks {}
 foreach iterm [$root_net getITerms] {
-  if { $iterm != $pad_pin } {
+  if { $iterm != $pad_pin && [lsearch -exact $feed_pins $iterm] < 0 } {
     lappend sinks $iterm
   }
 }
@@ -124,6 +146,32 @@ foreach position $positions {
 }
 set tap_net $net
 
+# Each feed is buffered at the trunk's spacing from the tap to its mux.
+set spacing [ord::microns_to_dbu $::env(CLOCK_TRUNK_SPACING_UM)]
+set feed 0
+foreach iterm $feed_pins {
+  lassign [::trunk_pin_centre $iterm] end_x end_y
+  set reach [expr { abs($end_x - $tap_x) + abs($end_y - $tap_y) }]
+  set feed_stages [expr { max(1, int(ceil(double($reach) / $spacing))) }]
+  set net $tap_net
+  for { set index 1 } { $index <= $feed_stages } { incr index } {
+    set buffer [odb::dbInst_create $block $buffer_master "clock_feed_${feed}_$index"]
+    set x [expr { round($tap_x + ($end_x - $tap_x) * double($index) / $feed_stages) }]
+    set y [expr { round($tap_y + ($end_y - $tap_y) * double($index) / $feed_stages) }]
+    $buffer setLocation [expr { $x - [$buffer_master getWidth] / 2 }] $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "clock_feed_${feed}_net_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+  }
+  $iterm disconnect
+  $iterm connect $net
+  utl::report [format "Clock feed %d: %d buffers to %s over %.0f um" $feed $feed_stages \
+    [[$iterm getInst] getName] [ord::dbu_to_microns $reach]]
+  incr feed
+}
+
 # Branches
 # A single tree from the tap reaches the corridor and the capture channels
 # only through detours around the SRAMs, so its far leaves come late. The
@@ -138,7 +186,6 @@ foreach iterm $sinks {
   dict lappend quadrants $name $iterm
 }
 set branch_nets {}
-set spacing [ord::microns_to_dbu $::env(CLOCK_TRUNK_SPACING_UM)]
 dict for {name members} $quadrants {
   set sum_x 0.0
   set sum_y 0.0
