@@ -127,6 +127,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export ANTENNA_RATIO_MARGIN = 40
+# Two repairs after detailed routing: in run 13 the third to fifth left the
+# same net over the ratio and took 54 minutes. The ECO stage puts a diode
+# beside each pin that is still over.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/route_repair.tcl
 export PRE_DETAIL_ROUTE_TCL = $(HOOKS)/decap.tcl
 export DECAP_TARGET_PF = 800
