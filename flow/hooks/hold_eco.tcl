@@ -44,7 +44,8 @@ proc ::eco_report { title } {
 ::eco_report "ECO round $round start"
 
 
-# Plain fillers go and come back at the end; decap stays.
+# Plain fillers go and come back at the end; decap stays, but for the room
+# that new cells need.
 foreach inst [$block getInsts] {
   if { [string match "sg13g2_fill_*" [[$inst getMaster] getName]] } {
     odb::dbInst_destroy $inst
@@ -248,6 +249,60 @@ foreach net [$block getNets] {
 global_connect
 utl::report "ECO round $round: $diodes diodes on long changed nets"
 
+# Room for the new cells
+# Decap fills the free rows, so in run 13 the legalizer found room for the
+# new cells only far away: 160 of 269 buffers and delay cells landed more
+# than 50 um from their loads, one delay cell 950 um, and hold went from
+# +0.100 ns in the edit step to -0.499 ns on the routed round. Decap cells
+# within ECO_ROOM_UM of a new or resized cell give way, and the plain fillers
+# take what is left over.
+set room [ord::microns_to_dbu $::env(ECO_ROOM_UM)]
+set wanted [dict create]
+set spots [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst isFixed] || ([dict exists $cells $name] && [lindex [dict get $cells $name] 1] == [[$inst getMaster] getName]) } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  dict set wanted $name [list $x $y]
+  dict lappend spots "[expr { $x / $room }] [expr { $y / $room }]" [list $x $y]
+}
+set cleared 0
+set cleared_pf 0.0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if { ![string match "sg13g2_decap_*" $master_name] } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set column [expr { $x / $room }]
+  set row [expr { $y / $room }]
+  set near 0
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key "[expr { $column + $dx }] [expr { $row + $dy }]"
+      if { ![dict exists $spots $key] } {
+        continue
+      }
+      foreach spot [dict get $spots $key] {
+        lassign $spot spot_x spot_y
+        if { abs($spot_x - $x) <= $room && abs($spot_y - $y) <= $room } {
+          set near 1
+          break
+        }
+      }
+    }
+  }
+  if { $near } {
+    set cleared_pf [expr { $cleared_pf + ($master_name == "sg13g2_decap_8" ? 0.034 : 0.017) }]
+    odb::dbInst_destroy $inst
+    incr cleared
+  }
+}
+utl::report [format "ECO round %d: %d decap cells (%.1f pF) cleared around %d new or resized cells" \
+  $round $cleared $cleared_pf [dict size $wanted]]
+
 # Legalize the new and resized cells with all others locked, then take the
 # wires off every net whose pins changed or moved.
 set locked {}
@@ -267,6 +322,20 @@ foreach entry $locked {
   lassign $entry inst status
   $inst setPlacementStatus $status
 }
+set displaced 0
+set farthest 0.0
+dict for {name spot} $wanted {
+  set inst [$block findInst $name]
+  lassign $spot x y
+  lassign [$inst getLocation] legal_x legal_y
+  set distance [ord::dbu_to_microns [expr { abs($legal_x - $x) + abs($legal_y - $y) }]]
+  set farthest [expr { max($farthest, $distance) }]
+  if { $distance > 20.0 } {
+    incr displaced
+  }
+}
+utl::report [format "ECO round %d legalization: %d of %d new or resized cells moved over 20 um, farthest %.1f um" \
+  $round $displaced [dict size $wanted] $farthest]
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
