@@ -111,6 +111,13 @@ foreach net $clock_nets {
   }
 
   # Far loads
+  # On the routed chip (CLOCK_SLEW_ROUTED set by the ECO) only clock pins of
+  # registers, clock gates and SRAMs count, as in sign-off, and the buffer
+  # goes beside its load. Halfway points between the capture channels fall on
+  # the SRAM keep-outs, and in run 13's ECO the legalizer moved such buffers
+  # back to the driver's channel, where each new net detoured round two SRAMs
+  # and made the sample tree up to 1.3 ns late.
+  set routed [expr { [info exists ::env(CLOCK_SLEW_ROUTED)] && $::env(CLOCK_SLEW_ROUTED) }]
   lassign [::slew_centre [$net getFirstOutput]] driver_x driver_y
   set near {}
   foreach iterm [::slew_loads $net] {
@@ -118,9 +125,16 @@ foreach net $clock_nets {
     if { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $limit } {
       continue
     }
+    if { $routed && [regexp {^sg13g2_(buf|inv|mux2)_} [[[$iterm getInst] getMaster] getName]] } {
+      continue
+    }
     lassign [::slew_centre $iterm] x y
     if { abs($x - $driver_x) + abs($y - $driver_y) > $split } {
-      ::slew_buffer $net [list $iterm] [expr { ($x + $driver_x) / 2 }] [expr { ($y + $driver_y) / 2 }]
+      if { $routed } {
+        ::slew_buffer $net [list $iterm] $x $y
+      } else {
+        ::slew_buffer $net [list $iterm] [expr { ($x + $driver_x) / 2 }] [expr { ($y + $driver_y) / 2 }]
+      }
       incr inserted
     } else {
       lappend near $iterm

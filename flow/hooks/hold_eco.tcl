@@ -322,20 +322,27 @@ foreach entry $locked {
   lassign $entry inst status
   $inst setPlacementStatus $status
 }
-set displaced 0
-set farthest 0.0
+set displaced [dict create]
+set farthest [dict create]
 dict for {name spot} $wanted {
   set inst [$block findInst $name]
+  set kind [lindex [split [[$inst getMaster] getName] _] 1]
   lassign $spot x y
   lassign [$inst getLocation] legal_x legal_y
   set distance [ord::dbu_to_microns [expr { abs($legal_x - $x) + abs($legal_y - $y) }]]
-  set farthest [expr { max($farthest, $distance) }]
+  if { ![dict exists $farthest $kind] } {
+    dict set farthest $kind 0.0
+    dict set displaced $kind 0
+  }
+  dict set farthest $kind [expr { max([dict get $farthest $kind], $distance) }]
   if { $distance > 20.0 } {
-    incr displaced
+    dict incr displaced $kind
   }
 }
-utl::report [format "ECO round %d legalization: %d of %d new or resized cells moved over 20 um, farthest %.1f um" \
-  $round $displaced [dict size $wanted] $farthest]
+dict for {kind count} $displaced {
+  utl::report [format "ECO round %d legalization: %d %s cells moved over 20 um, farthest %.1f um" \
+    $round $count $kind [dict get $farthest $kind]]
+}
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
