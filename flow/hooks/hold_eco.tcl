@@ -234,8 +234,12 @@ foreach net [$block getNets] {
   if { [$box dx] + [$box dy] < $diode_length } {
     continue
   }
+  # SRAM inputs have their diodes from before global routing. A diode here
+  # would start at the SRAM's origin: in run 13 one on u_bank0's A_DIN[15]
+  # was legalized 400 um from the pin, and its wire gave the pin a 1.4 ns edge.
   foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] == "sg13g2_antennanp" } {
+    set master [[$iterm getInst] getMaster]
+    if { ![$iterm isInputSignal] || [$master getName] == "sg13g2_antennanp" || [$master isBlock] || [$master isPad] } {
       continue
     }
     set inst [odb::dbInst_create $block $diode "eco_antenna_${round}_$diodes"]
