@@ -280,3 +280,27 @@ Found in the full sign-off
      - The fill runs in passes on one grid anchored to the die, on the manufacturing grid,
        with filler spacing kept across passes and GatPoly squares over their Activ squares.
      - the kit's decks on run 10's layout with the new fill (runs/12): no fill marker
+   * - F7
+     - Run 13 put the SPI port's falling-edge ``spi_miso`` register first in chain 0, as the
+       specification asks, and its shift port skew was 1.729 ns against 1.2 ns. The tree
+       builder drove the SPI test mux from a leaf of the core tree, so the SPI tree hung a
+       full core-tree depth late, and the clock pad passes a falling edge 1.1 ns after a
+       rising one at the slow corner.
+     - medium
+     - ``clock_trunk.tcl`` feeds the mux's ``clk_core`` input from the tap through buffers of
+       its own (``CLOCK_FEED_MUXES``), so the SPI tree runs early enough to absorb the pad's
+       falling-edge delay.
+     - sign-off ``clocks``, ``port_skew/shift``: passes on run 14's final database
+   * - F8
+     - The ECO's routed hold fell 0.5 to 0.9 ns below what its edit step had predicted (run
+       13). Decap filled every free row, so with the old cells locked the legalizer put new
+       buffers and delay cells up to 950 um from their loads. Clock slew buffers set halfway
+       between two capture channels landed on the SRAM keep-outs and were moved back beside
+       their drivers, and diodes for SRAM inputs started at the SRAM's origin.
+     - high
+     - Decap within 15 um of each new or resized cell gives way before legalization. On the
+       routed chip the clock slew step judges only sink clock pins and puts its buffer beside
+       the load. SRAM and pad inputs get no ECO diode, since they have theirs from before
+       global routing.
+     - run 13's fifth ECO attempt and run 14: routed hold +0.095 ns and +0.098 ns after two
+       rounds (after the first, -0.012 ns and +0.010 ns against +0.100 ns in its edit step)

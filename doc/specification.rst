@@ -491,8 +491,8 @@ the core tree like any other sink. The SPI mux takes it from the tap through thr
 its own. In shift the first register of chain 0 is the SPI port's falling-edge ``spi_miso``
 register, and the clock pad passes a falling edge about 1.1 ns later than a rising one at the
 slow corner. Hung below a leaf of the core tree, that register arrived 1.73 ns after the mean
-of the shift port registers in run 13, against a limit of 1.2 ns. With the feed from the tap
-the placed tree of run 14 puts it 0.74 ns after the mean, by the placement estimate.
+of the shift port registers in run 13, against a limit of 1.2 ns. With the feed from the tap it
+comes 0.64 ns after the mean on run 14's final database.
 
 Scan
 ----
@@ -571,4 +571,10 @@ capacitance limit, is swapped for the next stronger cell of the same function, w
 every net and its wires as they were), then puts a delay cell in front of each endpoint that
 misses hold, legalizes only the changed cells, routes only the changed nets and extracts the
 result in a process of its own. The first round also sizes and splits clock nets whose edges
-are slow, and pads early leaves of the core tree.
+are slow, and pads early leaves of the core tree. On the routed chip only the clock pins of
+registers, clock gates and SRAMs count as slow loads, and a split buffer goes beside its
+load, since a point halfway between two capture channels lies on the SRAM keep-outs. Decap
+fills the free rows, so before the new and resized cells are legalized, decap within 15 um
+of each gives way; without that, run 13's legalizer put delay cells up to 950 um from their
+loads. Long rerouted nets get a diode at each standard-cell input, and the SRAM inputs keep
+the diodes placed before global routing.

@@ -197,6 +197,74 @@ There was no time left in the working day for another round, so run 13 has no fi
 GDS, DRC, LVS or netlist simulation. Its figures are those of the routed database before the
 ECO and of the trial above.
 
+The ECO on the rebuild, continued
+---------------------------------
+
+The next working day ran the stage three more times on the same routed database (8 threads,
+beside run 14).
+
+**Third attempt** (commit ``f56e677``, 16:15 to 17:25). The diode fix held: round 1 passed its
+placement check and wrote its database. Routed and extracted, though, it gave hold -0.499 ns
+where its edit step had seen +0.100 ns, and round 2 then put in 331 delay cells and failed
+to legalize them (``DPL-0036``). On the round's database 160 of the 269 new buffers and
+delay cells stood more than 50 um from their loads, one delay cell 950 um. Decap fills every
+free row, and with the old cells locked the legalizer found room only far away. The worst
+hold path ended behind a clock slew buffer that the round had put halfway between a sample
+tree buffer in the upper capture channel and its load in the lower one. Halfway lies on the
+keep-outs between the two SRAM pairs, so the buffer went back beside its driver, and its new
+net detoured round two SRAMs:
+
+.. code-block:: text
+
+   2  0.560  0.138  0.190  4.149 ^ clock_slew_1926153/X (sg13g2_buf_8)
+   1  0.031  0.104  1.328  5.477 ^ clock_slew_4024489/X (sg13g2_buf_8)
+   5  0.029  0.036  0.150  5.627 ^ clkbuf_leaf_75_u_core.clk_sample_regs/X (sg13g2_buf_16)
+                              5.629 ^ u_core.u_capture.u_bank0.read_data_a[13]$_DFF_P_/CLK
+
+**Fourth attempt** (commit ``2f63794``, 17:44 to 18:35). Decap within 10 um of each new or
+resized cell now gives way before legalization (1,361 cells, 41.3 pF of 800 pF). Still 216 of
+803 cells moved more than 20 um, and hold routed to -0.767 ns, again behind clock slew
+buffers of the round (0.31 and 0.44 pF of detour on ``sg13g2_buf_8``, 0.58 and 0.87 ns of
+wire). Round 2 was stopped.
+
+**Fifth attempt** (commit ``86b9a0d``, 18:45 to 20:06). On the routed chip the clock slew
+step now judges only the clock pins of registers, clock gates and SRAMs, as sign-off does,
+and puts each buffer beside its load; the decap room is 15 um (2,449 cells, 74.9 pF):
+
+.. code-block:: text
+
+   Clock slew: 4002 nets, 15 drivers sized up, 8 buffers added          (73 before)
+   ECO round 1 edited: worst hold 0.100 ns, worst setup 0.104 ns
+   ECO round 1 legalization: 16 buf cells moved over 20 um, farthest 41.8 um
+   ECO round 1 legalization: 47 dlygate4sd1 cells moved over 20 um, farthest 94.8 um
+   ECO round 1 legalization: 32 antennanp cells moved over 20 um, farthest 268.3 um
+   ECO round 1 routed and extracted: worst hold -0.012 ns, worst setup 0.095 ns
+   ECO round 2 routed and extracted: worst hold 0.095 ns, worst setup 0.105 ns
+   ECO round 2: 0 antenna nets, 1 before the round
+
+The whole ``make gds`` took 1 h 22 min. ``signoff run ... --only
+slack,electrical,clocks,antenna`` on the final database:
+
+.. code-block:: text
+
+   figures: period_ns=8.333 setup_slack_ns=0.10533 hold_slack_ns=0.095428
+   PASS  setup and hold, every mode and corner; clock slew; antenna
+   fail slew/func/slow_1p08V_125C: 15 pins over; worst u_core.u_capture.u_bank0.u_macro/A_DIN[15] 1.404 ns (at most 0.5952)
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_pad_spi_miso/pad 1e+04 fF (at most 1e+04)
+   fail port_skew/shift/slow_1p08V_125C/clk_core: 1.5903 ns (at most 1.2), u_core.u_host.u_spi_port.spi_miso$_DFF_NN0_/CLK
+        at 4.465, mean 2.875; 1 of 8 port registers over
+
+Setup, hold, clock slew and antennas pass on a final database for the first time. The slew
+misses are new, at capture SRAM data pins, and have one cause: the ECO's diode step put a
+diode beside every input of a long rerouted net, SRAM inputs included, at the instance's
+location, which for an SRAM is its origin. The diode on ``A_DIN[15]`` was legalized at
+(371.5, 691.7) um, 400 um from the pin, and its wire turned the ``sg13g2_buf_1`` driver's
+edge into 1.4 ns. The step now skips SRAM and pad inputs, which have their diodes from
+before global routing. ``spi_miso``'s pad reads 10,000 fF against its table end of 10,000
+fF, which the check counts as over. The shift port skew is the tree of this build (run 14
+has the fix). The project's clock report on the same database gives an insertion delay of
+3.197 ns and a skew of 0.602 ns at the slow corner, 2 ps over the limit.
+
 The views
 ---------
 
