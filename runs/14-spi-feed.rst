@@ -117,7 +117,9 @@ DRC and LVS
 -----------
 
 The decks' run on this GDS (``--only drc,lvs``) started at 20:33 beside the other groups.
-The result is not yet read, so ``signoff/pending`` keeps DRC and LVS open.
+LVS passed after 43 min (27 of 28 items; the one failure is the pending row that this
+record's commit removes), with the SRAMs and the kit's pad cells as black boxes. DRC had not
+finished when this record was written, so ``signoff/pending`` keeps it open.
 
 Figures
 -------
