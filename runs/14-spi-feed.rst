@@ -121,6 +121,24 @@ LVS passed after 43 min (27 of 28 items; the one failure is the pending row that
 record's commit removes), with the SRAMs and the kit's pad cells as black boxes. DRC had not
 finished when this record was written, so ``signoff/pending`` keeps it open.
 
+The ECO again, without diodes at SRAM inputs
+--------------------------------------------
+
+The stage was run once more on this run's routed database at commit ``faefc79``, which
+skips SRAM and pad inputs in the diode step (``make gds`` on a copy of the tree, from 20:20).
+Its first round, against the same round of the run above:
+
+.. code-block:: text
+
+   ECO round 1: 346 diodes on long changed nets                           (360)
+   ECO round 1 legalization: 13 antennanp cells moved over 20 um, farthest 59.5 um   (27, 268.9 um)
+   ECO round 1 routed and extracted: worst hold -0.059 ns, worst setup 0.230 ns      (+0.010, +0.244)
+
+On its extraction one SRAM data pin was over its slew limit at the slow corner
+(``u_bank2``'s ``A_DIN[9]``, 0.65 ns against 0.60 ns), where the same step of the run above
+had six, up to 1.15 ns. Its second round needed an antenna repair and was still routing when
+this record was written, so this database has no sign-off yet.
+
 Figures
 -------
 

@@ -64,8 +64,9 @@ corner.
 Open, each with its figure and cause in `signoff/pending` and runs/14:
 - slew at 11 capture SRAM data pins and capacitance at 3 pins on run 14's final database.
   The slew misses come from ECO diodes at SRAM inputs that started at the SRAM's origin; the
-  ECO now skips those inputs, and a rerun of the stage on run 14's routed database is
-  recorded in runs/14. The capacitance misses are drivers that the ECO's sizing left just
+  ECO now skips those inputs. A rerun of the stage on run 14's routed database with that fix
+  left one SRAM data pin at 0.65 ns after its first round (six up to 1.15 ns before), and
+  had not finished its second round when these figures were written (runs/14). The capacitance misses are drivers that the ECO's sizing left just
   under the limit before routing;
 - DRC of run 14's GDS, not finished when these figures were written;
 - `runs/signoff.csv` still holds run 10's figures, to be renewed from the run that signs off;
