@@ -136,8 +136,26 @@ Its first round, against the same round of the run above:
 
 On its extraction one SRAM data pin was over its slew limit at the slow corner
 (``u_bank2``'s ``A_DIN[9]``, 0.65 ns against 0.60 ns), where the same step of the run above
-had six, up to 1.15 ns. Its second round needed an antenna repair and was still routing when
-this record was written, so this database has no sign-off yet.
+had six, up to 1.15 ns. The second round needed one antenna repair and ended at hold
++0.098 ns and setup +0.270 ns with no antenna net; the stage took 1 h 55 min in all, beside
+the sign-off above. ``signoff run ... --only slack,electrical,clocks,antenna -D
+variant=run14b`` on its final database (4 min):
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed
+   PASS  slack        57 of 57 items passed
+   PASS  clocks       18 of 18 items passed
+   OPEN  electrical   22 of 28 items passed
+        fail slew/func/slow_1p08V_125C: 5 pins over; worst place20431/A 2.525 ns (at most 2.507), _53562_/B 2.525 ns (at most 2.507)
+        fail capacitance/func/slow_1p08V_125C: 2 pins over; worst _53251_/Y 303.9 fF (at most 300), u_pad_spi_miso/pad 1e+04 fF (at most 1e+04)
+   figures: period_ns=8.333 setup_slack_ns=0.2703 hold_slack_ns=0.097545
+
+No SRAM pin is over its limit any more. The five slew pins are the loads of one net whose
+driver sits 0.7% over at the slow corner, and the capacitance items are a driver 1.3% over
+and the ``spi_miso`` pad, whose 9.75 pF of board load, its own pin and the short wire to its
+bond pad come to just above its table end of 10 pF. The typical and fast corners pass. DRC,
+LVS and the other groups were not run on this database.
 
 Figures
 -------

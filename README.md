@@ -62,12 +62,13 @@ checks; LVS; the `spi_miso` pad load; a metal fill on die-anchored grids; the ha
 corner.
 
 Open, each with its figure and cause in `signoff/pending` and runs/14:
-- slew at 11 capture SRAM data pins and capacitance at 3 pins on run 14's final database.
-  The slew misses come from ECO diodes at SRAM inputs that started at the SRAM's origin; the
-  ECO now skips those inputs. A rerun of the stage on run 14's routed database with that fix
-  left one SRAM data pin at 0.65 ns after its first round (six up to 1.15 ns before), and
-  had not finished its second round when these figures were written (runs/14). The capacitance misses are drivers that the ECO's sizing left just
-  under the limit before routing;
+- slew and capacitance. Run 14's first final database had 11 capture SRAM data pins over
+  their slew limit (1.287 ns against 0.595 ns), from ECO diodes at SRAM inputs that started
+  at the SRAM's origin, and 3 pins over 300 fF. The ECO now skips those inputs: its rerun on
+  run 14's routed database (run14b in runs/14) passes slack (+0.270 ns, +0.098 ns), clocks
+  and antennas, with no SRAM pin over, but leaves 5 slew pins 0.7% over (one net's loads)
+  and 2 capacitance items, a driver at 303.9 fF and the `spi_miso` pad just above its 10 pF
+  table end. DRC, LVS and the other groups were not run on that database;
 - DRC of run 14's GDS, not finished when these figures were written;
 - `runs/signoff.csv` still holds run 10's figures, to be renewed from the run that signs off;
 - the full `make signoff` from a clean checkout has not been run on this state. By stage,
