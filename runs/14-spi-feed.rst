@@ -118,8 +118,17 @@ DRC and LVS
 
 The decks' run on this GDS (``--only drc,lvs``) started at 20:33 beside the other groups.
 LVS passed after 43 min (27 of 28 items; the one failure is the pending row that this
-record's commit removes), with the SRAMs and the kit's pad cells as black boxes. DRC had not
-finished when this record was written, so ``signoff/pending`` keeps it open.
+record's commit removes), with the SRAMs and the kit's pad cells as black boxes. DRC passed
+after 1 h 55 min:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 6898 s
+        fail pending/*: nothing fails under the pending row linden_rbb:drc:*: remove the row
+        note: not counted: 645 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
+So the fill on die-anchored grids and the ECO that keeps the router's patches hold on a
+whole chip: run 10's GDS had 176k markers. DRC and LVS were not run on run14b's GDS.
 
 The ECO again, without diodes at SRAM inputs
 --------------------------------------------

@@ -28,7 +28,7 @@ run  stage reached             commit      WNS        TNS       hold     overflo
 13   ECO on the rebuild, fail  ff7b596     n/a        n/a       n/a      0         n/a    n/a         ``13-rc-corners.rst``
 13   ECO on the rebuild, 5th   86b9a0d     +0.105     0.00      +0.095   0         n/a    n/a         ``13-rc-corners.rst``
 14   tree and route, no ECO    9cda759     -0.272     n/a       -0.476   0         n/a    n/a         ``14-spi-feed.rst``
-14   ECO, sign-off but DRC     86b9a0d     +0.272     0.00      +0.098   0         n/a    2.03 (64%)  ``14-spi-feed.rst``
+14   ECO, full sign-off        86b9a0d     +0.272     0.00      +0.098   0         0      2.03 (64%)  ``14-spi-feed.rst``
 ===  ========================  ==========  =========  ========  =======  ========  =====  ==========  ===============================
 
 Run 11's slack is the flow's, on its own extraction after the first ECO round; run 12's is
@@ -43,4 +43,5 @@ database with 8 threads, the route stage 2 h 41 min of that.
 Run 14 rebuilt run 13's placement from the clock tree. Its slack before the ECO is the ECO
 stage's own reading of the extraction at the RC corners, which equals sign-off's (run 13);
 after the ECO it is sign-off's. Its route stage took 1 h 36 min, and the ECO stage with the
-GDS and fill 1 h 27 min, with 8 threads.
+GDS and fill 1 h 27 min, with 8 threads. Its DRC and LVS ran in a sign-off run of their own
+(1 h 55 min) beside the other groups (26 min).

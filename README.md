@@ -15,8 +15,7 @@ The chip is not signed off. Figures are from run 14 (`runs/14-spi-feed.rst`): ru
 synthesis and placement (commit `013a993`), the clock tree rebuilt at `044ec1f` with the SPI
 test mux fed from the tap, routing at `9cda759`, and the ECO stage at `86b9a0d`, whose final
 database was signed off with every group but DRC and LVS (`signoff run ... -D
-variant=run14`). DRC and LVS ran on that GDS in a run of their own: LVS passed, and
-DRC had not finished when these figures were written. `runs/index.rst` lists the runs. CI (`.ci/run` in a
+variant=run14`). DRC and LVS ran on that GDS in a run of their own, and both passed. `runs/index.rst` lists the runs. CI (`.ci/run` in a
 clean clone, empty HOME) passed on `11a433e` in 17 min 10 s; the commits after it change
 records and documents only.
 
@@ -40,7 +39,7 @@ records and documents only.
 | antennas | clean | pass | run 14, sign-off |
 | routing rules on the final database | clean | pass | run 14, sign-off |
 | LVS | clean | pass (SRAMs and the kit's pad cells as black boxes) | run 14, sign-off |
-| DRC | clean | see `signoff/pending` | run 14 |
+| DRC | clean | pass (645 recommended Pad.fR markers inside the kit's pad cells are not counted) | run 14, sign-off |
 | slew, capacitance, fanout | Liberty's limits | 11 slew pins (capture SRAM data inputs, 1.287 ns against 0.595 ns) and 3 capacitance pins (307 fF against 300 fF) over at the slow corner; fanout passes | run 14, sign-off |
 | scan shift, four-state reset, MBIST on the final netlist | pass | pass | run 14 |
 
@@ -57,7 +56,7 @@ the floorplan, pad ring, power grid and scan; the clock tree, with the SPI test 
 the tap, so that the shift port skew passes; setup and hold at every mode and corner on the
 final database, through an ECO that sizes on the extraction and makes room for its cells; the
 antennas; the routing rules; the static IR drop; the project's clock, spare and netlist
-checks; LVS; the `spi_miso` pad load; a metal fill on die-anchored grids; the hand-off views target
+checks; DRC and LVS; a metal fill on die-anchored grids; the hand-off views target
 `make views`, with Liberty and SPEF at the slow, typical and fast corners, one session per
 corner.
 
@@ -69,12 +68,12 @@ Open, each with its figure and cause in `signoff/pending` and runs/14:
   and antennas, with no SRAM pin over, but leaves 5 slew pins 0.7% over (one net's loads)
   and 2 capacitance items, a driver at 303.9 fF and the `spi_miso` pad just above its 10 pF
   table end. DRC, LVS and the other groups were not run on that database;
-- DRC of run 14's GDS, not finished when these figures were written;
 - `runs/signoff.csv` still holds run 10's figures, to be renewed from the run that signs off;
 - the full `make signoff` from a clean checkout has not been run on this state. By stage,
-  runs 13 and 14 took 4 h 41 min at 8 threads before DRC and LVS (synthesis to placement 18
-  min, the tree 6 min, global routing 47 min, routing 1 h 36 min, the ECO, GDS and fill 1 h
-  27 min, sign-off without the decks 27 min); run 10's whole sign-off run, decks included, took 1 h 48 min;
+  runs 13 and 14 took 4 h 14 min at 8 threads up to the final GDS (synthesis to placement
+  18 min, the tree 6 min, global routing 47 min, routing 1 h 36 min, the ECO, GDS and fill
+  1 h 27 min), and run 14's sign-off 1 h 55 min with the decks beside the other groups, about
+  6 h 10 min in all, over the 6 hours asked for;
 - five mutants survive while both bars pass. Each was worked through from the RTL, and four
   were also run on a mutated copy: `walk_search_end` inverted (`rtl/search_unit.sv`) toggles
   an even number of times before it is read; bit 11 of `pass_interval` stuck at 0 cannot
