@@ -3,6 +3,8 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/linden_rbb.toml
+# --record renews runs/signoff.csv from a run that signs off
+SIGNOFF_FLAGS ?=
 
 .PHONY: help cases model-check unit ci-bench ci-flow ci early signoff clean
 
@@ -49,7 +51,7 @@ FINAL_ODB = $(ECO_RESULTS)/6_final.odb
 # Every check runs even when an earlier one fails, and the target fails if any did.
 signoff: gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	openroad -python -no_init scripts/check_floorplan.py flow/config.mk $(PLACED_ODB) || status=1; \
 	ODB=$(FINAL_ODB) openroad -exit -no_init scripts/clock_report.tcl || status=1; \
 	openroad -python -no_init scripts/spare_distance.py $(FINAL_ODB) || status=1; \

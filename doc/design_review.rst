@@ -88,7 +88,7 @@ Plan review
        tri-state pad's tables end at 10 pF.
      - medium
      - 10 pF board load and 16 mA pads, with their PAD pins held to their tables' range
-       (``spi_miso`` was later set to 9.75 pF, see F1).
+       (``spi_miso`` was later set to 9.75 pF and then 9.74 pF, see F1 and F9).
      - sign-off ``electrical`` and ``sdc`` in ``func`` and ``mbist``
    * - R10
      - With 40 um halos on both faces, each 120 um capture channel kept 40 um of rows, half
@@ -226,7 +226,7 @@ Found in the full sign-off
      - medium
      - ``spi_miso`` is specified into 9.75 pF of trace and host input, in the constraints and
        in the sign-off configuration's port load. The other outputs stay at 10 pF.
-     - sign-off ``electrical``, capacitance items: the pad is off the list in run 12
+     - sign-off ``electrical``, capacitance items; the fix fell 0.5 fF short, see F9
    * - F2
      - Run 10 timed every pin in ``shift`` as a tester pin strobed at 10 ns. ``spi_miso``, whose
        register sits on the SPI tree behind the test mux, missed by 0.859 ns, and the
@@ -304,3 +304,17 @@ Found in the full sign-off
        global routing.
      - run 13's fifth ECO attempt and run 14: routed hold +0.095 ns and +0.098 ns after two
        rounds (after the first, -0.012 ns and +0.010 ns against +0.100 ns in its edit step)
+   * - F9
+     - The fix of F1 left ``spi_miso``'s pad at 10,000.5 fF in every sign-off since (runs 12
+       to 14), because the pad's PAD pin has a rise capacitance of 0.2505 pF at the slow
+       corner, not 0.25 pF. The sign-off lists only its two worst pins, so the pad stood
+       unnoticed behind larger capacitance misses until run 13. The ECO sized drivers only
+       once they were over their limit on the extraction before its own routing, which then
+       added 1 to 2%, and cells without a stronger drive (``nand3``, ``o21ai`` and others)
+       could not be sized at all: run 14 ended 0.7% over a slew limit and 1.3% over a
+       capacitance limit.
+     - medium
+     - ``spi_miso`` is specified into 9.74 pF, for 9.99 pF at the pad. The ECO sizes every
+       driver within 5% of a slew or capacitance limit, buffers the output of one that has no
+       stronger drive, and runs another round while any pin other than a pad's is over.
+     - sign-off ``electrical`` on run 15

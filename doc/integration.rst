@@ -75,13 +75,14 @@ item                                                   figure
 =====================================================  ==================================================
 load on ``irq``, ``frame_pulse``, ``scan_out[3:0]``,   10 pF
 ``mbist_done``, ``mbist_fail``
-load on ``spi_miso``                                   9.75 pF of trace and host input
+load on ``spi_miso``                                   9.74 pF of trace and host input
 transition at every input                              1 ns
 =====================================================  ==================================================
 
 The push-pull pads' delay tables reach 15 pF, so 10 pF lies well inside them. The tri-state
-pad of ``spi_miso`` adds about 0.25 pF of its own at its PAD pin, and its tables end at 10 pF.
-With 9.75 pF on the board its total is 10.0 pF, the end of the table. A heavier MISO trace
+pad of ``spi_miso`` adds 0.2505 pF of its own at its PAD pin (rising edge, slow corner), and
+its tables end at 10 pF. With 9.74 pF on the board its total is 9.99 pF, inside the table. A
+heavier MISO trace
 puts the pad outside its characterized range, so its delay is then unknown.
 
 ==============  ================================  ==================================  ==================================
@@ -328,6 +329,6 @@ and its corner's SPEF loaded. With two corners loaded, the fast view got the slo
 which would hide hold misses at the board. The timing views cover the functional mode only,
 so the scan and MBIST ports carry no arcs. Their output tables reach 15 pF, beyond the 10 pF
 at which the tri-state pad's own table ends, so the ``spi_miso`` load must be kept to its
-9.75 pF by the board and not by the view. The three SPEF files come from one nominal
+9.74 pF by the board and not by the view. The three SPEF files come from one nominal
 extraction with the kit's rules. The slow and fast files scale its wire capacitance by 1.12
 and 0.88, the RC corners at which sign-off reads the chip.

@@ -33,9 +33,9 @@ mbist_fail     out    sg13g2_IOPadOut16mA           BIST found a fault (valid wi
 
 The core is supplied by five ``VDD`` and five ``VSS`` pads, the pad ring by four ``IOVDD`` and five
 ``IOVSS`` pads. Inputs are specified with a 1 ns transition. The push-pull outputs are specified
-into 10 pF of board load. ``spi_miso`` is specified into 9.75 pF of trace and host input,
-because its tri-state pad adds about 0.25 pF of its own at the PAD pin and the pad's delay
-tables end at 10.0 pF.
+into 10 pF of board load. ``spi_miso`` is specified into 9.74 pF of trace and host input,
+because its tri-state pad adds 0.2505 pF of its own at the PAD pin (rising edge, slow corner)
+and the pad's delay tables end at 10.0 pF.
 
 Port timing
 ~~~~~~~~~~~

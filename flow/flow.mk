@@ -41,10 +41,11 @@ route: cts
 
 # Final layout
 # The base variant is routed and extracted, and the ECO (hold_eco.tcl) works on
-# it in rounds: the first repairs the spares' supplies, clock skew, the
-# electrical limits, setup and hold, later ones only hold. Each round's
-# database is extracted in a process of its own (eco_extract.tcl), and a
-# further round runs only while hold misses its target. A round whose log holds
+# it in rounds: the first repairs the spares' supplies and clock skew, and every
+# round the electrical limits, setup and hold. Each round's database is
+# extracted in a process of its own (eco_extract.tcl), and a further round runs
+# only while hold misses its target or a pin other than a pad's is over its
+# slew or capacitance limit. A round whose log holds
 # EST-0027 (a repair on wire-load models) fails the stage. The last round is
 # the eco variant's 6_1_fill.odb, from which the GDS is streamed. The seal ring
 # spans the die, whose side the floorplan log gives.
@@ -59,7 +60,7 @@ ECO_ENV = FLOW_HOME=$(FLOW_HOME) ECO_REPORTS=$(abspath $(ECO_REPORTS)) ECO_SDC=$
   RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
   HOLD_ECO_CELL=sg13g2_dlygate4sd1_1 HOLD_ECO_MARGIN_NS=0.1 HOLD_ECO_SETUP_NS=0.6 ECO_SETUP_TARGET_NS=0.05 \
   HOLD_ECO_SMALL_CELL=sg13g2_buf_1 HOLD_ECO_SMALL_SETUP_NS=0.3 \
-  ECO_DIODE_LENGTH_UM=120 ECO_ROOM_UM=15 ANTENNA_RATIO_MARGIN=40 \
+  ECO_DIODE_LENGTH_UM=120 ECO_ROOM_UM=15 ANTENNA_RATIO_MARGIN=40 ECO_ELECTRICAL_MARGIN=0.05 ECO_ELECTRICAL_BUFFER=sg13g2_buf_4 \
   CLOCK_SKEW_TARGET_NS=0.45 CLOCK_PAD_BUFFERS="sg13g2_buf_8 sg13g2_buf_2" CLOCK_PAD_LIMIT=4 CLOCK_PAD_STEP_NS=0.1 NUM_CORES=8 \
   CLOCK_SLEW_LIMIT_NS=0.14 CLOCK_SLEW_ROUTED=1 CLOCK_SLEW_BUFFER=sg13g2_buf_8 CLOCK_SLEW_SPLIT_UM=150 \
   FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"
@@ -78,7 +79,7 @@ eco: route
 	    openroad -exit -no_init -threads 8 flow/hooks/eco_extract.tcl 2>&1 | tee $(ECO_LOGS)/eco_extract_$$round.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	  input=$$output; spef=$${output%.odb}.spef; \
-	  awk '/^hold/ { hold = $$2 } /^setup/ { setup = $$2 } END { exit !(hold >= $(ECO_HOLD_TARGET_NS) && setup >= 0) }' $${output%.odb}.slack && break; \
+	  awk '/^hold/ { hold = $$2 } /^setup/ { setup = $$2 } /^electrical/ { over = $$2 } END { exit !(hold >= $(ECO_HOLD_TARGET_NS) && setup >= 0 && over == "0") }' $${output%.odb}.slack && break; \
 	done; \
 	cp $$input $(ECO_RESULTS)/6_1_fill.odb; cp $${input%.odb}.sdc $(ECO_RESULTS)/6_1_fill.sdc
 

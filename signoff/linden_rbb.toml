@@ -53,11 +53,11 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[timing.macro_pin]]
 name = ["u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_frame_pulse/pad", "u_pad_mbist_done/pad", "u_pad_mbist_fail/pad",
         "u_pad_scan_out_0/pad", "u_pad_scan_out_1/pad", "u_pad_scan_out_2/pad", "u_pad_scan_out_3/pad"]
-reason = "the specification's board loads (10 pF, 9.75 pF on spi_miso) lie above the 16 mA pads' Liberty max_capacitance; they are held to their delay tables, which reach 10 pF on the tri-state pad"
+reason = "the specification's board loads (10 pF, 9.74 pF on spi_miso) lie above the 16 mA pads' Liberty max_capacitance; they are held to their delay tables, which reach 10 pF on the tri-state pad"
 
 [[timing.port]]
 name = ["spi_miso"]
-load_ff = 9750
+load_ff = 9740
 
 [[timing.port]]
 name = ["frame_pulse", "irq", "mbist_done", "mbist_fail", "scan_out*"]

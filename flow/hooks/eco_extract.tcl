@@ -1,5 +1,6 @@
 # Extraction of one ECO round's routed database, in a process of its own,
-# and the slack that decides whether another round is needed.
+# and the slack and electrical misses that decide whether another round is
+# needed.
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -32,8 +33,29 @@ read_spef_corners $spef
 set hold [worst_slack -min]
 set setup [worst_slack -max]
 utl::report "ECO round $round routed and extracted: worst hold [format %.3f $hold] ns, worst setup [format %.3f $setup] ns"
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(ECO_REPORTS)/eco_electrical_$round.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4 > $::env(ECO_REPORTS)/eco_electrical_$round.rpt
+
+# Pins over a slew or capacitance limit, but for the output pads' PAD pins,
+# which sign-off holds to their delay tables instead of their Liberty limits
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators -digits 4
+set text [sta::redirect_string_end]
+set over {}
+foreach line [split $text \n] {
+  if { ![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name] } {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if { $pin != "" && [[[sta::sta_to_db_inst [$pin instance]] getMaster] isPad] } {
+    continue
+  }
+  lappend over $name
+}
+set over [lsort -unique $over]
+utl::report "ECO round $round routed and extracted: [llength $over] pins over a slew or capacitance limit $over"
+
 set stream [open [file rootname $odb].slack w]
 puts $stream "hold $hold"
 puts $stream "setup $setup"
+puts $stream "electrical [llength $over]"
 close $stream

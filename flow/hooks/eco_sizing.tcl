@@ -94,17 +94,39 @@ proc ::size_setup { target passes } {
   return $swaps
 }
 
-# Drivers of the pins over their slew or capacitance limit
+# Drivers of the pins within ECO_ELECTRICAL_MARGIN of their slew or capacitance limit
+# The routing of a round adds 1 to 2% to the loads that this session reads,
+# so a driver judged only on the violators came out 0.7% over its slew limit
+# and 1.3% over its capacitance limit in sign-off (run 14). The report lists
+# pins by slack, so the count doubles until it reaches pins clear of the margin.
 proc ::electrical_drivers { } {
+  set share [expr { 1.0 - $::env(ECO_ELECTRICAL_MARGIN) }]
   set drivers {}
   foreach check {-max_slew -max_capacitance} {
-    sta::redirect_string_begin
-    report_check_types $check -violators
-    set text [sta::redirect_string_end]
-    foreach line [split $text \n] {
-      if { ![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name] } {
-        continue
+    set count 500
+    while { 1 } {
+      sta::redirect_string_begin
+      report_check_types $check -max_count $count -digits 5
+      set text [sta::redirect_string_end]
+      set near {}
+      set listed 0
+      set last_near 0
+      foreach line [split $text \n] {
+        if { ![regexp {^(\S+)\s+([-0-9.e+]+)\s+([-0-9.e+]+)\s+([-0-9.e+]+)} $line -> name limit value slack] } {
+          continue
+        }
+        incr listed
+        set last_near [expr { $value > $share * $limit }]
+        if { $last_near } {
+          lappend near $name
+        }
       }
+      if { !$last_near || $listed < $count } {
+        break
+      }
+      set count [expr { $count * 2 }]
+    }
+    foreach name $near {
       set pin [get_pins -quiet $name]
       if { $pin == "" } {
         continue
@@ -120,6 +142,10 @@ proc ::electrical_drivers { } {
   return [lsort -unique $drivers]
 }
 
+# A driver near its limit gets the next drive strength of its function. Where
+# the library has none (nand3, o21ai, xor2 and other cells come in one drive
+# only), a buffer goes in after it at its own place, if its pin has the setup
+# slack for one more stage.
 proc ::size_electrical { passes } {
   set swaps 0
   for { set pass 1 } { $pass <= $passes } { incr pass } {
@@ -132,6 +158,9 @@ proc ::size_electrical { passes } {
       }
       set stronger [::stronger_master $inst]
       if { $stronger == "" } {
+        if { [::buffer_after $inst $name] } {
+          incr kept
+        }
         continue
       }
       set weaker [[$inst getMaster] getName]
@@ -143,10 +172,38 @@ proc ::size_electrical { passes } {
       incr kept
     }
     incr swaps $kept
-    utl::report "Electrical sizing pass $pass: $kept swaps, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance pins over"
+    utl::report "Electrical sizing pass $pass: $kept cells sized or buffered, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance pins over"
     if { $kept == 0 } {
       break
     }
   }
   return $swaps
+}
+
+proc ::buffer_after { inst name } {
+  if { [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] } {
+    return 0
+  }
+  if { [get_property [get_pins $name] slack_max] < $::env(HOLD_ECO_SMALL_SETUP_NS) } {
+    return 0
+  }
+
+  # The driver moves to a new net and the buffer takes over the old one.
+  # insert_buffer keeps the driver on the old net with its extracted wiring,
+  # so the driver would still be timed into the whole wire.
+  set block [ord::get_db_block]
+  set driver [$inst findITerm [lindex [split $name /] end]]
+  set old_net [$driver getNet]
+  set buffer eco_electrical_$::env(ECO_ROUND)_[incr ::electrical_buffers]
+  set new_net [odb::dbNet_create $block ${buffer}_net]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_ELECTRICAL_BUFFER)] $buffer]
+  $cell setLocation {*}[$inst getLocation]
+  $cell setPlacementStatus PLACED
+  $driver disconnect
+  $driver connect $new_net
+  [$cell findITerm A] connect $new_net
+  [$cell findITerm X] connect $old_net
+  ::load_new_nets [list [$old_net getName] ${buffer}_net]
+  utl::report "Electrical buffer $buffer after $name"
+  return 1
 }
