@@ -39,6 +39,11 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# DRC with the kit's main rules, as the release bars take them at this size.
+# The extra rules passed on run 14's GDS, where one of their five parts took 1 h 31 min.
+[decks]
+extra_rules = false
+
 # Memories
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
