@@ -82,8 +82,7 @@ transition at every input                              1 ns
 The push-pull pads' delay tables reach 15 pF, so 10 pF lies well inside them. The tri-state
 pad of ``spi_miso`` adds 0.2505 pF of its own at its PAD pin (rising edge, slow corner), and
 its tables end at 10 pF. With 9.74 pF on the board its total is 9.99 pF, inside the table. A
-heavier MISO trace
-puts the pad outside its characterized range, so its delay is then unknown.
+heavier MISO trace puts the pad outside its characterized range, so its delay is then unknown.
 
 ==============  ================================  ==================================  ==================================
 clock           source                            frequency                           note
