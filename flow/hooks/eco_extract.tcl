@@ -52,7 +52,10 @@ foreach line [split $text \n] {
   lappend over $name
 }
 set over [lsort -unique $over]
-utl::report "ECO round $round routed and extracted: [llength $over] pins over a slew or capacitance limit $over"
+utl::report "ECO round $round routed and extracted: [llength $over] pins over a slew or capacitance limit"
+foreach name $over {
+  puts "  $name"
+}
 
 set stream [open [file rootname $odb].slack w]
 puts $stream "hold $hold"
