@@ -317,4 +317,4 @@ Found in the full sign-off
      - ``spi_miso`` is specified into 9.74 pF, for 9.99 pF at the pad. The ECO sizes every
        driver within 5% of a slew or capacitance limit, buffers the output of one that has no
        stronger drive, and runs another round while any pin other than a pad's is over.
-     - sign-off ``electrical`` on run 15
+     - sign-off ``electrical`` on run 14c and run 15: no pin over at any corner

@@ -164,7 +164,8 @@ No SRAM pin is over its limit any more. The five slew pins are the loads of one 
 driver sits 0.7% over at the slow corner, and the capacitance items are a driver 1.3% over
 and the ``spi_miso`` pad, whose 9.75 pF of board load, its own pin and the short wire to its
 bond pad come to just above its table end of 10 pF. The typical and fast corners pass. DRC,
-LVS and the other groups were not run on this database.
+LVS and the other groups were not run on this database. (The bond pad's wire has no extracted
+parasitics: the excess is the pad pin's own 0.2505 pF, as ``15-release.rst`` shows.)
 
 Figures
 -------

@@ -29,6 +29,8 @@ run  stage reached             commit      WNS        TNS       hold     overflo
 13   ECO on the rebuild, 5th   86b9a0d     +0.105     0.00      +0.095   0         n/a    n/a         ``13-rc-corners.rst``
 14   tree and route, no ECO    9cda759     -0.272     n/a       -0.476   0         n/a    n/a         ``14-spi-feed.rst``
 14   ECO, full sign-off        86b9a0d     +0.272     0.00      +0.098   0         0      2.03 (64%)  ``14-spi-feed.rst``
+14c  ECO on run 14's route     48de094     +0.276     0.00      +0.098   0         0      2.03 (64%)  ``15-release.rst``
+15   clean rebuild, signed     a5883de     +0.383     0.00      +0.098   0         0      2.03 (64%)  ``15-release.rst``
 ===  ========================  ==========  =========  ========  =======  ========  =====  ==========  ===============================
 
 Run 11's slack is the flow's, on its own extraction after the first ECO round; run 12's is
@@ -45,3 +47,9 @@ stage's own reading of the extraction at the RC corners, which equals sign-off's
 after the ECO it is sign-off's. Its route stage took 1 h 36 min, and the ECO stage with the
 GDS and fill 1 h 27 min, with 8 threads. Its DRC and LVS ran in a sign-off run of their own
 (1 h 55 min) beside the other groups (26 min).
+
+Run 14c ran the ECO stage of commit ``48de094`` on run 14's routed database and passed every
+sign-off group but the record. Run 15 rebuilt the chip from a clean checkout of ``a5883de``
+with ``make signoff``: 3 h 11 min to the final GDS and 13 min of own checks at 8 threads. Its
+database was signed off with ``--record`` (SIGNOFF PASS, 46 min) and ``--release``
+(``15-release.rst``).
