@@ -6,10 +6,10 @@ SIGNOFF_CONFIG := signoff/linden_rbb.toml
 # --record renews runs/signoff.csv from a run that signs off
 SIGNOFF_FLAGS ?=
 
-.PHONY: help cases model-check unit ci-bench ci-flow ci early signoff clean
+.PHONY: help cases model-check unit antenna-strict antenna-cases ci-bench ci-flow ci early signoff clean
 
 help:
-	@echo "cases model-check unit ci-bench ci-flow early ci synth floorplan place check-floorplan cts route gds views signoff scan-sim reset-sim mbist-sim"
+	@echo "cases model-check unit ci-bench ci-flow early ci synth floorplan place check-floorplan cts route gds views signoff scan-sim reset-sim mbist-sim antenna-strict antenna-cases"
 
 # Reference model and the bench's vectors
 cases:
@@ -29,6 +29,18 @@ unit: unit-infra unit-search unit-tracking unit-host
 # Netlist simulations: scan shift, four-state reset, MBIST
 include tests/netlist/netlist.mk
 
+# Antennas without diode credit: the final GDS, and two small cases that must
+# fail and pass
+antenna-strict:
+	scripts/antenna_strict.sh $(ECO_GDS) linden_rbb build/antenna-strict
+
+antenna-cases:
+	mkdir -p build/antenna-cases
+	$(PYTHON) tests/cases/antenna_diode.py build/antenna-cases/late.gds late
+	$(PYTHON) tests/cases/antenna_diode.py build/antenna-cases/early.gds early
+	! scripts/antenna_strict.sh build/antenna-cases/late.gds antenna_case build/antenna-cases/late
+	scripts/antenna_strict.sh build/antenna-cases/early.gds antenna_case build/antenna-cases/early
+
 # Implementation
 include flow/flow.mk
 include flow/views.mk
@@ -42,7 +54,7 @@ ci-flow: place check-floorplan early
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/ci-early
 
-ci: model-check unit ci-bench ci-flow
+ci: model-check unit antenna-cases ci-bench ci-flow
 
 # Full sign-off from a clean checkout: the chip to GDS, the command, then the
 # project's own checks on the final database
