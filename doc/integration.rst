@@ -5,9 +5,12 @@ Linden-RBB is delivered as a complete chip: one flat level, ``linden_rbb``, with
 seal ring and metal fill. These notes are for the board and the host software, the tester,
 and whoever takes the hand-off views into a package or a larger assembly.
 
-Figures measured on the chip come from release 1.0: run 15, a rebuild from a clean checkout
-at commit ``a5883de`` with ``make signoff``, and the sign-off of its final database, unless
-another run is named (``runs/15-release.rst``).
+Figures measured on the chip come from run 15, a rebuild from a clean checkout at commit
+``a5883de`` with ``make signoff`` and the sign-off of its final database, unless another run
+is named (``runs/15-release.rst``). Run 16, the release run of release 1.0, rebuilt the chip
+from a clean checkout of ``3ce4216`` and signed it off with ``--release``
+(``runs/16-release.rst``). Its pin timing tables, slack, power total, reset, scan and MBIST
+results equal run 15's figures below, which were read again from run 16's reports.
 
 Pad ring
 --------
@@ -301,8 +304,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the hand-off views of the final database into
-``build/linden_rbb/views``. ``make views -o gds`` wrote them from run 15's final database,
-the one that was signed off, in 4 min 43 s at a lower priority beside its release run.
+``build/linden_rbb/views``. ``make views -o gds`` wrote them from run 16's final database,
+the one that was signed off with ``--release``, in 2 min 18 s beside that sign-off.
 
 =========================  ============================================================
 file                       contents

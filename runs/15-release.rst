@@ -1,4 +1,4 @@
-Run 15: the clean rebuild, signed off (release 1.0)
+Run 15: the clean rebuild, signed off with --record
 ===================================================
 
 Run 14's final database passed every sign-off group but ``electrical`` and the record. This
@@ -159,11 +159,10 @@ on the same database in the same checkout, first with ``--record`` (02:31 to 03:
    SIGNOFF PASS linden_rbb: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 and then with ``--release`` (from 03:17), in a checkout that had the specification's locked
-limits beside it, so that its ``lock`` check compared them:
-
-.. code-block:: text
-
-   (the release run was still running at this commit)
+limits beside it, so that its ``lock`` check compared them. That run did not finish: the
+machine that held the checkout was replaced while it ran, and the database, the views and
+the logs were lost with it. Its ``lock`` check had passed. Run 16 (``16-release.rst``)
+rebuilt the chip from a clean checkout and is the release run.
 
 The project's own checks on the same database, from ``make signoff``:
 

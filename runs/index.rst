@@ -31,6 +31,7 @@ run  stage reached             commit      WNS        TNS       hold     overflo
 14   ECO, full sign-off        86b9a0d     +0.272     0.00      +0.098   0         0      2.03 (64%)  ``14-spi-feed.rst``
 14c  ECO on run 14's route     48de094     +0.276     0.00      +0.098   0         0      2.03 (64%)  ``15-release.rst``
 15   clean rebuild, signed     a5883de     +0.383     0.00      +0.098   0         0      2.03 (64%)  ``15-release.rst``
+16   release run, signed       3ce4216     +0.383     0.00      +0.098   0         0      2.03 (64%)  ``16-release.rst``
 ===  ========================  ==========  =========  ========  =======  ========  =====  ==========  ===============================
 
 Run 11's slack is the flow's, on its own extraction after the first ECO round; run 12's is
@@ -51,5 +52,7 @@ GDS and fill 1 h 27 min, with 8 threads. Its DRC and LVS ran in a sign-off run o
 Run 14c ran the ECO stage of commit ``48de094`` on run 14's routed database and passed every
 sign-off group but the record. Run 15 rebuilt the chip from a clean checkout of ``a5883de``
 with ``make signoff``: 3 h 11 min to the final GDS and 13 min of own checks at 8 threads. Its
-database was signed off with ``--record`` (SIGNOFF PASS, 46 min) and ``--release``
-(``15-release.rst``).
+database was signed off with ``--record`` (SIGNOFF PASS, 46 min); its ``--release`` run was
+lost with its machine (``15-release.rst``). Run 16 rebuilt ``3ce4216`` from a clean checkout
+with ``make signoff SIGNOFF_FLAGS="--release"`` in 4 h 49 min at 8 threads, and gave SIGNOFF
+PASS with every figure of the record equal to run 15's (``16-release.rst``).

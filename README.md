@@ -7,25 +7,26 @@ recovers the outbound frames of the strongest beam and hands them to a host over
 one chip in IHP SG13G2 at 120 MHz with 49 pads, eight SRAMs and about 37,400 logic cells,
 implemented flat as the single level `linden_rbb`.
 
-![final routed chip of release 1.0 (run 15), drawn by scripts/layout_image.py](runs/final.png)
+![final routed chip of release 1.0 (run 15; run 16 gave the same figures), drawn by scripts/layout_image.py](runs/final.png)
 
 ## Release 1.0
 
-The chip is signed off. `signoff` is the project's sign-off command, and on run 15's final
-database it gave SIGNOFF PASS with `--record`; its `--release` run was still running at this
-commit.
-Release 1.0 is commit `a5883de` with its records. Run 15 (`runs/15-release.rst`) rebuilt it
-from a clean checkout of that commit with `make signoff`: the chip to the final GDS in
-3 h 11 min and the project's own checks in 13 min, at 8 threads. Its sign-off step stopped at
-once, since `signoff` refuses `--release` and `--record` in one run; the sign-off was then run
-on the same database in the same checkout, 46 min with `--record`, and then with
-`--release`. With one plain sign-off in place of the two, the whole rebuild takes about
-4 h 11 min. The hand-off views were written from that database with `make views -o gds`.
+The chip is signed off. `signoff` is the project's sign-off command, and the release run gave
+SIGNOFF PASS with `--release` (30 checks passed, every figure of the record equal, the
+locked limits compared).
+Release 1.0 is the commit tagged `release-1.0`. Run 16 (`runs/16-release.rst`) rebuilt the
+chip from a clean checkout of `3ce4216` with one command, `make signoff
+SIGNOFF_FLAGS="--release"`, which ended with exit status 0 after 4 h 49 min at 8 threads:
+3 h 55 min to the final GDS, 45 min of sign-off and 10 min of the project's own checks. The
+release commit differs from `3ce4216` only in records, documents and the strict antenna
+check (`make antenna-strict`, which passed on run 16's GDS). `make views -o gds` wrote the
+hand-off views from run 16's database. CI passed on `3ce4216` and on the release commit.
 
 ## Targets and results
 
 Every figure is from run 15 at commit `a5883de`: the sign-off of its final database
-(`--record` run) unless a project script is named.
+(`--record` run) unless a project script is named. Run 16 at `3ce4216`, the release run,
+gave each of them again (`runs/16-release.rst`).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -49,7 +50,7 @@ Every figure is from run 15 at commit `a5883de`: the sign-off of its final datab
 | DRC | clean | pass with the kit's main rules and density (645 Pad.fR markers inside the kit's pad cells are not counted; the extra rules passed on run 14's GDS) | sign-off `drc` |
 | LVS | clean | pass (SRAMs and the kit's pad cells as black boxes) | sign-off `lvs` |
 | scan shift, four-state reset, MBIST on the final netlist | pass | pass: chains of 2,322, 2,322, 2,322 and 2,321 flops; MBIST done after 20,502 cycles | `make scan-sim reset-sim mbist-sim` |
-| full rebuild from a clean checkout | 6 h | about 4 h 11 min | run 15 |
+| full rebuild from a clean checkout | 6 h | 4 h 49 min, sign-off and own checks included | run 16 |
 
 ## What is closed and what is open
 
@@ -65,7 +66,8 @@ the tap; setup, hold, slew and capacitance at every mode and corner on the final
 through an ECO that sizes on the extraction, buffers drivers that have no stronger drive and
 makes room for its cells; antennas, routing rules, static IR drop, DRC and LVS; the
 project's clock, spare, floorplan and netlist checks; the hand-off views and the integration
-notes; a rebuild from a clean checkout in about 4 h 11 min.
+notes; a rebuild from a clean checkout with `make signoff` to SIGNOFF PASS with `--release` in
+4 h 49 min (run 16); antennas without diode credit on the final GDS (`make antenna-strict`).
 
 Open items and known weaknesses:
 - five mutants survive while both bars pass. Each was worked through from the RTL, and four
@@ -84,23 +86,19 @@ Open items and known weaknesses:
   register output read 280.8 fF before the first round and 309 fF after it, and the second
   round sized it. The stage stops after two rounds, so a miss left by the second would reach
   sign-off;
-- `make signoff` with both `--release` and `--record` in `SIGNOFF_FLAGS` stops at its sign-off
-  step, since `signoff` takes them only in separate runs. Run 15 ran its sign-off in two
-  further commands on the same database, so no single `make signoff` command has yet run
-  from a clean checkout through the sign-off at this commit;
 - sign-off runs the kit's main DRC rules and its density rules. The extra rules are left out,
-  as the release bars do at this size; they passed on run 14's GDS and were not run on run
-  15's;
-- run 15's placement, tree and global routing reported the same figures as run 14's, but its
-  detailed routing differed slightly (no antenna repair, 1 h 1 min against 1 h 36 min), so two
-  rebuilds at 8 threads are not always identical after global routing;
-- the kit's stricter antenna deck (no diode credit), run by hand on run 10's GDS, gave no
-  marker; it has not been seen to fail on a bad input, so it is not counted as a check.
+  as the release bars do at this size; they passed on run 14's GDS and were not run on runs
+  15 and 16;
+- two rebuilds at 8 threads are not always identical after global routing: runs 14 and 16
+  repaired antennas after their first detailed route and run 15 did not (1 h 33 min against
+  1 h 1 min). The final figures were the same in runs 15 and 16;
+- the strict antenna check (`make antenna-strict`, 1 h 9 min) is not part of `make signoff`
+  and was run by hand on run 16's GDS.
 
 ## Building and testing
 
 The test command is `.ci/run`, which installs what it uses and runs `make ci`: the model's
-self-checks, the unit benches, `signoff run --only lock,design,bench,mutants,coverage`, the flow
+self-checks, the unit benches, the strict antenna check's two cases (`make antenna-cases`), `signoff run --only lock,design,bench,mutants,coverage`, the flow
 through global placement, the floorplan check and `signoff run --early` on the placed
 database. `make scan-sim`, `make reset-sim` and `make mbist-sim` run the netlist
 simulations on the flow's latest database.
