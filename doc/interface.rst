@@ -101,7 +101,7 @@ addr   name            access  fields
 0x02   COMMAND         WO      [0] search_start, [1] search_abort, [2] frame_release; reads as 0
 0x03   STATUS          RO      [0] frozen, [1] search_busy, [2] host_full, [3] beam_valid,
                                [6:4] selected_beam, [7] bit_locked, [13:8] channel running
-0x04   IRQ_STATUS      RW1C    [0] search_done, [1] frame_ready, [2] frame_overrun
+0x04   IRQ_STATUS      RW1C    [0] search_done, [1] frame_ready, [2] frame_overrun, [3] beam_change
 0x05   IRQ_ENABLE      RW      same bits as IRQ_STATUS
 0x06   FREEZE_COUNT    RO      number of the newest sample in the frozen ring; 0 while not frozen
 0x07   LIVE_COUNT      RO      number of the next sample to be delivered to tracking
@@ -246,5 +246,8 @@ forced beam change during a frame              the partial frame is discarded; b
                                                search restart on the new beam
 ``frame_release`` as a frame completes        the release comes first, so that frame swaps in
 ``CONTROL.frame_enable`` cleared              no beam is selected and a partial frame is discarded;
-                                              the host's frame and the overrun count are kept
+                                              the host's frame and the overrun count are kept, and
+                                              ``IRQ_STATUS.beam_change`` is not set
+``datapath_reset``, MBIST entry or exit        beam selection is reset with no
+with a beam selected                           ``IRQ_STATUS.beam_change``
 ============================================  ==========================================================

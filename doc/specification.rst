@@ -295,6 +295,14 @@ partial frame. Any change of the selected beam restarts bit sync and the header 
 dump, beam selection runs first, and the dump then goes to bit sync if it comes from the beam
 selected after that step.
 
+**Beam change interrupt.** ``IRQ_STATUS.beam_change`` is set when ``STATUS.beam_valid`` or
+``STATUS.selected_beam`` changes while ``CONTROL.frame_enable`` is set. That covers a first
+selection, an automatic or forced replacement, and a deselection because the selected channel
+stopped running. Each of these restarts bit sync and the header search, so the bit tells the
+host that frames now come from another beam or from none. The deselection that follows a host
+clear of ``frame_enable`` does not set it, nor do ``datapath_reset`` and MBIST entry and exit,
+which hold beam selection in reset. The bit is set one cycle after ``STATUS`` shows the change.
+
 **Bit sync.** The selected beam's dumps give bits of ``B = FRAME_CONFIG.dumps_per_bit`` dumps.
 With ``B = 1`` every dump is a bit and bit sync is immediate. Otherwise bit sync counts, for
 each dump position ``j = i mod B`` (``i`` counts the beam's dumps since the restart, from 0),
@@ -451,6 +459,16 @@ dump registers only while ``dump_valid`` is set, so nothing at the pins changes.
 adds one flop, and the outline stays as fixed above. It is covered by the chip testbench and
 the tracking unit bench, and by the slow-corner setup of run 12, in which no path to the
 dump gate misses.
+
+**Beam change interrupt.** Release 1.1 adds ``IRQ_STATUS[3]`` (``beam_change``) and its enable
+``IRQ_ENABLE[3]``, because the change request for that release asks that the host learn of a
+change of beam without polling ``STATUS``. The beam selector's registered ``restart`` pulse
+already marks every such change, so the register file takes it, gated by
+``CONTROL.frame_enable``, into a new flop, and the enable bit is a second flop with a write
+enable outside the clock-gated ``IRQ_ENABLE`` register. Both feed ``irq`` and the read data.
+The change is made on release 1.0's masks with spare cells and new metal only, so the outline
+and every placed cell stay as they are. It is covered by the chip testbench's beam change
+runs, the register file's unit bench, and the sign-off of release 1.1.
 
 The SRAMs are placed from the data flow (coordinates from the core's south-west corner,
 in um):

@@ -19,6 +19,7 @@ module frame_unit
   output frame_status_t   status,
   output logic            frame_ready,
   output logic            frame_overrun,
+  output logic            beam_restart,
   input  logic            release_bank,
   input  logic            read_request,
   output logic [31:0]     read_data,
@@ -78,6 +79,8 @@ module frame_unit
     .beam_dump_valid  (beam_dump_valid),
     .beam_dump_prompt (beam_dump_prompt)
   );
+
+  assign beam_restart = restart;
 
   bit_sync u_bit_sync (
     .clk                     (clk),

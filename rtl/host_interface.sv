@@ -38,6 +38,7 @@ module host_interface
   input  frame_status_t   frame_status,
   input  logic            frame_ready,
   input  logic            frame_overrun,
+  input  logic            beam_restart,
   output logic            frame_release,
   output logic            frame_read_request,
   input  logic [31:0]     frame_read_data,
@@ -134,6 +135,7 @@ module host_interface
     .frame_status   (frame_status),
     .frame_ready    (frame_ready),
     .frame_overrun  (frame_overrun),
+    .beam_restart   (beam_restart),
     .frame_release  (frame_release),
     .irq_level      (irq_level),
     .frame_toggle   (frame_toggle)

@@ -138,6 +138,7 @@ module linden_core
   logic           search_done;
   logic           frame_ready;
   logic           frame_overrun;
+  logic           beam_restart;
   logic           frame_release;
   logic           frame_read_request;
   logic [31:0]    frame_read_data;
@@ -177,6 +178,7 @@ module linden_core
     .frame_status        (frame_status),
     .frame_ready         (frame_ready),
     .frame_overrun       (frame_overrun),
+    .beam_restart        (beam_restart),
     .frame_release       (frame_release),
     .frame_read_request  (frame_read_request),
     .frame_read_data     (frame_read_data),
@@ -237,6 +239,7 @@ module linden_core
     .status             (frame_status),
     .frame_ready        (frame_ready),
     .frame_overrun      (frame_overrun),
+    .beam_restart       (beam_restart),
     .release_bank       (frame_release),
     .read_request       (frame_read_request),
     .read_data          (frame_read_data),

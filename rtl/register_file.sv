@@ -27,6 +27,7 @@ module register_file
   input  frame_status_t   frame_status,
   input  logic            frame_ready,
   input  logic            frame_overrun,
+  input  logic            beam_restart,
   output logic            frame_release,
   output logic            irq_level,
   output logic            frame_toggle
@@ -126,6 +127,8 @@ module register_file
   logic [7:0]  control;
   logic [2:0]  irq_clear;
   logic        command_write;
+  logic        beam_change;
+  logic        beam_change_enable;
 
   // Each register is clocked only in the cycle it is written, so its flops need no hold path.
   for (genvar index = 0; index < SETTINGS; index++) begin : g_setting
@@ -167,8 +170,26 @@ module register_file
       search_abort  <= command_write && write_data[1];
       frame_release <= command_write && write_data[2];
       irq_status    <= (irq_status & ~irq_clear) | {frame_overrun, frame_ready, search_done};
-      irq_level     <= |(irq_status & irq_enable);
+      irq_level     <= |(irq_status & irq_enable) || (beam_change && beam_change_enable);
       frame_toggle  <= frame_toggle ^ frame_ready;
+    end
+  end
+
+  // Beam change interrupt
+  // Added after release 1.0 on spare cells, so both bits are plain flops on clk rather than
+  // part of the clock-gated IRQ_ENABLE register. restart marks every change of beam_valid or
+  // selected_beam, and the selector is held in reset by datapath_reset and MBIST, so only a
+  // change with frame_enable set is counted.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beam_change        <= 1'b0;
+      beam_change_enable <= 1'b0;
+    end else begin
+      beam_change <= (beam_restart && control[3])
+                  || (beam_change && !(write_strobe && (address == IRQ_STATUS) && write_data[3]));
+      if (write_strobe && (address == IRQ_ENABLE)) begin
+        beam_change_enable <= write_data[3];
+      end
     end
   end
 
@@ -282,7 +303,7 @@ module register_file
   assign status_value = '{
     CHIP_ID,
     status_flags,
-    {29'd0, irq_status},
+    {28'd0, beam_change, irq_status},
     frozen ? frozen_count : 32'd0,
     live_count,
     search_status.peak,
@@ -322,6 +343,7 @@ module register_file
         read_value |= channel_value[c][field] & {32{read_channel[c][field]}};
       end
     end
+    read_value[3] |= beam_change_enable && read_setting[IRQ_ENABLE_INDEX];
   end
 
 endmodule
