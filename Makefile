@@ -2,11 +2,12 @@
 
 SHELL := /bin/bash
 PYTHON ?= python3
+PYTHON_EXE ?= /opt/eda/bin/python
 SIGNOFF_CONFIG := signoff/linden_rbb.toml
 # --record renews runs/signoff.csv from a run that signs off
 SIGNOFF_FLAGS ?=
 
-.PHONY: help cases model-check unit antenna-strict antenna-cases ci-bench ci-flow ci early signoff clean
+.PHONY: help cases model-check unit antenna-strict antenna-cases ci-bench ci-flow ci early signoff release-1.0-rebuild clean
 
 help:
 	@echo "cases model-check unit ci-bench ci-flow early ci synth floorplan place check-floorplan cts route gds views signoff scan-sim reset-sim mbist-sim antenna-strict antenna-cases"
@@ -32,7 +33,7 @@ include tests/netlist/netlist.mk
 # Antennas without diode credit: the final GDS, and two small cases that must
 # fail and pass
 antenna-strict:
-	scripts/antenna_strict.sh $(ECO_GDS) linden_rbb build/antenna-strict
+	scripts/antenna_strict.sh $(PATCH_GDS) linden_rbb build/antenna-strict
 
 antenna-cases:
 	mkdir -p build/antenna-cases
@@ -43,6 +44,7 @@ antenna-cases:
 
 # Implementation
 include flow/flow.mk
+include flow/patch.mk
 include flow/views.mk
 
 # Continuous integration: function, then the flow through global placement
@@ -56,19 +58,26 @@ early: place
 
 ci: model-check unit antenna-cases ci-bench ci-flow
 
-# Full sign-off from a clean checkout: the chip to GDS, the command, then the
-# project's own checks on the final database
-FINAL_ODB = $(ECO_RESULTS)/6_final.odb
+# Full sign-off from a clean checkout: release 1.1 patched onto the archived
+# release 1.0, the command, then the project's own checks on the patched
+# database. Every check runs even when an earlier one fails, and the target
+# fails if any did. The chain check leaves out the spare flops that the patch
+# did not use, since their inputs stay on tie cells.
+FINAL_ODB = $(PATCH_ODB)
 
-# Every check runs even when an earlier one fails, and the target fails if any did.
-signoff: gds
+signoff: patch-gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	openroad -python -no_init scripts/check_floorplan.py flow/config.mk $(PLACED_ODB) || status=1; \
+	openroad -python -no_init scripts/check_floorplan.py --chains $(PATCH_REPORTS)/used_spare_flops.txt $(FINAL_ODB) || status=1; \
+	$(PYTHON_EXE) scripts/base_digest.py check $(ARCHIVE_DIGEST) $(PATCH_RESULTS)/6_final.def $(PATCH_GDS) || status=1; \
 	ODB=$(FINAL_ODB) openroad -exit -no_init scripts/clock_report.tcl || status=1; \
 	openroad -python -no_init scripts/spare_distance.py $(FINAL_ODB) || status=1; \
 	$(MAKE) -k scan-sim reset-sim mbist-sim NETLIST=$(FINAL_ODB) || status=1; \
 	exit $$status
+
+# Release 1.0 rebuilt from its own flow, compared with the archive's digest
+release-1.0-rebuild: gds
+	$(PYTHON_EXE) scripts/base_digest.py check $(ARCHIVE_DIGEST) $(ECO_RESULTS)/6_final.def $(ECO_GDS)
 
 clean:
 	rm -rf build/*

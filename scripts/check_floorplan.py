@@ -1,6 +1,8 @@
 """Holds a placed Linden-RBB database and the flow settings to the floorplan and scan plan.
 
 Run with OpenROAD's Python: openroad -python -no_init scripts/check_floorplan.py CONFIG ODB
+or, for the scan chains alone on a patched database:
+openroad -python -no_init scripts/check_floorplan.py --chains USED_SPARES ODB
 """
 
 import math
@@ -22,6 +24,10 @@ CORRIDOR = (760.0, 340.0)
 # Share of the cell area that global placement may leave over halos
 HALO_CELL_SHARE = 2.0
 SCAN_CHAINS = 4
+# Spare flops stay off the chains, with tied inputs, until an ECO uses them.
+# A patched database names the ones it used in a file, one per line, and
+# those must be on a chain like any other flop.
+SPARE_FLOP = re.compile(r"^spare_\d+_\d+_flop\d+$")
 SIGNAL_LAYERS = ("Metal1", "Metal5")
 
 PAD_ORDER = {
@@ -447,8 +453,16 @@ def through_buffers(net):
     return reached
 
 
-def check_chains(block):
+def check_chains(block, used_spares=None):
     scan_flops = [inst for inst in block.getInsts() if is_scan_flop(inst)]
+    if used_spares is not None:
+        names = {inst.getName() for inst in scan_flops}
+        unused = {name for name in names if SPARE_FLOP.match(name) and name not in used_spares}
+        missing = sorted(used_spares - names)
+        report("chains:spares", not missing,
+               f"no used spare flop {' '.join(missing)}" if missing
+               else f"{len(used_spares)} used spare flops, {len(unused)} unused ones left out")
+        scan_flops = [inst for inst in scan_flops if inst.getName() not in unused]
     enabled = set()
     pad = pad_of_port(block, "scan_en")
     if pad is not None:
@@ -498,13 +512,23 @@ def check_chains(block):
 
 
 def main():
-    if len(sys.argv) != 3:
+    chains_only = len(sys.argv) == 4 and sys.argv[1] == "--chains"
+    if len(sys.argv) != 3 and not chains_only:
         print("usage: openroad -python -no_init scripts/check_floorplan.py CONFIG ODB")
+        print("       openroad -python -no_init scripts/check_floorplan.py --chains USED_SPARES ODB")
         return 1
-    for path in sys.argv[1:]:
+    for path in sys.argv[-2:]:
         if not os.path.isfile(path):
             print(f"FAIL check: no file {path}")
             return 1
+    if chains_only:
+        with open(sys.argv[2]) as stream:
+            used_spares = {line.split()[0] for line in stream if line.strip() and not line.startswith("#")}
+        database = odb.dbDatabase.create()
+        odb.read_db(database, sys.argv[3])
+        check_chains(database.getChip().getBlock(), used_spares)
+        print(f"CHAINS {'FAIL' if failures else 'PASS'}: {len(failures)} items failed")
+        return 1 if failures else 0
     settings = read_settings(sys.argv[1])
     database = odb.dbDatabase.create()
     odb.read_db(database, sys.argv[2])

@@ -3,15 +3,26 @@ include = "signoff/linden_rbb.limits.toml"
 design = "design.json"
 patience = 4
 
-# The final database is the ECO variant of the flow; -D variant=base judges the
-# routed database before the ECO.
+# Release 1.1 is release 1.0's final database with the beam change interrupt
+# patched on in metal (the flow's patch variant). synth is the new RTL's own
+# synthesis, which equiv compares the patched netlist with.
 [vars]
-variant = "eco"
+variant = "patch"
 
 [files]
 synth = "build/linden_rbb/results/ihp-sg13g2/linden_rbb/base/1_2_yosys.v"
 odb = "build/linden_rbb/results/ihp-sg13g2/linden_rbb/$variant/6_final.odb"
 gds = "build/linden_rbb/results/ihp-sg13g2/linden_rbb/$variant/6_final.gds"
+
+# Metal-only change on release 1.0's masks, from the archived DEF
+[frozen]
+start = "build/linden_rbb/results/ihp-sg13g2/linden_rbb/patch/start.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare_4_7_flop0", "spare_4_7_flop1", "spare_4_7_mux2_1", "spare_4_7_nor2_2", "spare_4_7_o21ai_1",
+          "spare_4_7_nand2_2", "spare_4_7_a21oi_1", "spare_4_7_inv_2", "spare_4_6_a21oi_1", "spare_4_6_nand2_2",
+          "spare_4_6_o21ai_1", "spare_5_6_nand2_2"]
+reason = "spare cells placed for metal-only changes, whose inputs leave their tie cells for the beam change interrupt's nets"
 
 # Modes
 [[mode]]
