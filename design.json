@@ -93,7 +93,8 @@
       "+test=spi",
       "+test=freeze",
       "+test=mbist",
-      "+test=ring"
+      "+test=ring",
+      "+test=beam_change"
     ]
   },
   "spec": "doc/specification.rst",

@@ -111,7 +111,9 @@ addr   name            access  fields
 0x0B   CODE_LENGTH     RW      [10:0] code length in chips, 2 to 2047
 =====  ==============  ======  ===========================================================================
 
-``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
+``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. ``STATUS.selected_beam``
+is meaningful only while ``beam_valid`` is set. After a deselection it keeps the last beam, and
+``datapath_reset`` and MBIST set it to 0.
 
 Search
 ~~~~~~

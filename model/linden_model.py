@@ -317,8 +317,10 @@ class FrameUnit:
         self.selection_first = selection_first
 
         self.cn0 = [None] * len(self.enabled)
+        self.frame_enable = True
         self.selected = None
         self.changes = []
+        self.beam_change = False
         self.sample = None
         self.host_full = False
         self.overruns = 0
@@ -340,19 +342,38 @@ class FrameUnit:
         self.shift = 0
         self.bits_seen = 0
 
+    # A beam of None is no selection. Only a change with frame_enable set raises beam_change.
     def select(self, beam):
         if beam != self.selected:
-            self.changes.append({"sample": self.sample, "beam": beam, "cn0": list(self.cn0)})
+            self.changes.append({"sample": self.sample, "beam": beam, "cn0": list(self.cn0),
+                                 "interrupt": self.frame_enable})
             self.selected = beam
+            self.beam_change |= self.frame_enable
             self.restart()
 
-    def update_selection(self):
-        taking_part = [c for c, value in enumerate(self.cn0) if value is not None and self.enabled[c]]
-        if self.force:
-            if self.forced_beam in taking_part:
-                self.select(self.forced_beam)
+    def taking_part(self):
+        return [c for c, value in enumerate(self.cn0) if value is not None and self.enabled[c]]
+
+    def take_beam_change(self):
+        change = self.beam_change
+        self.beam_change = False
+        return change
+
+    # Forcing and loss act at once, as they are checked in every cycle
+    def check_selection(self):
+        if not self.frame_enable:
+            self.select(None)
             return
-        if not taking_part:
+        taking_part = self.taking_part()
+        if self.force and self.forced_beam in taking_part:
+            self.select(self.forced_beam)
+        elif self.selected is not None and self.selected not in taking_part:
+            self.select(None)
+
+    def update_selection(self):
+        self.check_selection()
+        taking_part = self.taking_part()
+        if self.force or not self.frame_enable or not taking_part:
             return
         if self.selected is None:
             best = max(taking_part, key=lambda c: (self.cn0[c], -c))
@@ -421,9 +442,35 @@ class FrameUnit:
         self.filling = False
         self.frame_bits = []
 
+    # Host actions, each at the sample where it lands
+    def set_control(self, frame_enable, force, forced_beam, sample):
+        self.sample = sample
+        self.frame_enable = bool(frame_enable)
+        self.force = bool(force)
+        self.forced_beam = forced_beam
+        self.check_selection()
+
+    def stop_channel(self, channel, sample):
+        self.sample = sample
+        self.enabled[channel] = False
+        self.cn0[channel] = None
+        self.check_selection()
+
+    # datapath_reset and MBIST hold the unit in reset, so the selection goes without beam_change.
+    # The host's frame is lost, and every channel needs a dump again to take part.
+    def reset(self, sample):
+        self.sample = sample
+        self.cn0 = [None] * len(self.enabled)
+        self.selected = None
+        self.host_full = False
+        self.overruns = 0
+        self.restart()
+
     def dump(self, record):
         channel = record["channel"]
         self.sample = record["sample"]
+        if not self.enabled[channel]:
+            return
         self.cn0[channel] = record["cn0"]
 
         # Selection sees this dump's C/N0 and by default acts before its bit
@@ -433,6 +480,33 @@ class FrameUnit:
             self.take_dump(record["ip"], record["sample"])
         if not self.selection_first:
             self.update_selection()
+
+
+# Interrupts
+
+IRQ_SEARCH_DONE = 0x1
+IRQ_FRAME_READY = 0x2
+IRQ_FRAME_OVERRUN = 0x4
+IRQ_BEAM_CHANGE = 0x8
+IRQ_BITS = 0xF
+
+
+class Interrupts:
+    """IRQ_STATUS, IRQ_ENABLE and irq, one core cycle per step."""
+
+    def __init__(self):
+        self.status = 0
+        self.enable = 0
+
+    # A bit set by hardware in the cycle of a host clear stays set
+    def step(self, events=0, clear=0, enable=None):
+        self.status = ((self.status & ~clear) | events) & IRQ_BITS
+        if enable is not None:
+            self.enable = enable & IRQ_BITS
+
+    @property
+    def irq(self):
+        return bool(self.status & self.enable)
 
 
 def frames(dump_records, track_cfg, frame_cfg, host_reads_promptly=True, selection_first=True):

@@ -49,6 +49,9 @@ END_ADDRESS = 0xFF
 
 DOPPLER_STEP_HZ = 16000.0
 
+# The cases enable the three interrupts of release 1.0
+CASE_IRQ_ENABLE = 0x7
+
 # Loop gains shared by the cases, settled by trial runs at dump 128
 GAINS = {"carrier_kp": 0, "carrier_ki": 8, "code_kp": 4, "code_ki": 12, "cn0_shift": 4}
 
@@ -107,7 +110,56 @@ BEAMS = {
               "hysteresis": 0x100, "bitsync_threshold": 3},
 }
 
-# Reset and SPI tests: one bit per dump and three one-word frames
+# Beam change run on the short case. The bench takes each step at its sample and reads
+# IRQ_STATUS, STATUS, IRQ_ENABLE and irq at the check sample.
+FRAME_ENABLE = 0x08
+BEAM_FORCE = 0x10
+DATAPATH_RESET = 0x02
+
+NOTHING = 0
+WRITE_CONTROL = 1
+WRITE_IRQ_STATUS = 2
+WRITE_IRQ_ENABLE = 3
+STOP_CHANNEL = 4
+MBIST_ENTRY = 5
+MBIST_EXIT = 6
+
+
+def forced(beam):
+    return FRAME_ENABLE | BEAM_FORCE | beam << 5
+
+
+BEAM_STEPS = [
+    (WRITE_IRQ_ENABLE, 1400, 0x0, 1500),
+    (NOTHING, 2700, 0, 2700),
+    (WRITE_IRQ_ENABLE, 2850, 0x8, 2900),
+    (WRITE_IRQ_ENABLE, 3050, 0x7, 3100),
+    (WRITE_IRQ_ENABLE, 3250, 0xF, 3300),
+    (WRITE_IRQ_STATUS, 3450, 0x7, 3500),
+    (WRITE_IRQ_STATUS, 3650, 0x8, 3700),
+    (WRITE_CONTROL, 4300, forced(5), 4400),
+    (WRITE_IRQ_STATUS, 4500, 0x8, 4550),
+    (WRITE_CONTROL, 4700, FRAME_ENABLE, 4850),
+    (WRITE_IRQ_STATUS, 5000, 0x8, 5050),
+    (WRITE_CONTROL, 5200, forced(7), 5400),
+    (STOP_CHANNEL, 5600, 2, 5700),
+    (WRITE_IRQ_STATUS, 5850, 0x8, 5900),
+    (WRITE_CONTROL, 6050, FRAME_ENABLE, 6200),
+    (WRITE_IRQ_STATUS, 6350, 0x8, 6400),
+    (WRITE_CONTROL, 6550, 0, 6900),
+    (WRITE_CONTROL, 7050, FRAME_ENABLE, 7200),
+    (WRITE_IRQ_STATUS, 7350, 0x8, 7400),
+    (WRITE_CONTROL, 7550, FRAME_ENABLE | DATAPATH_RESET, 7650),
+    (WRITE_CONTROL, 7850, forced(4), 7890),
+    (NOTHING, 8200, 0, 8200),
+    (WRITE_IRQ_STATUS, 8350, 0x8, 8400),
+    (MBIST_ENTRY, 8550, 0, 8600),
+    (MBIST_EXIT, 11600, 0, 11650),
+    (NOTHING, 12000, 0, 12000),
+]
+
+# Reset and SPI tests: one bit per dump and three one-word frames. The beam change run takes
+# its steps on this case too.
 SHORT = {
     "samples": 20000,
     "seed": 303,
@@ -124,6 +176,7 @@ SHORT = {
     "search": {"beam": 2, "blocks": 2, "dopplers": 1, "doppler_bin": 0, "peak_bin": 904},
     "frame": {"words": 1, "dumps_per_bit": 1, "header_length": 8, "header": 0x47,
               "hysteresis": 0x180, "bitsync_threshold": 2},
+    "beam_steps": BEAM_STEPS,
 }
 
 # One beam at long dumps and five dumps per bit, then a tone that fills the ring
@@ -154,6 +207,18 @@ RING = {
 FREEZE_WINDOW = 32
 
 CASES = {"workload": WORKLOAD, "beams": BEAMS, "short": SHORT, "ring": RING}
+
+# Step and check samples are on the sample pins, where the bench may start up to 4 samples
+# late. Model sample numbers trail the pins by up to 12 samples, so a host write lands 18 to
+# 52 model samples after its step. The model's state must be the same for every landing,
+# from SETTLE samples before the check sample, when the last dump before it has reached the
+# registers, until the bench's burst read of STATUS, IRQ_STATUS and IRQ_ENABLE and its look
+# at irq are done.
+LANDING_FIRST = 18
+LANDING_LAST = 52
+SETTLE = 41
+READ_SPAN = 104
+RESTART_SAMPLES = 1200
 
 
 # Transmitted data
@@ -332,7 +397,7 @@ def config_writes(search_cfg, track_cfg, frame_cfg):
         (SEARCH_CODE, search_cfg["start_chip"] << 16 | search_cfg["g2_init"]),
         (DOPPLER_START, search_cfg["doppler_start"]),
         (DOPPLER_STEP, search_cfg["doppler_step"]),
-        (IRQ_ENABLE, 0x7),
+        (IRQ_ENABLE, CASE_IRQ_ENABLE),
     ]
     return writes
 
@@ -345,7 +410,89 @@ def register_lines(writes):
     return ["%02X%08X" % (address, data & model.MASK32) for address, data in writes + [(END_ADDRESS, 0)]]
 
 
-def write_case(folder, samples, config, search_result, records, frame_list, freeze_count):
+# Beam change steps
+
+def beam_field(beam):
+    return 0 if beam is None else 0x8 | beam
+
+
+def replay_steps(case, samples, track_cfg, records, steps, offset):
+    """Model state at each step's check sample, with every host write landing offset samples late."""
+    unit = model.FrameUnit(track_cfg, case["frame"], host_reads_promptly=False)
+    interrupts = model.Interrupts()
+    interrupts.step(enable=CASE_IRQ_ENABLE)
+    pending = list(records)
+    delivered = 0
+    held = False
+
+    def run_until(sample):
+        nonlocal delivered
+        while pending and pending[0]["sample"] < sample:
+            unit.dump(pending.pop(0))
+            events = model.IRQ_BEAM_CHANGE if unit.take_beam_change() else 0
+            for frame in unit.frames[delivered:]:
+                events |= model.IRQ_FRAME_READY if frame["delivered"] else model.IRQ_FRAME_OVERRUN
+            delivered = len(unit.frames)
+            interrupts.step(events)
+
+    def state():
+        return (beam_field(unit.selected), interrupts.status, interrupts.enable, int(interrupts.irq))
+
+    results = []
+    for action, sample, argument, check in steps:
+        landing = sample if action in (MBIST_ENTRY, MBIST_EXIT) else sample + offset
+        run_until(landing)
+        clear = 0
+        if action == WRITE_CONTROL:
+            if argument & DATAPATH_RESET and not held:
+                held = True
+                unit.reset(landing)
+                pending = []
+            elif not argument & DATAPATH_RESET and held:
+                # Armed channels restart at once, since their start samples have passed
+                held = False
+                channels = [dict(settings, enable=int(unit.enabled[c]))
+                            for c, settings in enumerate(track_cfg["channels"])]
+                restarted = dict(track_cfg, channels=channels)
+                pending = model.track(samples[landing:landing + RESTART_SAMPLES], CODE, restarted, landing)
+            unit.set_control(argument & FRAME_ENABLE, argument & BEAM_FORCE, argument >> 5 & 7, landing)
+        elif action == WRITE_IRQ_STATUS:
+            clear = argument
+        elif action == WRITE_IRQ_ENABLE:
+            interrupts.step(enable=argument)
+        elif action == STOP_CHANNEL:
+            unit.stop_channel(argument, landing)
+        elif action == MBIST_ENTRY:
+            unit.reset(landing)
+            pending = []
+        events = model.IRQ_BEAM_CHANGE if unit.take_beam_change() else 0
+        interrupts.step(events, clear)
+        run_until(check - SETTLE)
+        before = state()
+        run_until(check + READ_SPAN)
+        results.append(before if state() == before else None)
+    return results
+
+
+def beam_step_lines(case, samples, track_cfg, records, steps):
+    failures = []
+    runs = [replay_steps(case, samples, track_cfg, records, steps, offset)
+            for offset in range(LANDING_FIRST, LANDING_LAST + 1, 2)]
+    lines = []
+    for index, (action, sample, argument, check) in enumerate(steps):
+        outcomes = {results[index] for results in runs}
+        if len(outcomes) != 1 or None in outcomes:
+            failures.append("beam step %d at sample %d has no single outcome: %s"
+                            % (index, sample, sorted(outcomes, key=str)))
+            continue
+        beam, status, enable, irq = outcomes.pop()
+        print("  beam step %2d: action %d at %d (%02X), check at %d: beam %X, IRQ_STATUS %X, IRQ_ENABLE %X, irq %d"
+              % (index, action, sample, argument, check, beam, status, enable, irq))
+        lines.append("%02X%08X%08X%08X%X%X%X%X" % (action, sample, argument, check, beam, status, enable, irq))
+    return lines, failures
+
+
+def write_case(folder, samples, config, search_result, records, frame_list, freeze_count, changes):
     folder.mkdir(parents=True, exist_ok=True)
 
     write_lines(folder / "samples.hex", ["%X%X" % (i & 0xF, q & 0xF) for i, q in samples.tolist()])
@@ -375,6 +522,8 @@ def write_case(folder, samples, config, search_result, records, frame_list, free
     write_lines(folder / "frames.hex", ["%08X" % word for frame in delivered for word in frame["words"]])
     write_lines(folder / "frame_info.hex", ["%02X" % (frame["inverted"] << 3 | frame["beam"])
                                             for frame in delivered])
+    write_lines(folder / "changes.hex", ["%08X%X" % (change["sample"], beam_field(change["beam"]))
+                                         for change in changes])
 
 
 # Checks of a case against what the signal holds
@@ -554,7 +703,15 @@ def main(argv=None):
             print("  FAIL " + failure)
         failed |= bool(failures)
 
-        write_case(Path(arguments.output) / name, samples, config, result, records, frame_list, freeze_count)
+        folder = Path(arguments.output) / name
+        write_case(folder, samples, config, result, records, frame_list, freeze_count, unit.changes)
+
+        if case.get("beam_steps"):
+            lines, step_failures = beam_step_lines(case, samples, track_cfg, records, case["beam_steps"])
+            for failure in step_failures:
+                print("  FAIL " + failure)
+            failed |= bool(step_failures)
+            write_lines(folder / "beam_steps.hex", lines)
 
     return 1 if failed else 0
 

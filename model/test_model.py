@@ -240,6 +240,103 @@ def test_host_that_does_not_read_drops_frames():
     assert [f["delivered"] for f in frames] == [True, False, False]
 
 
+# Beam change interrupt
+
+def test_interrupt_clear_and_enable():
+    interrupts = model.Interrupts()
+    interrupts.step(model.IRQ_BEAM_CHANGE)
+    assert interrupts.status == 0x8 and not interrupts.irq
+    interrupts.step(enable=0xFFFFFFF7)
+    assert interrupts.enable == 0x7 and not interrupts.irq
+    interrupts.step(enable=0x8)
+    assert interrupts.irq
+    interrupts.step(clear=0x7)
+    assert interrupts.status == 0x8
+    interrupts.step(clear=0x8)
+    assert interrupts.status == 0 and not interrupts.irq
+
+    # The set wins over a clear in the same cycle
+    interrupts.step(model.IRQ_BEAM_CHANGE, clear=0xF)
+    assert interrupts.status == 0x8 and interrupts.irq
+
+
+def selection_unit(**extra):
+    return model.FrameUnit(track_settings([channel(0)] * 6), frame_settings(dumps_per_bit=1, **extra))
+
+
+def feed(unit, channel_number, cn0, sample):
+    unit.dump({"channel": channel_number, "sample": sample, "ip": 300, "cn0": cn0})
+    return unit.take_beam_change()
+
+
+def test_beam_change_on_selection_force_and_loss():
+    unit = selection_unit()
+    assert feed(unit, 1, 400, 100)
+    assert unit.selected == 1
+    assert not feed(unit, 3, 600, 120)
+
+    # Replaced automatically past the hysteresis, then forced, then lost
+    assert feed(unit, 3, 700, 140)
+    assert unit.selected == 3
+    unit.set_control(True, True, 1, 150)
+    assert unit.take_beam_change() and unit.selected == 1
+    unit.set_control(True, True, 7, 160)
+    assert not unit.take_beam_change() and unit.selected == 1
+    unit.stop_channel(1, 170)
+    assert unit.take_beam_change() and unit.selected is None
+    assert not feed(unit, 3, 700, 180)
+    unit.set_control(True, False, 0, 190)
+    assert not unit.take_beam_change()
+    assert feed(unit, 0, 200, 200)
+    assert unit.selected == 3
+    assert [(c["beam"], c["interrupt"]) for c in unit.changes] == [(1, True), (3, True), (1, True), (None, True), (3, True)]
+
+
+def test_no_beam_change_from_frame_enable_or_reset():
+    unit = selection_unit()
+    assert feed(unit, 2, 500, 100)
+    unit.set_control(False, False, 0, 110)
+    assert not unit.take_beam_change() and unit.selected is None
+    assert not feed(unit, 2, 500, 120)
+    unit.set_control(True, False, 0, 130)
+    assert not unit.take_beam_change()
+    assert feed(unit, 4, 300, 140)
+    assert unit.selected == 2
+
+    # datapath_reset and MBIST: the selection goes quietly, and a channel takes part again after a dump
+    unit.reset(150)
+    assert not unit.take_beam_change() and unit.selected is None
+    assert feed(unit, 4, 300, 160)
+    assert unit.selected == 4
+
+
+def test_beam_steps_of_the_short_case():
+    lines = (HERE.parent / "tests" / "cases" / "short" / "beam_steps.hex").read_text().split("\n")[1:-1]
+    steps = [(int(line[0:2], 16), int(line[26:27], 16), int(line[27:28], 16), int(line[29:30], 16))
+             for line in lines]
+    assert len(steps) == len(make_cases.BEAM_STEPS)
+
+    # Every action the bench must take with a beam selected, and what the model says of it
+    beam_before = 0
+    seen = set()
+    for index, (action, beam, status, irq) in enumerate(steps):
+        argument = make_cases.BEAM_STEPS[index][2]
+        if action == make_cases.WRITE_CONTROL and argument == 0 and beam_before & 0x8:
+            seen.add("frame_enable cleared")
+            assert status & 0x8 == 0
+        if action == make_cases.WRITE_CONTROL and argument & make_cases.DATAPATH_RESET and beam_before & 0x8:
+            seen.add("datapath_reset")
+            assert status & 0x8 == 0
+        if action == make_cases.MBIST_ENTRY and beam_before & 0x8:
+            seen.add("mbist")
+            assert status & 0x8 == 0
+        if action == make_cases.STOP_CHANNEL and beam_before & 0x8:
+            seen.add("channel stopped")
+            assert beam == 0 and status & 0x8
+        beam_before = beam
+    assert seen == {"frame_enable cleared", "datapath_reset", "mbist", "channel stopped"}
+
+
 # Cases in the repository are what the generator writes
 
 def test_cases_are_current():

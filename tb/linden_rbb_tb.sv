@@ -14,6 +14,7 @@ module linden_rbb_tb;
   localparam int MAX_FRAME_WORDS = 16384;
   localparam int MAX_FRAMES = 1024;
   localparam int MAX_LINES = 256;
+  localparam int MAX_CHANGES = 64;
   localparam int SPI_MAX_WORDS = 272;
 
   // A delivered sample may trail the newest sample at the pins by the FIFO depth and its synchronizers
@@ -100,6 +101,8 @@ module linden_rbb_tb;
   int frame_count = 0;
   int channel_dumps [CHANNELS][MAX_CHANNEL_DUMPS];
   int channel_dump_count [CHANNELS];
+  logic [35:0] beam_changes [MAX_CHANGES];
+  int change_count = 0;
 
   // Sample stream. Line i of samples.hex is on the pins at the (i + 3)th rising edge after rst_n rises.
   int stream_edges = 0;
@@ -451,6 +454,7 @@ module linden_rbb_tb;
     require_file({folder, "/dumps.hex"});
     require_file({folder, "/frames.hex"});
     require_file({folder, "/frame_info.hex"});
+    require_file({folder, "/changes.hex"});
     for (int line = 0; line < MAX_LINES; line++) begin
       config_lines[line] = {8'hFF, 32'h0};
       search_lines[line] = {8'hFF, 32'h0};
@@ -469,6 +473,10 @@ module linden_rbb_tb;
     if (dump_count > 0) $readmemh({folder, "/dumps.hex"}, dumps, 0, dump_count - 1);
     if (frame_count > 0) $readmemh({folder, "/frame_info.hex"}, frame_info, 0, frame_count - 1);
     $readmemh({folder, "/frames.hex"}, frame_words);
+    foreach (beam_changes[index]) beam_changes[index] = '1;
+    $readmemh({folder, "/changes.hex"}, beam_changes);
+    change_count = 0;
+    while (change_count < MAX_CHANGES && beam_changes[change_count] !== '1) change_count++;
     for (int channel = 0; channel < CHANNELS; channel++) channel_dump_count[channel] = 0;
     for (int record = 0; record < dump_count; record++) begin
       int channel;
@@ -478,7 +486,8 @@ module linden_rbb_tb;
         channel_dump_count[channel]++;
       end
     end
-    $display("case  %s: %0d samples, %0d dumps, %0d frames", name, sample_count, dump_count, frame_count);
+    $display("case  %s: %0d samples, %0d dumps, %0d frames, %0d beam changes", name, sample_count, dump_count,
+             frame_count, change_count);
   endtask
 
   function automatic logic [31:0] search_expected(logic [6:0] address, output bit found);
@@ -657,6 +666,57 @@ module linden_rbb_tb;
     filling_checked = 1'b1;
   endtask
 
+  // Beam changes. A change at a model sample sets IRQ_STATUS.beam_change once that sample has
+  // reached the pins, and irq follows within BEAM_CHANGE_LAG samples.
+  localparam int BEAM_CHANGE_LAG = 24;
+  int beam_changes_seen = 0;
+
+  function automatic int change_sample(int index);
+    return int'(beam_changes[index][35:4]);
+  endfunction
+
+  // STATUS.beam_valid, then STATUS.selected_beam. The beam number is not compared while no
+  // beam is selected, since the specification leaves it open then.
+  function automatic bit same_beam(logic [31:0] status, logic [3:0] expected);
+    return status[3] == expected[3] && (!expected[3] || status[6:4] == expected[2:0]);
+  endfunction
+
+  task automatic check_beam_change(bit timed);
+    logic [31:0] status;
+    int first;
+    int latest;
+    reg_read(REG_STATUS, status);
+    first = beam_changes_seen;
+    while (beam_changes_seen < change_count && change_sample(beam_changes_seen) <= spi_number_at_command)
+      beam_changes_seen++;
+    if (beam_changes_seen == first) begin
+      note_fail($sformatf("IRQ_STATUS.beam_change at sample %0d, with no change of beam in the model since change %0d",
+                          spi_number_at_command, first));
+      return;
+    end
+    latest = beam_changes_seen - 1;
+    check(same_beam(status, beam_changes[latest][3:0]),
+          $sformatf("STATUS %04h after beam_change: the model selects %h at sample %0d", status[15:0],
+                    beam_changes[latest][3:0], change_sample(latest)));
+    if (timed)
+      check(irq_rise_sample >= change_sample(latest) && irq_rise_sample <= change_sample(latest) + BEAM_CHANGE_LAG,
+            $sformatf("irq for beam_change rises at sample %0d, the model's change is at sample %0d",
+                      irq_rise_sample, change_sample(latest)));
+  endtask
+
+  // The model's first selection has set beam_change by now. It is cleared, so that whatever
+  // the run does next shows on its own.
+  task automatic clear_beam_change(string when);
+    logic [31:0] value;
+    reg_read(REG_IRQ_STATUS, value);
+    check(change_count > 0 && change_sample(0) + BEAM_CHANGE_LAG < spi_number_at_command && value[3],
+          $sformatf("IRQ_STATUS %0h %s, beam_change set by the model's selection at sample %0d", value,
+                    when, change_sample(0)));
+    reg_write(REG_IRQ_STATUS, IRQ_BEAM_CHANGE);
+    reg_read(REG_IRQ_STATUS, value);
+    check(value[3] == 1'b0, $sformatf("IRQ_STATUS %0h after a write of 1 to beam_change", value));
+  endtask
+
   // Interrupts
   int irq_rises_seen = 0;
 
@@ -672,6 +732,10 @@ module linden_rbb_tb;
     if ((status & IRQ_FRAME_OVERRUN) != 0) begin
       note_fail("frame_overrun while the host keeps up");
       clear |= IRQ_FRAME_OVERRUN;
+    end
+    if ((status & shadow[REG_IRQ_ENABLE] & IRQ_BEAM_CHANGE) != 0) begin
+      check_beam_change(single_rise && status == IRQ_BEAM_CHANGE);
+      clear |= IRQ_BEAM_CHANGE;
     end
     if ((status & IRQ_SEARCH_DONE) != 0) begin
       if (search_running)
@@ -985,10 +1049,14 @@ module linden_rbb_tb;
                                           channel_checks, channel_misses));
   endtask
 
-  // Automatic beam changes between frames
+  // Automatic beam changes between frames, each also served as a beam_change interrupt
   task automatic run_beams();
     start_case("beams");
+    reg_write(REG_IRQ_ENABLE, IRQ_SEARCH_DONE | IRQ_FRAME_READY | IRQ_FRAME_OVERRUN | IRQ_BEAM_CHANGE);
     host_loop(frame_count, 1'b0, 12, 3000, sample_count - 100);
+    check(change_count > 0 && newest_sample() > change_sample(change_count - 1) + BEAM_CHANGE_LAG
+          && beam_changes_seen == change_count,
+          $sformatf("%0d beam_change interrupts served for the model's %0d changes", beam_changes_seen, change_count));
   endtask
 
   // A forced beam change in the middle of a frame drops the partial frame
@@ -1004,11 +1072,16 @@ module linden_rbb_tb;
     forced = CHANNELS - 1;
     if (forced == last_frame_beam) forced = 0;
     host_wait(first_frame_sample + frame_samples() / 2);
+    clear_beam_change("before the forced change");
+    check(beam_changes[change_count - 1][3:0] != {1'b1, 3'(forced)},
+          $sformatf("the model's selection %h differs from the forced beam %0d", beam_changes[change_count - 1][3:0], forced));
     reg_write(REG_CONTROL, CONTROL_FRAME_ENABLE | CONTROL_BEAM_FORCE | 32'(forced << 5));
     force_sample = newest_sample();
     reg_read(REG_STATUS, status);
     check((status & STATUS_BEAM_VALID) != 0 && int'(status[6:4]) == forced,
           $sformatf("STATUS %04h selects the forced beam %0d", status[15:0], forced));
+    reg_read(REG_IRQ_STATUS, status);
+    check(status[3] == 1'b1, $sformatf("IRQ_STATUS %0h after the forced change: beam_change set", status));
     frames_expected = 1'b0;
     host_loop(2, 1'b0, 0, 0, sample_count - 100);
 
@@ -1077,6 +1150,7 @@ module linden_rbb_tb;
           $sformatf("STATUS %04h before capture_reset: ring frozen, search busy", status[15:0]));
     reg_read_burst(REG_RESULT_PEAK, 4);
     for (int offset = 0; offset < 4; offset++) results[offset] = spi_rx[offset];
+    clear_beam_change("before capture_reset");
 
     quiet = 1'b1;
     reg_write(REG_CONTROL, CONTROL_FRAME_ENABLE | CONTROL_CAPTURE_RESET);
@@ -1170,6 +1244,8 @@ module linden_rbb_tb;
     reg_read(REG_STATUS, status);
     check((status & STATUS_HOST_FULL) != 0 && (status & STATUS_SEARCH_BUSY) != 0 && status[13:8] == enabled,
           $sformatf("STATUS %04h before datapath_reset: host owns a frame, search busy, channels running", status[15:0]));
+    check((status & STATUS_BEAM_VALID) != 0, $sformatf("STATUS %04h before datapath_reset: a beam is selected", status[15:0]));
+    clear_beam_change("before datapath_reset");
 
     quiet = 1'b1;
     read_live(live);
@@ -1430,6 +1506,79 @@ module linden_rbb_tb;
     check_value("FREEZE_COUNT after two searches of one capture", value, count);
   endtask
 
+  // Beam change interrupt: the model's steps on the short case. Each step is a host action at
+  // its sample, then a burst read of STATUS, IRQ_STATUS and IRQ_ENABLE and a look at irq at its
+  // check sample, all compared with the model.
+  localparam int MAX_STEPS = 64;
+  localparam int STEP_SLACK = 4;
+  localparam int STEP_CONTROL = 1;
+  localparam int STEP_IRQ_STATUS = 2;
+  localparam int STEP_IRQ_ENABLE = 3;
+  localparam int STEP_STOP_CHANNEL = 4;
+  localparam int STEP_MBIST_ENTRY = 5;
+  localparam int STEP_MBIST_EXIT = 6;
+
+  logic [119:0] beam_steps [MAX_STEPS];
+
+  task automatic wait_step_sample(int index, int sample, string what);
+    wait_sample(sample);
+    check_quietly(newest_sample() <= sample + STEP_SLACK,
+                  $sformatf("beam step %0d %s at sample %0d, due at %0d", index, what, newest_sample(), sample));
+  endtask
+
+  task automatic take_beam_step(int index);
+    int action;
+    int sample;
+    logic [31:0] argument;
+    int check_at;
+    logic [6:0] address;
+    logic [3:0] beam;
+    logic [3:0] status;
+    logic [3:0] enable;
+    logic irq_expected;
+    {action, sample, argument, check_at} = {24'd0, beam_steps[index][119:16]};
+    {beam, status, enable, irq_expected} = {beam_steps[index][15:4], beam_steps[index][0]};
+
+    wait_step_sample(index, sample, "starts");
+    case (action)
+      STEP_CONTROL: reg_write(REG_CONTROL, argument);
+      STEP_IRQ_STATUS: reg_write(REG_IRQ_STATUS, argument);
+      STEP_IRQ_ENABLE: reg_write(REG_IRQ_ENABLE, argument);
+      STEP_STOP_CHANNEL: begin
+        address = channel_register(int'(argument), CH_CONTROL);
+        reg_write(address, shadow[address] & ~32'h1);
+      end
+      STEP_MBIST_ENTRY: begin
+        quiet = 1'b1;
+        mbist_en = 1'b1;
+      end
+      STEP_MBIST_EXIT: begin
+        check(mbist_done === 1'b1 && mbist_fail === 1'b0, "MBIST passed with a beam selected before it");
+        mbist_en = 1'b0;
+      end
+      default: ;
+    endcase
+
+    wait_step_sample(index, check_at, "reads");
+    reg_read_burst(REG_STATUS, 3);
+    check(same_beam(spi_rx[0], beam) && spi_rx[1] == 32'(status) && spi_rx[2] == 32'(enable) && irq === irq_expected,
+          $sformatf("beam step %0d at sample %0d: STATUS %04h, IRQ_STATUS %0h, IRQ_ENABLE %0h, irq %b; the model has beam %h, %0h, %0h, %b",
+                    index, check_at, spi_rx[0][15:0], spi_rx[1], spi_rx[2], irq, beam, status, enable, irq_expected));
+  endtask
+
+  task automatic run_beam_change();
+    int steps;
+    start_case("short");
+    require_file({cases_dir, "/short/beam_steps.hex"});
+    foreach (beam_steps[index]) beam_steps[index] = '1;
+    $readmemh({cases_dir, "/short/beam_steps.hex"}, beam_steps);
+    steps = 0;
+    while (steps < MAX_STEPS && beam_steps[steps] !== '1) steps++;
+    check(steps > 0, $sformatf("%0d beam steps in the short case", steps));
+    for (int index = 0; index < steps; index++) take_beam_step(index);
+    quiet = 1'b0;
+  endtask
+
   // MBIST with the sample clock running, then normal use after rst_n
   task automatic run_mbist();
     logic [31:0] value;
@@ -1495,6 +1644,7 @@ module linden_rbb_tb;
       "freeze": run_freeze();
       "ring": run_ring();
       "mbist": run_mbist();
+      "beam_change": run_beam_change();
       default: note_fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

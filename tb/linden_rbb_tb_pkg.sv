@@ -86,6 +86,7 @@ package linden_rbb_tb_pkg;
   localparam logic [31:0] IRQ_SEARCH_DONE = 32'h1;
   localparam logic [31:0] IRQ_FRAME_READY = 32'h2;
   localparam logic [31:0] IRQ_FRAME_OVERRUN = 32'h4;
+  localparam logic [31:0] IRQ_BEAM_CHANGE = 32'h8;
   localparam logic [31:0] CODE_RATE_RESET = 32'h40000000;
   localparam logic [31:0] TRACK_DUMP_RESET = 32'd1024;
 
@@ -104,7 +105,7 @@ package linden_rbb_tb_pkg;
     end
     case (address)
       REG_CONTROL: return 32'h0000_00FF;
-      REG_IRQ_ENABLE: return 32'h0000_0007;
+      REG_IRQ_ENABLE: return 32'h0000_000F;
       REG_CODE_G1_TAPS, REG_CODE_G2_TAPS, REG_CODE_G1_INIT, REG_CODE_LENGTH: return 32'h0000_07FF;
       REG_SEARCH_CONFIG: return 32'h0000_FF0F;
       REG_SEARCH_CODE: return 32'h07FF_07FF;

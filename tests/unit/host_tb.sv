@@ -51,6 +51,7 @@ module host_tb;
   frame_status_t   frame_status;
   logic            frame_ready = 1'b0;
   logic            frame_overrun = 1'b0;
+  logic            beam_restart = 1'b0;
   logic            frame_release;
   logic            frame_read_request;
   logic [31:0]     frame_read_data = '0;
@@ -91,6 +92,7 @@ module host_tb;
     .frame_status        (frame_status),
     .frame_ready         (frame_ready),
     .frame_overrun       (frame_overrun),
+    .beam_restart        (beam_restart),
     .frame_release       (frame_release),
     .frame_read_request  (frame_read_request),
     .frame_read_data     (frame_read_data),
@@ -282,7 +284,7 @@ module host_tb;
     end
     case (address)
       7'h01: return 32'h0000_00FF;
-      7'h05: return 32'h0000_0007;
+      7'h05: return 32'h0000_000F;
       7'h08, 7'h09, 7'h0A, 7'h0B: return 32'h0000_07FF;
       7'h10: return 32'h0000_FF0F;
       7'h11: return 32'h07FF_07FF;
@@ -420,6 +422,8 @@ module host_tb;
 
   // IRQ_STATUS clear meeting a hardware set: the set is raised in the cycle of the write
   logic collide = 1'b0;
+  logic collide_beam = 1'b0;
+  int   beam_collisions = 0;
 
   always @(negedge clk_core) begin
     if (collide && dut.write_strobe && dut.access_address == 7'h04) begin
@@ -427,6 +431,31 @@ module host_tb;
       @(negedge clk_core);
       search_done = 1'b0;
     end
+  end
+
+  always @(negedge clk_core) begin
+    if (collide_beam && dut.write_strobe && dut.access_address == 7'h04) begin
+      beam_restart = 1'b1;
+      @(negedge clk_core);
+      beam_restart = 1'b0;
+    end
+  end
+
+  // The beam selector's restart comes one cycle after the CONTROL write that clears frame_enable
+  logic follow_control = 1'b0;
+
+  always @(negedge clk_core) begin
+    if (follow_control && dut.write_strobe && dut.access_address == 7'h01) begin
+      @(negedge clk_core);
+      beam_restart = 1'b1;
+      @(negedge clk_core);
+      beam_restart = 1'b0;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (beam_restart && dut.write_strobe && dut.access_address == 7'h04 && dut.access_data[3])
+      beam_collisions++;
   end
 
   task automatic pulse_core(ref logic signal);
@@ -761,6 +790,102 @@ module host_tb;
     check("no commands from interrupts", 32'(start_count), 32'(start_pulses));
   endtask
 
+  task automatic check_irq(input string what, input logic expected);
+    repeat (4) @(posedge clk_sample);
+    check(what, 32'(irq), 32'(expected));
+  endtask
+
+  task automatic check_irq_status(input string what, input logic [31:0] expected);
+    read_one(7'h04, value);
+    check(what, value, expected);
+  endtask
+
+  task automatic test_beam_change();
+    logic [31:0] enables [5] = '{32'h8, 32'hF, 32'hFFFF_FFF7, 32'hFFFF_FFF8, 32'h0};
+    $display("test: beam change interrupt");
+    write_one(7'h04, 32'hF);
+
+    // IRQ_ENABLE[3] beside the clock-gated bits
+    foreach (enables[index]) begin
+      write_one(7'h05, enables[index]);
+      model[5] = enables[index] & 32'hF;
+      read_one(7'h05, value);
+      check("IRQ_ENABLE read back", value, model[5]);
+    end
+
+    // Only frame_enable lets restart through
+    write_one(7'h01, 32'hF7);
+    model[1] = 32'hF7;
+    pulse_core(beam_restart);
+    check_irq_status("restart without frame_enable", 32'h0);
+    write_one(7'h01, 32'h08);
+    model[1] = 32'h08;
+    pulse_core(beam_restart);
+    check_irq_status("restart with frame_enable", 32'h8);
+    check_irq("irq with IRQ_ENABLE 0", 1'b0);
+
+    // irq follows the enable
+    write_one(7'h05, 32'h7);
+    model[5] = 32'h7;
+    check_irq("irq with beam_change masked", 1'b0);
+    write_one(7'h05, 32'h8);
+    model[5] = 32'h8;
+    check_irq("irq on beam_change", 1'b1);
+    write_one(7'h05, 32'h0);
+    model[5] = 32'h0;
+    check_irq("irq after IRQ_ENABLE cleared", 1'b0);
+    write_one(7'h05, 32'hF);
+    model[5] = 32'hF;
+    check_irq("irq after IRQ_ENABLE set again", 1'b1);
+
+    // Write one to clear
+    write_one(7'h04, 32'h7);
+    check_irq_status("beam_change after a clear of the other bits", 32'h8);
+    check_irq("irq after a clear of the other bits", 1'b1);
+    pulse_core(beam_restart);
+    check_irq_status("a second restart", 32'h8);
+    write_one(7'h04, 32'h8);
+    check_irq_status("beam_change cleared", 32'h0);
+    check_irq("irq after beam_change cleared", 1'b0);
+
+    // Set and clear in one cycle, with the bit set before and clear before: the set wins
+    beam_collisions = 0;
+    pulse_core(beam_restart);
+    collide_beam = 1'b1;
+    write_one(7'h04, 32'h8);
+    collide_beam = 1'b0;
+    check_irq_status("set wins over clear, bit set before", 32'h8);
+    write_one(7'h04, 32'h8);
+    check_irq_status("cleared after the meeting", 32'h0);
+    collide_beam = 1'b1;
+    write_one(7'h04, 32'hF);
+    collide_beam = 1'b0;
+    check("restart in the cycle of the clear", 32'(beam_collisions), 32'd2);
+    check_irq_status("set wins over clear, bit clear before", 32'h8);
+    check_irq("irq after the meeting", 1'b1);
+    write_one(7'h04, 32'h8);
+    check_irq_status("cleared again", 32'h0);
+
+    // frame_enable cleared: the deselection's restart comes once the bit is low
+    follow_control = 1'b1;
+    write_one(7'h01, 32'h00);
+    model[1] = 32'h0;
+    follow_control = 1'b0;
+    check_irq_status("restart after frame_enable cleared", 32'h0);
+    check_irq("irq after frame_enable cleared", 1'b0);
+
+    // rst_n clears both bits
+    write_one(7'h01, 32'h08);
+    pulse_core(beam_restart);
+    check_irq_status("set before rst_n", 32'h8);
+    reset_chip();
+    check_irq_status("after rst_n", 32'h0);
+    read_one(7'h05, value);
+    check("IRQ_ENABLE after rst_n", value, 32'h0);
+    check_irq("irq after rst_n", 1'b0);
+    check_settings();
+  endtask
+
   initial begin
     // Let the reset synchronizers fill first, so that rst_n gives every reset a falling edge
     model_reset();
@@ -774,6 +899,7 @@ module host_tb;
     test_earliest_chip_select();
     test_chip_select_cut();
     test_interrupts();
+    test_beam_change();
     test_reset_cuts();
 
     // After every rst_n an odd number of frames must not leave a pulse behind
