@@ -2,15 +2,14 @@
 
 SHELL := /bin/bash
 PYTHON ?= python3
-PYTHON_EXE ?= /opt/eda/bin/python
 SIGNOFF_CONFIG := signoff/linden_rbb.toml
 # --record renews runs/signoff.csv from a run that signs off
 SIGNOFF_FLAGS ?=
 
-.PHONY: help cases model-check unit antenna-strict antenna-cases ci-bench ci-flow ci early signoff release-1.0-rebuild clean
+.PHONY: help cases model-check unit antenna-strict antenna-cases ci-bench ci-flow ci early signoff release-1.0-rebuild digest-cases clean
 
 help:
-	@echo "cases model-check unit ci-bench ci-flow early ci synth floorplan place check-floorplan cts route gds views signoff scan-sim reset-sim mbist-sim antenna-strict antenna-cases"
+	@echo "cases model-check unit ci-bench ci-flow early ci synth floorplan place check-floorplan cts route gds views signoff scan-sim reset-sim mbist-sim antenna-strict antenna-cases digest-cases patch patch-gds release-1.0-rebuild"
 
 # Reference model and the bench's vectors
 cases:
@@ -42,6 +41,12 @@ antenna-cases:
 	! scripts/antenna_strict.sh build/antenna-cases/late.gds antenna_case build/antenna-cases/late
 	scripts/antenna_strict.sh build/antenna-cases/early.gds antenna_case build/antenna-cases/early
 
+# Base-layer digest: a moved component and a changed front-end shape must
+# fail, copies and metal-only changes must pass
+digest-cases:
+	mkdir -p build/digest-cases
+	$(PYTHON) tests/cases/digest_moved_cell.py build/digest-cases
+
 # Implementation
 include flow/flow.mk
 include flow/patch.mk
@@ -56,7 +61,7 @@ ci-flow: place check-floorplan early
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/ci-early
 
-ci: model-check unit antenna-cases ci-bench ci-flow
+ci: model-check unit antenna-cases digest-cases ci-bench ci-flow
 
 # Full sign-off from a clean checkout: release 1.1 patched onto the archived
 # release 1.0, the command, then the project's own checks on the patched
@@ -69,7 +74,7 @@ signoff: patch-gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	openroad -python -no_init scripts/check_floorplan.py --chains $(PATCH_REPORTS)/used_spare_flops.txt $(FINAL_ODB) || status=1; \
-	$(PYTHON_EXE) scripts/base_digest.py check $(ARCHIVE_DIGEST) $(PATCH_RESULTS)/6_final.def $(PATCH_GDS) || status=1; \
+	$(PYTHON) scripts/base_digest.py check $(ARCHIVE_DIGEST) $(PATCH_RESULTS)/6_final.def $(PATCH_GDS) || status=1; \
 	ODB=$(FINAL_ODB) openroad -exit -no_init scripts/clock_report.tcl || status=1; \
 	openroad -python -no_init scripts/spare_distance.py $(FINAL_ODB) || status=1; \
 	$(MAKE) -k scan-sim reset-sim mbist-sim NETLIST=$(FINAL_ODB) || status=1; \
@@ -77,7 +82,7 @@ signoff: patch-gds
 
 # Release 1.0 rebuilt from its own flow, compared with the archive's digest
 release-1.0-rebuild: gds
-	$(PYTHON_EXE) scripts/base_digest.py check $(ARCHIVE_DIGEST) $(ECO_RESULTS)/6_final.def $(ECO_GDS)
+	$(PYTHON) scripts/base_digest.py check $(ARCHIVE_DIGEST) $(ECO_RESULTS)/6_final.def $(ECO_GDS)
 
 clean:
 	rm -rf build/*
