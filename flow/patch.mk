@@ -21,6 +21,7 @@ PATCH_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/linden_rbb/patch
 PATCH_START = $(PATCH_RESULTS)/start.def
 PATCH_ODB = $(PATCH_RESULTS)/6_final.odb
 PATCH_GDS = $(PATCH_RESULTS)/6_final.gds
+PATCH_ROUTE_SCRIPT ?= flow/hooks/patch_route.tcl
 
 # Three spare groups north of the register file, and the chain that passes it
 PATCH_ENV = FLOW_HOME=$(FLOW_HOME) PATCH_REPORTS=$(abspath $(PATCH_REPORTS)) \
@@ -40,7 +41,7 @@ patch: synth $(PATCH_START)
 	  test $${PIPESTATUS[0]} -eq 0
 	$(PATCH_ENV) PATCH_INPUT=$(abspath $(PATCH_RESULTS))/edited.odb PATCH_NETS=$(abspath $(PATCH_REPORTS))/patch_nets.txt \
 	  PATCH_OUTPUT=$(abspath $(PATCH_RESULTS))/routed.odb \
-	  openroad -exit -no_init -threads 8 flow/hooks/patch_route.tcl 2>&1 | tee $(PATCH_LOGS)/route.log; \
+	  openroad -exit -no_init -threads 8 $(PATCH_ROUTE_SCRIPT) 2>&1 | tee $(PATCH_LOGS)/route.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	cp $(PATCH_RESULTS)/routed.odb $(PATCH_RESULTS)/6_1_fill.odb
 	FLOW_HOME=$(FLOW_HOME) PATCH_RESULTS=$(abspath $(PATCH_RESULTS)) \

@@ -143,8 +143,10 @@ foreach {suffix master} {a21oi_1 sg13g2_a21oi_1 nand2_2 sg13g2_nand2_2 o21ai_1 s
 }
 ::expect_master ${far}_nand2_2 sg13g2_nand2_2
 
-set enable_bit [::new_net beam_change_enable]
-set change_bit [::new_net beam_change]
+# The two flops' outputs take the register names of the new RTL's synthesis,
+# which helps the equivalence proof pair them with its flops.
+set enable_bit [::new_net u_core.u_host.u_register_file.beam_change_enable]
+set change_bit [::new_net u_core.u_host.u_register_file.beam_change]
 
 # IRQ_ENABLE[3]: a flop that reloads itself unless IRQ_ENABLE is written
 set enable_next [::new_net beam_change_enable_next]
@@ -226,6 +228,12 @@ foreach net [$block getNets] {
   }
 }
 set patch_nets [lsort $patch_nets]
+
+# The spare groups' tie nets are dont_touch, which the global router reads as
+# not to be routed, and each of them has lost pins.
+foreach name $patch_nets {
+  [$block findNet $name] setDoNotTouch 0
+}
 set stream [open $reports/patch_nets.txt w]
 puts $stream [join $patch_nets \n]
 close $stream
