@@ -18,7 +18,8 @@ PATCH_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/linden_rbb/patch
 PATCH_OBJECTS = $(FLOW_WORK)/objects/ihp-sg13g2/linden_rbb/patch
 PATCH_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/linden_rbb/patch
 PATCH_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/linden_rbb/patch
-PATCH_START = $(PATCH_RESULTS)/start.def
+PATCH_START_DEF = $(PATCH_RESULTS)/start.def
+PATCH_START = $(PATCH_RESULTS)/start.odb
 PATCH_ODB = $(PATCH_RESULTS)/6_final.odb
 PATCH_GDS = $(PATCH_RESULTS)/6_final.gds
 PATCH_ROUTE_SCRIPT ?= flow/hooks/patch_route.tcl
@@ -29,9 +30,14 @@ PATCH_ENV = FLOW_HOME=$(FLOW_HOME) PATCH_REPORTS=$(abspath $(PATCH_REPORTS)) \
 
 .PHONY: patch patch-gds release-digest
 
-$(PATCH_START): $(ARCHIVE_DEF)
+# The archive as a DEF and as a database, which the frozen check reads
+$(PATCH_START_DEF): $(ARCHIVE_DEF)
 	mkdir -p $(@D)
 	xz -dc $< > $@.partial
+	mv $@.partial $@
+
+$(PATCH_START): $(PATCH_START_DEF)
+	FLOW_HOME=$(FLOW_HOME) ARCHIVE_DEF=$< ARCHIVE_ODB=$@.partial openroad -exit -no_init flow/patch/read_archive.tcl > $(@D)/start.log 2>&1
 	mv $@.partial $@
 
 patch: synth $(PATCH_START)
@@ -54,7 +60,7 @@ patch: synth $(PATCH_START)
 patch-gds: patch
 	cp $(PATCH_RESULTS)/6_1_fill.sdc $(PATCH_RESULTS)/6_final.sdc
 	mkdir -p $(PATCH_OBJECTS)
-	die=$$(awk '/^DIEAREA/ { print ($$7 - $$3) / 1000; exit }' $(PATCH_START)); \
+	die=$$(awk '/^DIEAREA/ { print ($$7 - $$3) / 1000; exit }' $(PATCH_START_DEF)); \
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
 	  -r $(KLAYOUT_SCRIPTS)/sealring.py -rd width=$$die -rd height=$$die -rd output=$(abspath $(PATCH_OBJECTS))/sealring.gds
 	$(ORFS) FLOW_VARIANT=patch do-6_report do-gds

@@ -1,21 +1,11 @@
 # Release 1.1 on release 1.0's masks: the beam change interrupt on spare cells
 
-# The archive is a DEF, so the session starts from the kit's LEFs. Cells are
-# never added, moved or resized here: the patch only changes pin connections,
-# and the nets it touches are routed afterwards with every other wire held.
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+# Cells are never added, moved or resized here: the patch only changes pin
+# connections, and the nets it touches are routed afterwards with every other
+# wire held.
 set reports $::env(PATCH_REPORTS)
 file mkdir $reports [file dirname $::env(PATCH_OUTPUT)]
-
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $platform/lef/sg13g2_io.lef
-read_lef $platform/lef/bondpad_70x70.lef
-foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
-  read_lef $sram_lef/$macro.lef
-}
-read_def $::env(PATCH_START)
+read_db $::env(PATCH_START)
 set block [ord::get_db_block]
 
 # Connections before the patch
@@ -97,7 +87,18 @@ set answer_flop {u_core.u_host.u_register_access.answer_data\[3\]$_DFFE_PN0P_}
 set enable_gate {u_core.u_host.u_register_file.g_setting\[1\].u_clock_gate.u_cell}
 
 set restart [::pin_net $restart_flop Q]
-set frame_enable [::pin_net $frame_enable_flop Q]
+
+# frame_enable's register already drives eight loads, the kit's fanout limit,
+# so the patch takes it again from the inverted copy that one of them makes.
+set frame_enable_n ""
+foreach iterm [[::pin_net $frame_enable_flop Q] getITerms] {
+  if { [$iterm isInputSignal] && [string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]] } {
+    set frame_enable_n [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+if { $frame_enable_n == "" } {
+  utl::error FLW 966 "patch: no inverted copy of frame_enable"
+}
 set write_data [::pin_net $data_flop Q]
 set status_select [::pin_net $status_select_flop Q]
 set enable_select [::pin_net $enable_select_flop Q]
@@ -142,6 +143,7 @@ foreach {suffix master} {a21oi_1 sg13g2_a21oi_1 nand2_2 sg13g2_nand2_2 o21ai_1 s
   ::expect_master ${mid}_$suffix $master
 }
 ::expect_master ${far}_nand2_2 sg13g2_nand2_2
+::expect_master ${far}_inv_2 sg13g2_inv_2
 
 # The two flops' outputs take the register names of the new RTL's synthesis,
 # which helps the equivalence proof pair them with its flops.
@@ -161,6 +163,7 @@ set enable_next [::new_net beam_change_enable_next]
 set data_n [::new_net beam_change_data_n]
 set keep_n [::new_net beam_change_keep_n]
 set set_n [::new_net beam_change_set_n]
+set frame_enable [::new_net beam_change_frame_enable]
 set change_next [::new_net beam_change_next]
 ::hook ${near}_nor2_2 A $write_data
 ::hook ${near}_nor2_2 Y $data_n
@@ -168,6 +171,8 @@ set change_next [::new_net beam_change_next]
 ::hook ${near}_o21ai_1 A2 $data_n
 ::hook ${near}_o21ai_1 B1 $change_bit
 ::hook ${near}_o21ai_1 Y $keep_n
+::hook ${far}_inv_2 A $frame_enable_n
+::hook ${far}_inv_2 Y $frame_enable
 ::hook ${far}_nand2_2 A $restart
 ::hook ${far}_nand2_2 B $frame_enable
 ::hook ${far}_nand2_2 Y $set_n
