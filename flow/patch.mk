@@ -49,6 +49,9 @@ patch: synth $(PATCH_START)
 	  PATCH_OUTPUT=$(abspath $(PATCH_RESULTS))/routed.odb \
 	  openroad -exit -no_init -threads 8 $(PATCH_ROUTE_SCRIPT) 2>&1 | tee $(PATCH_LOGS)/route.log; \
 	  test $${PIPESTATUS[0]} -eq 0
+	openroad -python -no_init -exit scripts/compare_wires.py $(PATCH_RESULTS)/edited.odb $(PATCH_RESULTS)/routed.odb \
+	  $(PATCH_REPORTS)/patch_nets.txt > $(PATCH_REPORTS)/compare_wires.txt 2>&1 || { tail -20 $(PATCH_REPORTS)/compare_wires.txt; exit 1; }
+	tail -1 $(PATCH_REPORTS)/compare_wires.txt
 	cp $(PATCH_RESULTS)/routed.odb $(PATCH_RESULTS)/6_1_fill.odb
 	FLOW_HOME=$(FLOW_HOME) PATCH_RESULTS=$(abspath $(PATCH_RESULTS)) \
 	  openroad -exit -no_init flow/patch/write_sdc.tcl > $(PATCH_LOGS)/sdc.log 2>&1

@@ -1,27 +1,22 @@
-# Metal-only patch routing: only the nets in PATCH_NETS are routed again.
+# Routes only the nets in PATCH_NETS on a routed database.
 #
 # detailed_route moves neighbours and clock trunks on a routed database, and
-# neither wire type FIXED nor dont_touch stops it. Every other signal net is
+# wire type FIXED or dont_touch does not stop it. Every other signal net is
 # therefore made special for the run, with a copy of its shapes as special
-# wires, which the global and detailed router take as fixed obstacles. The
-# copies go again before the database is written, and the nets' own wires
-# are never edited. scripts/compare_wires.py proves that on the result.
+# wires, which both routers take as fixed. The copies are removed before the
+# database is written. scripts/compare_wires.py checks the result.
 
 set start [clock milliseconds]
 set layers [expr { [info exists ::env(PATCH_LAYERS)] ? $::env(PATCH_LAYERS) : "Metal2-Metal5" }]
 set antenna_layers [expr { [info exists ::env(PATCH_ANTENNA_LAYERS)] ? $::env(PATCH_ANTENNA_LAYERS) : "Metal3-Metal5" }]
+set ::route_args [expr { [info exists ::env(PATCH_ROUTE_ARGS)] ? $::env(PATCH_ROUTE_ARGS) : "" }]
 set output_root [file rootname $::env(PATCH_OUTPUT)]
 file mkdir [file dirname $::env(PATCH_OUTPUT)]
 
 # Database
-if { [file extension $::env(PATCH_INPUT)] == ".def" } {
-  foreach lef $::env(PATCH_LEFS) {
-    read_lef $lef
-  }
-  read_def $::env(PATCH_INPUT)
-} else {
-  read_db $::env(PATCH_INPUT)
-}
+# The input is a database read from the archived DEF, which holds no access
+# points, so the detailed router finds them again for the cells it routes to.
+read_db $::env(PATCH_INPUT)
 set block [ord::get_db_block]
 
 # Nets to route
@@ -36,24 +31,34 @@ foreach line $lines {
   }
   set net [$block findNet $name]
   if { $net == "NULL" } {
-    utl::error FLW 960 "PATCH_NETS names $name, which is not in the database"
+    utl::error FLW 980 "PATCH_NETS names $name, which is not in the database"
   }
   if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
-    utl::error FLW 961 "PATCH_NETS names the special net $name"
+    utl::error FLW 981 "PATCH_NETS names the special net $name"
   }
   lappend patch_nets $net
 }
 set patch_nets [lsort -unique $patch_nets]
 if { [llength $patch_nets] == 0 } {
-  utl::error FLW 962 "PATCH_NETS lists no net"
+  utl::error FLW 982 "PATCH_NETS lists no net"
 }
 utl::report "Patch route: [llength $patch_nets] nets to route, layers $layers"
 
 # Holding a net
 # The path iterator gives every segment with its extensions and every via,
-# but passes over the router's patches (RECT), so those come from the
-# decoder, which gives their layer and point, and from the raw wire data,
-# which gives their offsets.
+# but skips the router's patches (RECT). Those are taken from the decoder
+# (layer and point) and from the raw wire data (offsets).
+# Rectangles are marked COREWIRE. The router reads a special rectangle
+# without a shape type as a path and extends it by half its width at both
+# ends, which gave false spacing violations next to held wires.
+# The iterators are made once, because SWIG names each object after its
+# address, and deleting and making them again for every net corrupted the
+# heap.
+set ::wire_paths [odb::dbWirePathItr]
+set ::wire_path [odb::dbWirePath]
+set ::wire_path_shape [odb::dbWirePathShape]
+set ::wire_decoder [odb::dbWireDecoder]
+
 proc ::hold_net { net } {
   set swire [odb::dbSWire_create $net ROUTED]
   $net setSpecial
@@ -62,9 +67,9 @@ proc ::hold_net { net } {
     return $swire
   }
 
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
+  set paths $::wire_paths
+  set path $::wire_path
+  set path_shape $::wire_path_shape
   $paths begin $wire
   while { [$paths getNextPath $path] } {
     while { [$paths getNextShape $path_shape] } {
@@ -77,13 +82,10 @@ proc ::hold_net { net } {
         lassign [$shape getViaXY] x y
         odb::dbSBox_create $swire $via $x $y NONE
       } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] COREWIRE
       }
     }
   }
-  odb::delete_dbWirePathItr $paths
-  odb::delete_dbWirePath $path
-  odb::delete_dbWirePathShape $path_shape
 
   set rect_entries {}
   for { set index 0 } { $index < [$wire length] } { incr index } {
@@ -94,7 +96,7 @@ proc ::hold_net { net } {
   if { [llength $rect_entries] == 0 } {
     return $swire
   }
-  set decoder [odb::dbWireDecoder]
+  set decoder $::wire_decoder
   $decoder begin $wire
   set point {0 0}
   set rect 0
@@ -112,33 +114,57 @@ proc ::hold_net { net } {
       }
       lassign $offsets x1 y1 x2 y2
       odb::dbSBox_create $swire [$decoder getLayer] [expr { $x + $x1 }] [expr { $y + $y1 }] \
-        [expr { $x + $x2 }] [expr { $y + $y2 }] NONE
+        [expr { $x + $x2 }] [expr { $y + $y2 }] COREWIRE
       incr rect
     }
   }
-  odb::delete_dbWireDecoder $decoder
   if { $rect != [llength $rect_entries] } {
-    utl::error FLW 963 "Net [$net getName]: $rect of [llength $rect_entries] patches decoded"
+    utl::error FLW 983 "Net [$net getName]: $rect of [llength $rect_entries] patches decoded"
   }
   return $swire
 }
 
+# The router reads the guides of every net and stops on those of a special
+# net (DRT-0218), and it deletes the wires of special nets. Held nets
+# therefore give up their guides for the run and get them back afterwards,
+# and their wires are detached meanwhile and attached again unchanged.
 proc ::hold_nets { block routed } {
   set held {}
   foreach net [$block getNets] {
     if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $routed [$net getName]] } {
       continue
     }
-    lappend held [list $net [::hold_net $net]]
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    $net clearGuides
+    set swire [::hold_net $net]
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      $wire detach
+    }
+    lappend held [list $net $swire $guides $wire]
   }
   return $held
 }
 
 proc ::release_nets { held } {
   foreach entry $held {
-    lassign $entry net swire
+    lassign $entry net swire guides wire
     odb::dbSWire_destroy $swire
     $net clearSpecial
+    if { $wire != "NULL" } {
+      $wire attach $net
+    }
+    foreach entry $guides {
+      lassign $entry layer via_layer x1 y1 x2 y2 congested connected jumper
+      set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+      $guide setIsConnectedToTerm $connected
+      $guide setIsJumper $jumper
+    }
   }
 }
 
@@ -153,17 +179,17 @@ proc ::route_nets { block nets layers drc_report } {
   set held [::hold_nets $block $routed]
   utl::report "Patch route: [llength $held] nets held, [dict size $routed] to route on $layers"
 
-  lassign [split $layers -] bottom top
   set_routing_layers -signal $layers
   global_route -verbose
-  detailed_route -bottom_routing_layer Metal2 -top_routing_layer $top \
-    -output_drc $drc_report -verbose 1
+  # Access points stay those of the routed database: pin access on held
+  # nets' pins ends in DRT-0300 or a crash while they are written back.
+  detailed_route -output_drc $drc_report -verbose 1 {*}$::route_args
   ::release_nets $held
 }
 
 proc ::drc_count { report } {
   if { ![file exists $report] } {
-    return 0
+    utl::error FLW 986 "detailed_route wrote no report $report"
   }
   set stream [open $report]
   set count [regexp -all -line {^\s*violation type:} [read $stream]]
@@ -192,7 +218,6 @@ proc ::antenna_nets { nets report } {
 }
 
 # Route
-set_thread_count [expr { [info exists ::env(NUM_CORES)] ? min($::env(NUM_CORES), 4) : 4 }]
 set drc_report ${output_root}_drc.rpt
 file delete -force $drc_report
 ::route_nets $block $patch_nets $layers $drc_report
@@ -204,7 +229,7 @@ set violations [::drc_count $drc_report]
 set antenna_report ${output_root}_antenna.rpt
 set violating [::antenna_nets $patch_nets $antenna_report]
 utl::report "Patch route: [llength $violating] routed nets over the antenna ratio"
-if { [llength $violating] > 0 } {
+if { [llength $violating] > 0 && $violations == 0 } {
   foreach net $violating {
     utl::report "Patch route: antenna violation on [$net getName], routed again on $antenna_layers"
   }
@@ -237,8 +262,8 @@ utl::report [format "Patch route: %d nets in %.1f s, peak memory %d MB, %d DRC v
   [llength $patch_nets] [expr { ([clock milliseconds] - $start) / 1000.0 }] $peak_mb $violations \
   [llength $violating] [llength $unrouted]]
 if { $violations > 0 || [llength $unrouted] > 0 } {
-  utl::error FLW 964 "Patch route left $violations DRC violations and [llength $unrouted] unrouted nets: $unrouted"
+  utl::error FLW 984 "Patch route left $violations DRC violations and [llength $unrouted] unrouted nets: $unrouted"
 }
 if { [llength $violating] > 0 } {
-  utl::warn FLW 965 "Antenna violations left on [lmap net $violating { $net getName }]"
+  utl::warn FLW 985 "Antenna violations left on [lmap net $violating { $net getName }]"
 }

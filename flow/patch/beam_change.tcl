@@ -29,7 +29,7 @@ foreach net [$block getNets] {
 proc ::find_inst { name } {
   set inst [[ord::get_db_block] findInst $name]
   if { $inst == "NULL" } {
-    utl::error FLW 960 "patch: no instance $name in the start database"
+    utl::error FLW 990 "patch: no instance $name in the start database"
   }
   return $inst
 }
@@ -37,7 +37,7 @@ proc ::find_inst { name } {
 proc ::pin_net { name pin } {
   set net [[::find_inst $name] findITerm $pin]
   if { $net == "NULL" || [$net getNet] == "NULL" } {
-    utl::error FLW 961 "patch: $name/$pin is not connected"
+    utl::error FLW 991 "patch: $name/$pin is not connected"
   }
   return [[[::find_inst $name] findITerm $pin] getNet]
 }
@@ -48,7 +48,7 @@ proc ::driver_of { net } {
       return $iterm
     }
   }
-  utl::error FLW 962 "patch: net [$net getName] has no driver"
+  utl::error FLW 992 "patch: net [$net getName] has no driver"
 }
 
 # A pin is moved onto a net, and new nets are named after the function they carry
@@ -69,7 +69,7 @@ proc ::new_net { name } {
 proc ::expect_master { name master } {
   set found [[[::find_inst $name] getMaster] getName]
   if { $found != $master } {
-    utl::error FLW 963 "patch: $name is $found, not $master"
+    utl::error FLW 993 "patch: $name is $found, not $master"
   }
 }
 
@@ -97,7 +97,7 @@ foreach iterm [[::pin_net $frame_enable_flop Q] getITerms] {
   }
 }
 if { $frame_enable_n == "" } {
-  utl::error FLW 966 "patch: no inverted copy of frame_enable"
+  utl::error FLW 996 "patch: no inverted copy of frame_enable"
 }
 set write_data [::pin_net $data_flop Q]
 set status_select [::pin_net $status_select_flop Q]
@@ -109,7 +109,7 @@ set enable_write [::pin_net $enable_gate GATE]
 set overrun_next [::driver_of [::pin_net $overrun_flop D]]
 set keep_gate [::driver_of [[[$overrun_next getInst] findITerm B] getNet]]
 if { [[[$keep_gate getInst] getMaster] getName] != "sg13g2_o21ai_1" } {
-  utl::error FLW 964 "patch: unexpected clear logic behind $overrun_flop"
+  utl::error FLW 994 "patch: unexpected clear logic behind $overrun_flop"
 }
 set status_write_n [[[$keep_gate getInst] findITerm A2] getNet]
 
@@ -119,7 +119,7 @@ set irq_next [::pin_net $irq_flop D]
 set answer_next [::driver_of [::pin_net $answer_flop D]]
 set answer_mux [::driver_of [[[$answer_next getInst] findITerm B1] getNet]]
 if { [[[$answer_mux getInst] getMaster] getName] != "sg13g2_a221oi_1" } {
-  utl::error FLW 965 "patch: unexpected read multiplexer behind $answer_flop"
+  utl::error FLW 995 "patch: unexpected read multiplexer behind $answer_flop"
 }
 set answer_mux [$answer_mux getInst]
 set read_bit [[$answer_mux findITerm B1] getNet]
