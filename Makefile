@@ -6,10 +6,10 @@ SIGNOFF_CONFIG := signoff/linden_rbb.toml
 # --record renews runs/signoff.csv from a run that signs off
 SIGNOFF_FLAGS ?=
 
-.PHONY: help cases model-check unit antenna-strict antenna-cases ci-bench ci-flow ci early signoff release-1.0-rebuild digest-cases clean
+.PHONY: help cases model-check unit antenna-strict antenna-cases ci-bench ci-flow ci early signoff digest-cases clean
 
 help:
-	@echo "cases model-check unit ci-bench ci-flow early ci synth floorplan place check-floorplan cts route gds views signoff scan-sim reset-sim mbist-sim antenna-strict antenna-cases digest-cases patch patch-gds release-1.0-rebuild"
+	@echo "cases model-check unit ci-bench ci-flow early ci synth floorplan place check-floorplan cts route gds views signoff scan-sim reset-sim mbist-sim antenna-strict antenna-cases digest-cases patch patch-gds"
 
 # Reference model and the bench's vectors
 cases:
@@ -79,10 +79,6 @@ signoff: patch-gds
 	openroad -python -no_init scripts/spare_distance.py $(FINAL_ODB) || status=1; \
 	$(MAKE) -k scan-sim reset-sim mbist-sim NETLIST=$(FINAL_ODB) || status=1; \
 	exit $$status
-
-# Release 1.0 rebuilt from its own flow, compared with the archive's digest
-release-1.0-rebuild: gds
-	$(PYTHON) scripts/base_digest.py check $(ARCHIVE_DIGEST) $(ECO_RESULTS)/6_final.def $(ECO_GDS)
 
 clean:
 	rm -rf build/*

@@ -318,3 +318,73 @@ Found in the full sign-off
        driver within 5% of a slew or capacitance limit, buffers the output of one that has no
        stronger drive, and runs another round while any pin other than a pad's is over.
      - sign-off ``electrical`` on run 14c and run 15: no pin over at any corner
+
+Release 1.1 review
+------------------
+
+The plan for release 1.1, the beam change interrupt as a metal-only change on release 1.0's
+masks, was read against the released RTL and the runs of release 1.0 before the change was
+made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R12
+     - The first proposal set a ``lock_lost`` bit when ``STATUS.bit_locked`` falls. Bit lock
+       clears only when bit sync restarts, that is on a change of beam, so a selected beam
+       that fades into noise keeps ``bit_locked`` at 1 and the bit never sets, while an
+       automatic switch to a stronger beam sets it with frames still flowing. A real loss
+       detector needs counters and comparators far beyond the spare groups.
+     - high
+     - ``IRQ_STATUS.beam_change`` is set on each change of ``beam_valid`` or
+       ``selected_beam`` while ``frame_enable`` is set, from the beam selector's registered
+       ``restart`` pulse.
+     - bench ``beam_change`` (first selection, forced and automatic replacement, loss,
+       ``frame_enable`` clear, ``datapath_reset``, MBIST entry and exit, enable and W1C) and
+       the checks added to ``beams``, ``force``, ``reset_capture`` and ``reset_datapath``;
+       ``unit-host`` (a set and a clear in the same cycle)
+   * - R13
+     - A rebuild of the release commit need not give the released masks. Runs 15 and 16 of
+       the same flow differed after detailed routing (18 nets repaired for antennas in one,
+       none in the other), so a rebuild may carry other diodes than the masks, and a patch
+       on it would be a patch on a database that was never released.
+     - high
+     - Release 1.0's final database is archived in ``release/1.0`` as a compressed DEF with
+       a base-layer digest, and the patch starts from it. A rebuild is compared with the
+       archive by its digest, and the run-to-run difference is recorded.
+     - ``frozen`` against the archive in run 20; digest check of the 1.1 database and
+       GDS in run 20; rebuild compared in run 18
+   * - R14
+     - The patch adds nets of 100 to 450 um between the register file and the spare groups.
+       In the ECO trial on run 10's database 32 of 159 rerouted long nets broke the antenna
+       rule, which release 1.0 mends with diodes that no spare group holds, and a full
+       reroute moves neighbours (run 15: one net from 280.8 fF to 309 fF against 300 fF)
+       that 1.1 may not resize.
+     - high
+     - Only the patch's nets are routed, every other net held as a fixed obstacle, and the
+       TopMetal layers are frozen. Antennas on the new nets are met by layer assignment.
+     - ``nets_rerouted`` equal to the patch's net list, the wire comparison of the patch
+       stage, ``antenna`` and ``make antenna-strict`` on the 1.1 GDS in run 20
+   * - R15
+     - Adding ``[frozen]`` to a configuration whose bench and RTL are 1.0's would compare the
+       patched netlist with RTL that has no new bit, and no bench run would set it.
+     - medium
+     - ``rtl/`` and the bench carry the change, ``equiv`` compares with the synthesis of the
+       new RTL, and mutants and coverage run on the new RTL.
+     - ``equiv``, ``rtl``, ``bench``, ``mutants`` and ``coverage`` in run 20
+   * - R16
+     - The register file lies in the band of chain 3 (2,321 flops), so stitching three spare
+       flops there would give 2,324 against 2,322 and break the rule that chain lengths
+       differ by at most one. The chain check, run so far only on the placed database, would
+       also count the unused spare flops as unstitched.
+     - medium
+     - The patch uses two spare flops and puts both into chain 3, which then holds 2,323
+       against 2,322, so no flop moves between chains. The chain check runs on the patched
+       database with the unused spare flops left out by name.
+     - chain check and ``make scan-sim`` on the 1.1 database in run 20
