@@ -5,12 +5,12 @@ Linden-RBB is delivered as a complete chip: one flat level, ``linden_rbb``, with
 seal ring and metal fill. These notes are for the board and the host software, the tester,
 and whoever takes the hand-off views into a package or a larger assembly.
 
-Figures measured on the chip come from run 15, a rebuild from a clean checkout at commit
-``a5883de`` with ``make signoff`` and the sign-off of its final database, unless another run
-is named (``runs/15-release.rst``). Run 16, the release run of release 1.0, rebuilt the chip
-from a clean checkout of ``3ce4216`` and signed it off with ``--release``
-(``runs/16-release.rst``). Its pin timing tables, slack, power total, reset, scan and MBIST
-results equal run 15's figures below, which were read again from run 16's reports.
+These notes describe release 1.1, which adds the beam change interrupt to release 1.0 with
+spare cells and new metal only, so that every placed cell, the pads, pins, outline and clock
+tree stay as they were. Figures measured on the chip come from run 20, the release run of
+release 1.1 (``runs/20-release-1.1.rst``), and its sign-off, unless another run is named.
+Release 1.0's figures are in run 16's record (``runs/16-release.rst``), and run 17, the
+rebuild of release 1.0 that is archived as its masks, gave them again.
 
 Pad ring
 --------
@@ -121,7 +121,7 @@ pin                                at power-up and while ``rst_n`` is low
 In return the chip drives ``irq``, ``frame_pulse``, ``mbist_done`` and ``mbist_fail`` low,
 releases ``spi_miso`` while ``spi_cs_n`` is high, and shows on each ``scan_out`` pin the last
 flop of its chain, which is known from reset on. The four-state reset simulation on the
-final netlist of run 15 (``make reset-sim``) checked these outputs over 466 cycles from four
+final netlist of run 20 (``make reset-sim``) checked these outputs over 466 cycles from four
 cycles into reset and found none unknown.
 
 Reset
@@ -136,6 +136,14 @@ The power-up sequence is:
 3. Read ``ID`` (0x00). It returns 0x4C524242.
 4. Program the code, search, tracking and frame registers, then ``IRQ_ENABLE`` and
    ``CONTROL.frame_enable``.
+
+From release 1.1, ``IRQ_STATUS[3]`` (``beam_change``) is set whenever the selected beam
+changes while ``CONTROL.frame_enable`` is set: a first selection, an automatic or forced
+replacement, or the loss of the selected channel. It tells the host that frames now come from
+another beam or from none and that bit sync and the header search have restarted, so the host
+need not poll ``STATUS``. ``IRQ_ENABLE[3]`` routes it to ``irq``. Clearing ``frame_enable``,
+``datapath_reset`` and MBIST do not set it. Release 1.0 reads both bits as 0, so host software
+that enables them also runs on release 1.0, where the interrupt never comes.
 
 The host can also reset one domain alone. The interface specification gives the full rules.
 What the host sees is:
@@ -167,7 +175,8 @@ Timing at the pins
 
 The budgets are those of the interface specification and of the shift test program in the
 specification. The slack is the worst over the three corners, with extracted parasitics and
-5% OCV, as run 15's sign-off reported it (``scripts/pin_timing.py`` on its timing tables).
+5% OCV, as run 20's sign-off reported it (``scripts/pin_timing.py`` on its timing tables).
+Release 1.0 (run 16) had the same figures but 1 ps more on ``irq`` and ``frame_pulse``.
 Setup includes recovery at asynchronous resets, and hold includes removal.
 
 Functional mode (``func``):
@@ -180,7 +189,7 @@ pins                                budget at the pin                           
 ``spi_cs_n``                        changes 0 to 20 ns after ``spi_sck`` rises      +4.443     +0.693
 ``spi_miso``                        settles within the half cycle from the falling  +6.945     +0.895
                                     edge of ``spi_sck``, less 10 ns
-``irq``, ``frame_pulse``            settle within the ``smp_clk`` cycle less 30 ns  +22.292    +2.565
+``irq``, ``frame_pulse``            settle within the ``smp_clk`` cycle less 30 ns  +22.291    +2.565
 ``scan_in[3:0]``                    changes 5 to 10 ns after ``clk_core`` rises     +17.748    +2.548
 ``rst_n``                           asynchronous (bounded at one core period)       +4.765     none
 ``scan_out``, ``mbist_done``,       static levels (bounded at one sample period)    +51.517    none
@@ -197,7 +206,7 @@ pins                                budget at the pin                           
 ==================================  ==============================================  =========  =========
 ``smp_i``, ``smp_q``                within one sample period, into registers held   +31.213    none
                                     in reset
-``irq``, ``frame_pulse``            within one sample period                        +24.736    none
+``irq``, ``frame_pulse``            within one sample period                        +24.735    none
 ==================================  ==============================================  =========  =========
 
 Scan shift mode (``shift``) times only the pins that the tester drives and strobes:
@@ -210,15 +219,16 @@ pins                                budget at the pin                           
 ==================================  ==============================================  =========  =========
 
 The port registers of each clock arrive within the skew that sign-off allows them. In shift,
-where all four chains run on ``clk_core``, they spread by RUN15_SHIFT_SKEW at the slow corner against
+where all four chains run on ``clk_core``, they spread by 0.641 ns at the slow corner against
 1.2 ns.
 
 Test program
 ------------
 
 **Scan.** Every flop is on one of four chains, from ``scan_in[3:0]`` to ``scan_out[3:0]``,
-with 2,322, 2,322, 2,322 and 2,321 flops (run 15, as traced from the final netlist). The
-tester shifts at 25 MHz on ``clk_core``, so one load of the chains takes about 2,322 cycles
+with 2,322, 2,322, 2,322 and 2,323 flops (run 20, as traced from the final netlist). Release
+1.0 had 2,321 on chain 3, which took the two new flops of release 1.1. The
+tester shifts at 25 MHz on ``clk_core``, so one load of the chains takes 2,323 cycles
 (93 us). The full test program is given in the specification, under Scan. In short, the
 tester holds these pins static for the whole shift:
 
@@ -238,24 +248,24 @@ It drives ``scan_in[3:0]`` in every cycle, changing 5 to 10 ns after each rising
 chip, then drives ``scan_in`` 8 ns after each rising edge and samples ``scan_out`` 10 ns
 before the next one, with the other pins held as above. It shifts 512 bits through each
 chain (walking one, walking zero and random bits) and compares every bit. On the final
-netlist of run 15 it printed:
+netlist of run 20 it printed:
 
 .. code-block:: text
 
-   SCAN PASS 6_final: chains of 2322, 2322, 2322, 2321 flops shift 512 bits each in 2321, 2322, 2322, 2321 cycles
+   SCAN PASS 6_final: chains of 2322, 2322, 2322, 2323 flops shift 512 bits each in 2321, 2322, 2322, 2323 cycles
 
 **Memory BIST.** After a reset with ``rst_n``, the tester keeps ``test_mode`` and ``scan_en``
 low and ``clk_core`` at 120 MHz, and raises ``mbist_en``. ``smp_clk`` and ``spi_sck`` may run
 meanwhile. The sequencer runs a March C- test over every SRAM port, as the specification
 describes. ``mbist_done`` rises when the test ends, and ``mbist_fail`` rises with it if any
-read differed. Both stay until ``mbist_en`` falls. On the final netlist of run 15 the test
+read differed. Both stay until ``mbist_en`` falls. On the final netlist of run 20 the test
 took 20,502 cycles from ``mbist_en`` to ``mbist_done``, about 171 us. The tester then drops
 ``mbist_en`` and pulses ``rst_n`` before functional use.
 
 ``make mbist-sim`` runs the test twice on a netlist with ``smp_clk`` running, once without a
 fault and once with bit 21 of port B's data output of capture SRAM 2 stuck at 1. It checks
 that ``mbist_done`` and ``mbist_fail`` stay low until the end and then hold their levels. On
-the final netlist of run 15:
+the final netlist of run 20:
 
 .. code-block:: text
 
@@ -281,7 +291,7 @@ difference, so a start number up to 2^31 samples in the past starts the channel 
 cycle in which channel 5's accumulators hold it, 7 cycles (58.3 ns) pass when the sample finds
 the rotation free, and at most 12 cycles (100 ns) when it waits behind the previous sample.
 The host calibrates this latency out of its ranging. ``TRACK_LATENCY`` reports the longest
-latency seen since reset. The chip bench's workload run measured 7 cycles (run 15's sign-off), so no
+latency seen since reset. The chip bench's workload run measured 7 cycles (run 20's sign-off), so no
 sample in that run waited behind another.
 
 Power
@@ -289,7 +299,7 @@ Power
 
 On the peak workload (a full search with all six channels tracking and frames streaming out
 over SPI, with the activity of the chip bench's workload run) the chip takes 70.17 mW
-(run 15's sign-off, typical corner), 39.6 mW of it in the clock network. The specification
+(run 20's sign-off, typical corner), 39.6 mW of it in the clock network. The specification
 allows a static drop of 2% per rail at 1.25 times that power, which is 1.6% at the workload's
 own power. The static IR drop at 70.17 mW, fed from the five pads of each rail, was:
 
@@ -304,8 +314,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the hand-off views of the final database into
-``build/linden_rbb/views``. ``make views -o gds`` wrote them from run 16's final database,
-the one that was signed off with ``--release``, in 2 min 18 s beside that sign-off.
+``build/linden_rbb/views``. ``make views -o patch-gds`` wrote all thirteen of them from run
+20's final database, the one that was signed off as release 1.1, in 2 min 26 s.
 
 =========================  ============================================================
 file                       contents

@@ -9,8 +9,8 @@ linden_rbb,exceptions,40
 linden_rbb,hold_slack_ns,0.097545
 linden_rbb,max_delays_ns,127.936
 linden_rbb,period_ns,8.333
-linden_rbb,power_mw,70.1704
-linden_rbb,setup_slack_ns,0.383113
-linden_rbb,synth_cells,47310
-linden_rbb,timed_endpoints,67437
-linden_rbb,wire_length_um,4.06292e+06
+linden_rbb,power_mw,70.1714
+linden_rbb,setup_slack_ns,0.383071
+linden_rbb,synth_cells,47381
+linden_rbb,timed_endpoints,67453
+linden_rbb,wire_length_um,4.06601e+06
