@@ -14,9 +14,10 @@ implemented flat as the single level `linden_rbb`.
 Releases are named by commit, since the repository keeps no tags. `signoff` is the project's
 sign-off command, and only SIGNOFF PASS is signed off.
 
-**Release 1.1** is commit `146823e`; the commits after it change only records and documents. It adds the beam change interrupt
-(`IRQ_STATUS[3]` and its enable `IRQ_ENABLE[3]`, `doc/specification.rst`, Frame and beam)
-as a metal-only change on release 1.0's masks. Run 20 (`runs/20-release-1.1.rst`) built it
+**Release 1.1** is commit `146823e`. The commits after it change records and documents, and
+drop one Makefile target that no flow step used. It adds the beam change interrupt
+(`IRQ_STATUS[3]` and its enable `IRQ_ENABLE[3]`, `doc/specification.rst`, Frame and beam) as
+a metal-only change on release 1.0's masks. Run 20 (`runs/20-release-1.1.rst`) built it
 from a clean checkout of that commit with one command, `make signoff
 SIGNOFF_FLAGS="--record"`: the patch stage read the archived release 1.0 database
 (`release/1.0`), moved the pins of 13 spare cells and of three release 1.0 cells onto the new
@@ -31,8 +32,9 @@ hand-off views from its database. CI passed on `146823e` in 15 min 28 s.
 What changed in the masks: Metal1 to Metal5 and Via1 to Via4 (the 34 nets, and the metal
 fill drawn again around them). What did not: every cell with its place and orientation, the
 front-end layers (the base-layer digest of run 20's database and GDS equals release 1.0's),
-TopVia1, TopMetal1, TopVia2 and TopMetal2, the power grid, the pads, pins and outline, and
-the clock tree.
+TopVia1, TopMetal1, TopVia2 and TopMetal2 with the power grid (compared in the database by
+`frozen`; their GDS fill is drawn again by the same script from the unchanged grid and was not
+compared), the pads, pins and outline, and the clock tree.
 
 **Release 1.0** is commit `3284e08`. Its release run was run 16, a clean rebuild of
 `3ce4216` (`runs/16-release.rst`). Run 16's database was no longer at hand for release 1.1,
