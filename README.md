@@ -27,7 +27,8 @@ the final report, GDS, seal ring and fill. Sign-off gave SIGNOFF PASS in `func`,
 `nets_rerouted` = 34, the patch's net list) and `equiv` against the new RTL's synthesis. The
 run ended with exit status 0 after 1 h 35 min at 8 threads: 21 min to the final GDS, 1 h 3 min
 of sign-off and 10 min of the project's own checks. `make views -o patch-gds` wrote the
-hand-off views from its database. CI passed on `146823e` in 15 min 28 s.
+hand-off views from its database. CI (`.ci/run` in a clean clone, empty HOME) passed on
+`146823e` in 15 min 28 s and on `50915e5`, the commit of these records, in 20 min 41 s.
 
 What changed in the masks: Metal1 to Metal5 and Via1 to Via4 (the 34 nets, and the metal
 fill drawn again around them). What did not: every cell with its place and orientation, the
