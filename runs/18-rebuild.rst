@@ -28,9 +28,19 @@ first detailed route                           equal: 17,574 violations after it
 routed database (``5_2_route.odb`` to          byte for byte equal
 ``6_final.odb`` of the base variant)
 final report's SPEF                            equal but for the date line
-ECO rounds and final database                  not compared: run 18's ECO was still
-                                               running when this record was written
+ECO rounds and final database                  equal: the same ECO figures, the final DEF
+                                               byte for byte, the GDS but for its date
+base-layer digest of the final DEF and GDS     equal to the archive's (``scripts/
+                                               base_digest.py check``, 13 s)
 =============================================  =============================================
+
+Run 18's sign-off was stopped once its GDS was written, since the digest check was all it
+was for:
+
+.. code-block:: text
+
+   PASS base layers of .../run18/.../eco/6_final.def and .../run18/.../eco/6_final.gds
+     match release/1.0/base.digest: 156304 components, 20 layers
 
 So the flow repeats exactly from one clone to another on one machine at a fixed thread count,
 and runs 16, 17 and 18 agree with each other. The decap step before detailed routing, which

@@ -170,7 +170,8 @@ from this database in 2 min 26 s.
 Not done or not checked
 -----------------------
 
-- ``make antenna-strict`` on this GDS had not finished when this record was written.
+- ``make antenna-strict`` ran by hand on this GDS, beside sign-off: ``ANTENNA PASS: no marker``
+  (1 h 33 min). It is not part of ``make signoff``.
 - The kit's extra DRC rules were not run, as in runs 15 to 17.
 - No spare buffer was needed, so the stage has no step that places one. A later patch whose
   nets miss hold or slew would need it.

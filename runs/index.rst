@@ -33,7 +33,7 @@ run  stage reached             commit      WNS        TNS       hold     overflo
 15   clean rebuild, signed     a5883de     +0.383     0.00      +0.098   0         0      2.03 (64%)  ``15-release.rst``
 16   release run, signed       3ce4216     +0.383     0.00      +0.098   0         0      2.03 (64%)  ``16-release.rst``
 17   1.0 rebuilt, archived     3284e08     +0.383     0.00      +0.098   0         0      2.03 (64%)  ``17-archive.rst``
-18   1.0 rebuilt, to route     3284e08     -0.271     n/a       -0.476   0         n/a    n/a         ``18-rebuild.rst``
+18   1.0 rebuilt, compared     3284e08     +0.383     0.00      +0.098   0         n/a    n/a         ``18-rebuild.rst``
 19   1.1 patch trial, no ECO   3db2cf6     -0.271     n/a       -0.476   0         0      n/a         ``19-patch-trial.rst``
 20   1.1 release run, signed   146823e     +0.383     0.00      +0.098   0         0      2.03 (64%)  ``20-release-1.1.rst``
 ===  ========================  ==========  =========  ========  =======  ========  =====  ==========  ===============================
@@ -64,7 +64,7 @@ PASS with every figure of the record equal to run 15's (``16-release.rst``).
 Run 17 rebuilt release 1.0 (``3284e08``) from a clean clone in 4 h 58 min and signed it off
 with ``--release``, every figure equal to run 16's; its final database is archived as
 release 1.0's masks (``17-archive.rst``). Run 18, the same command beside it, was equal file
-for file through the routed database (``18-rebuild.rst``). Run 19 tried the patch stage of
+for file through the final DEF, and its digest equals the archive's (``18-rebuild.rst``). Run 19 tried the patch stage of
 release 1.1 on run 17's routed database before its ECO (``19-patch-trial.rst``). Run 20
 built release 1.1 from the archive in a clean checkout of ``146823e`` and signed it off with
 ``--record`` in 1 h 35 min (``20-release-1.1.rst``).

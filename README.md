@@ -107,7 +107,8 @@ Open items and known weaknesses:
 - rebuilds of release 1.0 at 8 threads are not always identical after the first detailed
   route: runs 14, 16, 17 and 18 repaired 18 nets for antennas and run 15 and a rebuild on an
   idle 15-core machine repaired none, with equal final figures. Runs 17 and 18, on one
-  machine, were equal file for file. The cause was not found (`runs/18-rebuild.rst` lists
+  machine, were equal file for file to the final DEF, and run 18's base-layer digest equals
+  the archive's. The cause was not found (`runs/18-rebuild.rst` lists
   what was ruled out and what was not tried), so nothing was changed for it. Release 1.1 and
   later metal-only releases start from the archive and do not depend on it;
 - the chip bench has no room for another run: `beam_change` is its twelfth, the most that
@@ -119,7 +120,7 @@ Open items and known weaknesses:
 - sign-off runs the kit's main DRC rules and its density rules. The extra rules are left out,
   as the release bars do at this size; they passed on run 14's GDS and were not run since;
 - the strict antenna check (`make antenna-strict`) is not part of `make signoff` and was run
-  by hand on run 20's GDS, where it had not finished when this README was written;
+  by hand on run 20's GDS, where it passed (1 h 33 min);
 - the patch stage names cells and nets of the archived database (`flow/patch/beam_change.tcl`)
   and checks the cell behind each. It serves that archive only.
 
