@@ -177,5 +177,7 @@ Not done or not checked
   nets miss hold or slew would need it.
 - The patch stage was built for this archive: it names its cells and nets and stops if one
   is missing or is another cell.
-- Sign-off recorded this run's figures (``--record``); a sign-off with ``--release``, which
-  compares with the record, was not run on this database.
+- Sign-off recorded this run's figures (``--record``). A sign-off of the same database with
+  ``--release`` followed in the same checkout (``--out build/signoff/release``, 48 min) and
+  gave ``SIGNOFF PASS linden_rbb: 31 passed; not applicable: rebuilt, levels, faults``, with
+  ``record`` 17 of 17 against this run's record. It was run by hand, not by ``make signoff``.

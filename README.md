@@ -24,7 +24,9 @@ SIGNOFF_FLAGS="--record"`: the patch stage read the archived release 1.0 databas
 logic, routed only the 34 nets whose pins changed with every other wire held, and went on to
 the final report, GDS, seal ring and fill. Sign-off gave SIGNOFF PASS in `func`, `shift` and
 `mbist`, with `frozen` against the archive (no cell added, removed, moved or resized,
-`nets_rerouted` = 34, the patch's net list) and `equiv` against the new RTL's synthesis. The
+`nets_rerouted` = 34, the patch's net list) and `equiv` against the new RTL's synthesis. A
+second sign-off of the same database with `--release` gave SIGNOFF PASS with every figure of
+that record (31 passed). The
 run ended with exit status 0 after 1 h 35 min at 8 threads: 21 min to the final GDS, 1 h 3 min
 of sign-off and 10 min of the project's own checks. `make views -o patch-gds` wrote the
 hand-off views from its database. CI (`.ci/run` in a clean clone, empty HOME) passed on
