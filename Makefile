@@ -2,14 +2,16 @@
 
 SHELL := /bin/bash
 PYTHON ?= python3
-SIGNOFF_CONFIG := signoff/linden_rbb.toml
+# linden_rbb is the 120 MHz part (release 1.1), linden_rbb_130 the 130 MHz grade
+LEVEL ?= linden_rbb
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 # --record renews runs/signoff.csv from a run that signs off
 SIGNOFF_FLAGS ?=
 
-.PHONY: help cases model-check unit antenna-strict antenna-cases ci-bench ci-flow ci early signoff digest-cases clean
+.PHONY: help cases model-check unit antenna-strict antenna-cases ci-bench ci-grade ci-flow ci early signoff digest-cases clean
 
 help:
-	@echo "cases model-check unit ci-bench ci-flow early ci synth floorplan place check-floorplan cts route gds views signoff scan-sim reset-sim mbist-sim antenna-strict antenna-cases digest-cases patch patch-gds"
+	@echo "cases model-check unit ci-bench ci-grade ci-flow early ci synth floorplan place check-floorplan cts route gds views signoff scan-sim reset-sim mbist-sim antenna-strict antenna-cases digest-cases patch patch-gds"
 
 # Reference model and the bench's vectors
 cases:
@@ -25,6 +27,11 @@ include tests/unit/tracking.mk
 include tests/unit/host.mk
 
 unit: unit-infra unit-search unit-tracking unit-host
+
+# Implementation
+include flow/flow.mk
+include flow/patch.mk
+include flow/views.mk
 
 # Netlist simulations: scan shift, four-state reset, MBIST
 include tests/netlist/netlist.mk
@@ -47,27 +54,42 @@ digest-cases:
 	mkdir -p build/digest-cases
 	$(PYTHON) tests/cases/digest_moved_cell.py build/digest-cases
 
-# Implementation
-include flow/flow.mk
-include flow/patch.mk
-include flow/views.mk
-
 # Continuous integration: function, then the flow through global placement
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+	signoff run signoff/linden_rbb.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+
+# The 130 MHz grade shares the RTL and bench, so its bench runs at its own
+# period only
+ci-grade:
+	signoff run signoff/linden_rbb_130.toml --only lock,design,bench --out build/signoff/ci-grade
 
 ci-flow: place check-floorplan early
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/ci-early
 
-ci: model-check unit antenna-cases digest-cases ci-bench ci-flow
+ci: model-check unit antenna-cases digest-cases ci-bench ci-grade ci-flow
 
-# Full sign-off from a clean checkout: release 1.1 patched onto the archived
-# release 1.0, the command, then the project's own checks on the patched
-# database. Every check runs even when an earlier one fails, and the target
-# fails if any did. The chain check leaves out the spare flops that the patch
-# did not use, since their inputs stay on tie cells.
+# Full sign-off from a clean checkout, then the project's own checks on the
+# same database. Every check runs even when an earlier one fails, and the
+# target fails if any did.
+ifeq ($(LEVEL),linden_rbb_130)
+# The 130 MHz grade: the whole flow from synthesis
+FINAL_ODB = $(ECO_RESULTS)/6_final.odb
+
+signoff: gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	openroad -python -no_init scripts/check_floorplan.py $(FLOW_CONFIG) $(PLACED_ODB) || status=1; \
+	openroad -python -no_init scripts/check_floorplan.py --chains /dev/null $(FINAL_ODB) || status=1; \
+	ODB=$(FINAL_ODB) openroad -exit -no_init scripts/clock_report.tcl || status=1; \
+	openroad -python -no_init scripts/spare_distance.py $(FINAL_ODB) || status=1; \
+	$(MAKE) -k scan-sim reset-sim mbist-sim NETLIST=$(FINAL_ODB) || status=1; \
+	exit $$status
+else
+# Release 1.1 patched onto the archived release 1.0. The chain check leaves
+# out the spare flops that the patch did not use, since their inputs stay on
+# tie cells.
 FINAL_ODB = $(PATCH_ODB)
 
 signoff: patch-gds
@@ -79,6 +101,7 @@ signoff: patch-gds
 	openroad -python -no_init scripts/spare_distance.py $(FINAL_ODB) || status=1; \
 	$(MAKE) -k scan-sim reset-sim mbist-sim NETLIST=$(FINAL_ODB) || status=1; \
 	exit $$status
+endif
 
 clean:
 	rm -rf build/*

@@ -38,6 +38,9 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export LIB_FILES = $(SLOW_LIB_FILES)
 export ADDITIONAL_LIBS = $(foreach macro,$(SRAMS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 
+# Core clock period, which the constraints read
+export CORE_PERIOD_NS = 8.333
+
 # Synthesis
 # On this kit the area script gives faster logic than the speed script.
 export ABC_CLOCK_PERIOD_IN_PS = 8333

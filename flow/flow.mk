@@ -1,13 +1,31 @@
 # ORFS flow of the flat chip to the merged GDS, and the floorplan check.
 
 FLOW_HOME ?= /opt/orfs/flow
+
+# Levels
+# linden_rbb is the 120 MHz part and linden_rbb_130 the 130 MHz grade. Each
+# has its own flow settings, build folder and flow variants; the core period
+# comes from the level's flow settings.
+ifeq ($(LEVEL),linden_rbb_130)
+FLOW_CONFIG = flow/config_130.mk
+FLOW_WORK ?= build/linden_rbb_130
+BASE_VARIANT = grade
+ECO_VARIANT = grade_eco
+else
+FLOW_CONFIG = flow/config.mk
 FLOW_WORK ?= build/linden_rbb
-FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/linden_rbb/base
+BASE_VARIANT = base
+ECO_VARIANT = eco
+endif
+export CORE_PERIOD_NS := $(lastword $(shell sed -n 's/^export CORE_PERIOD_NS = //p' $(FLOW_CONFIG)))
+
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/linden_rbb/$(BASE_VARIANT)
+FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/linden_rbb/$(BASE_VARIANT)
 PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 # ORFS makes some side files without rules of their own, so it runs one job at a time
 # even under a parallel make; its tools take NUM_CORES threads each.
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK))
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_WORK))
 
 .PHONY: synth floorplan place check-floorplan cts route eco gds
 
@@ -23,7 +41,7 @@ place: floorplan
 	$(ORFS) $(abspath $(PLACED_ODB))
 
 check-floorplan: place
-	openroad -python -no_init scripts/check_floorplan.py flow/config.mk $(PLACED_ODB)
+	openroad -python -no_init scripts/check_floorplan.py $(FLOW_CONFIG) $(PLACED_ODB)
 
 # Clock tree, routing and the merged layout
 KLAYOUT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
@@ -31,7 +49,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 LAYOUT_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
   $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,\
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
-DIE_UM = $(shell sed -n 's/^Outline: .*die side \([0-9.]*\) um$$/\1/p' $(FLOW_WORK)/logs/ihp-sg13g2/linden_rbb/base/2_1_floorplan.log)
+DIE_UM = $(shell sed -n 's/^Outline: .*die side \([0-9.]*\) um$$/\1/p' $(FLOW_LOGS)/2_1_floorplan.log)
 
 cts: place
 	$(ORFS) cts
@@ -49,10 +67,10 @@ route: cts
 # EST-0027 (a repair on wire-load models) fails the stage. The last round is
 # the eco variant's 6_1_fill.odb, from which the GDS is streamed. The seal ring
 # spans the die, whose side the floorplan log gives.
-ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/linden_rbb/eco
-ECO_OBJECTS = $(FLOW_WORK)/objects/ihp-sg13g2/linden_rbb/eco
-ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/linden_rbb/eco
-ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/linden_rbb/eco
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/linden_rbb/$(ECO_VARIANT)
+ECO_OBJECTS = $(FLOW_WORK)/objects/ihp-sg13g2/linden_rbb/$(ECO_VARIANT)
+ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/linden_rbb/$(ECO_VARIANT)
+ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/linden_rbb/$(ECO_VARIANT)
 ECO_GDS = $(ECO_RESULTS)/6_final.gds
 ECO_ROUNDS = 2
 ECO_HOLD_TARGET_NS = 0.02
@@ -66,7 +84,7 @@ ECO_ENV = FLOW_HOME=$(FLOW_HOME) ECO_REPORTS=$(abspath $(ECO_REPORTS)) ECO_SDC=$
   FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"
 
 eco: route
-	$(ORFS) $(abspath $(FLOW_WORK)/logs/ihp-sg13g2/linden_rbb/base/6_report.log)
+	$(ORFS) $(abspath $(FLOW_LOGS)/6_report.log)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	input=$(abspath $(FLOW_RESULTS))/6_final.odb; spef=$(abspath $(FLOW_RESULTS))/6_final.spef; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
@@ -88,6 +106,6 @@ gds: eco
 	mkdir -p $(ECO_OBJECTS)
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
 	  -r $(KLAYOUT_SCRIPTS)/sealring.py -rd width=$(DIE_UM) -rd height=$(DIE_UM) -rd output=$(abspath $(ECO_OBJECTS))/sealring.gds
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	$(PYTHON) scripts/metal_fill.py $(ECO_RESULTS)/6_1_merged.gds $(ECO_GDS) linden_rbb
 	$(PYTHON) scripts/layout_image.py $(ECO_RESULTS)/6_final.def $(FLOW_WORK)/layout.png $(LAYOUT_LEFS)

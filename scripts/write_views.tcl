@@ -6,13 +6,16 @@
 set step $::env(VIEW_STEP)
 set views $::env(VIEW_DIR)
 
-# Constraints of one mode with the files it sources written in place
+# Constraints of one mode with the files it sources written in place, and
+# the level's core period written as a number
 proc expand_sdc { path } {
   set channel [open $path]
   set text ""
   foreach line [split [read -nonewline $channel] "\n"] {
     if { [regexp {^\s*source\s+(\S+)\s*$} $line -> sourced] } {
       append text [expand_sdc $sourced]
+    } elseif { [string first {$::env(CORE_PERIOD_NS)} $line] >= 0 } {
+      append text [string map [list {$::env(CORE_PERIOD_NS)} $::env(CORE_PERIOD_NS)] $line] "\n"
     } else {
       append text $line "\n"
     }

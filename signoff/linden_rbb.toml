@@ -32,14 +32,17 @@ reason = "the beam change interrupt: spare cells placed for metal-only changes l
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_NS = "8.333" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_NS = "8.333" }
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
+vars = { CORE_PERIOD_NS = "8.333" }
 
 # Corners, with the pad ring's Liberty at each
 [[corner]]

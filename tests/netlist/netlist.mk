@@ -7,9 +7,10 @@
 
 PYTHON ?= python3
 # The final database once the flow has written it, else the placed one
-NETLIST_FLOW = build/linden_rbb/results/ihp-sg13g2/linden_rbb
-NETLIST ?= $(firstword $(wildcard $(NETLIST_FLOW)/patch/6_final.odb $(NETLIST_FLOW)/eco/6_final.odb) $(NETLIST_FLOW)/base/3_5_place_dp.odb)
-NETLIST_BUILD = build/netlist
+NETLIST_FLOW = $(FLOW_WORK)/results/ihp-sg13g2/linden_rbb
+NETLIST ?= $(firstword $(wildcard $(NETLIST_FLOW)/patch/6_final.odb $(NETLIST_FLOW)/$(ECO_VARIANT)/6_final.odb) \
+  $(NETLIST_FLOW)/$(BASE_VARIANT)/3_5_place_dp.odb)
+NETLIST_BUILD = $(if $(filter linden_rbb_130,$(LEVEL)),$(FLOW_WORK)/netlist,build/netlist)
 NETLIST_NAME = $(basename $(notdir $(NETLIST)))
 NETLIST_WORK = $(NETLIST_BUILD)/$(NETLIST_NAME)
 
