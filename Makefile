@@ -54,6 +54,13 @@ digest-cases:
 	mkdir -p build/digest-cases
 	$(PYTHON) tests/cases/digest_moved_cell.py build/digest-cases
 
+# Mask comparison: moved, new and relabelled layers must differ, a broken file
+# must fail
+.PHONY: mask-cases
+
+mask-cases:
+	$(PYTHON) tests/cases/mask_layers.py build/mask-cases
+
 # Continuous integration: function, then the flow through global placement
 ci-bench:
 	signoff run signoff/linden_rbb.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
@@ -68,7 +75,7 @@ ci-flow: place check-floorplan early
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/ci-early
 
-ci: model-check unit antenna-cases digest-cases ci-bench ci-grade ci-flow
+ci: model-check unit antenna-cases digest-cases mask-cases ci-bench ci-grade ci-flow
 
 # Full sign-off from a clean checkout, then the project's own checks on the
 # same database. Every check runs even when an earlier one fails, and the

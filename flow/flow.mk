@@ -17,7 +17,8 @@ FLOW_WORK ?= build/linden_rbb
 BASE_VARIANT = base
 ECO_VARIANT = eco
 endif
-export CORE_PERIOD_NS := $(lastword $(shell sed -n 's/^export CORE_PERIOD_NS = //p' $(FLOW_CONFIG)))
+flow_setting = $(lastword $(shell sed -n 's/^export $(1) = //p' $(FLOW_CONFIG)))
+export CORE_PERIOD_NS := $(call flow_setting,CORE_PERIOD_NS)
 
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/linden_rbb/$(BASE_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/linden_rbb/$(BASE_VARIANT)
@@ -27,7 +28,7 @@ PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_WORK))
 
-.PHONY: synth floorplan place check-floorplan cts route eco gds
+.PHONY: synth floorplan place check-floorplan cts grt route eco gds
 
 synth:
 	$(ORFS) synth
@@ -54,6 +55,10 @@ DIE_UM = $(shell sed -n 's/^Outline: .*die side \([0-9.]*\) um$$/\1/p' $(FLOW_LO
 cts: place
 	$(ORFS) cts
 
+# Global routing alone, where ideas are judged before detailed routing
+grt: cts
+	$(ORFS) $(abspath $(FLOW_RESULTS)/5_1_grt.odb)
+
 route: cts
 	$(ORFS) route
 
@@ -61,45 +66,43 @@ route: cts
 # The base variant is routed and extracted, and the ECO (hold_eco.tcl) works on
 # it in rounds: the first repairs the spares' supplies and clock skew, and every
 # round the electrical limits, setup and hold. Each round's database is
-# extracted in a process of its own (eco_extract.tcl), and a further round runs
-# only while hold misses its target or a pin other than a pad's is over its
-# slew or capacitance limit. A round whose log holds
-# EST-0027 (a repair on wire-load models) fails the stage. The last round is
-# the eco variant's 6_1_fill.odb, from which the GDS is streamed. The seal ring
-# spans the die, whose side the floorplan log gives.
+# extracted in a process of its own (eco_extract.tcl). eco_rounds.sh stops at a
+# clean round, a round without gain or after ECO_ROUNDS, and hands on the best
+# round as the eco variant's 6_1_fill.odb, with the violations it leaves
+# listed, so that sign-off judges them. A round whose log holds EST-0027 (a
+# repair on wire-load models) fails the stage. The GDS is streamed from
+# 6_1_fill.odb. The seal ring spans the die, whose side the floorplan log gives.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/linden_rbb/$(ECO_VARIANT)
 ECO_OBJECTS = $(FLOW_WORK)/objects/ihp-sg13g2/linden_rbb/$(ECO_VARIANT)
 ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/linden_rbb/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/linden_rbb/$(ECO_VARIANT)
 ECO_GDS = $(ECO_RESULTS)/6_final.gds
-ECO_ROUNDS = 2
 ECO_HOLD_TARGET_NS = 0.02
+ifeq ($(LEVEL),linden_rbb_130)
+ECO_ROUNDS = 3
+ECO_SETUP_TARGET_NS = 0.1
+ECO_SKEW_TARGET_NS = 0.3
+# The SRAM read clocks keep the lead that the clock tree stage gave them.
+ECO_SRAM_CLOCKS = CLOCK_SRAM_PINS="$(shell sed -n 's/^export CLOCK_SRAM_PINS = //p' $(FLOW_CONFIG))" \
+  CLOCK_SRAM_LEAD_NS=$(call flow_setting,CLOCK_SRAM_LEAD_NS) CLOCK_SRAM_WINDOW_NS=$(call flow_setting,CLOCK_SRAM_WINDOW_NS)
+else
+ECO_ROUNDS = 2
+ECO_SETUP_TARGET_NS = 0.05
+ECO_SKEW_TARGET_NS = 0.45
+endif
 ECO_ENV = FLOW_HOME=$(FLOW_HOME) ECO_REPORTS=$(abspath $(ECO_REPORTS)) ECO_SDC=$(abspath $(FLOW_RESULTS))/6_1_fill.sdc \
   RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-  HOLD_ECO_CELL=sg13g2_dlygate4sd1_1 HOLD_ECO_MARGIN_NS=0.1 HOLD_ECO_SETUP_NS=0.6 ECO_SETUP_TARGET_NS=0.05 \
+  HOLD_ECO_CELL=sg13g2_dlygate4sd1_1 HOLD_ECO_MARGIN_NS=0.1 HOLD_ECO_SETUP_NS=0.6 ECO_SETUP_TARGET_NS=$(ECO_SETUP_TARGET_NS) \
   HOLD_ECO_SMALL_CELL=sg13g2_buf_1 HOLD_ECO_SMALL_SETUP_NS=0.3 \
   ECO_DIODE_LENGTH_UM=120 ECO_ROOM_UM=15 ANTENNA_RATIO_MARGIN=40 ECO_ELECTRICAL_MARGIN=0.05 ECO_ELECTRICAL_BUFFER=sg13g2_buf_4 \
-  CLOCK_SKEW_TARGET_NS=0.45 CLOCK_PAD_BUFFERS="sg13g2_buf_8 sg13g2_buf_2" CLOCK_PAD_LIMIT=4 CLOCK_PAD_STEP_NS=0.1 NUM_CORES=8 \
+  CLOCK_SKEW_TARGET_NS=$(ECO_SKEW_TARGET_NS) CLOCK_PAD_BUFFERS="sg13g2_buf_8 sg13g2_buf_2" CLOCK_PAD_LIMIT=4 CLOCK_PAD_STEP_NS=0.1 NUM_CORES=8 \
   CLOCK_SLEW_LIMIT_NS=0.14 CLOCK_SLEW_ROUTED=1 CLOCK_SLEW_BUFFER=sg13g2_buf_8 CLOCK_SLEW_SPLIT_UM=150 \
-  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"
+  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" $(ECO_SRAM_CLOCKS)
 
 eco: route
 	$(ORFS) $(abspath $(FLOW_LOGS)/6_report.log)
-	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	input=$(abspath $(FLOW_RESULTS))/6_final.odb; spef=$(abspath $(FLOW_RESULTS))/6_final.spef; \
-	for round in $$(seq 1 $(ECO_ROUNDS)); do \
-	  output=$(abspath $(ECO_RESULTS))/eco_round_$$round.odb; \
-	  $(ECO_ENV) ECO_ROUND=$$round ECO_INPUT=$$input ECO_SPEF=$$spef ECO_OUTPUT=$$output \
-	    openroad -exit -no_init -threads 8 flow/hooks/hold_eco.tcl 2>&1 | tee $(ECO_LOGS)/eco_round_$$round.log; \
-	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
-	  ! grep -q EST-0027 $(ECO_LOGS)/eco_round_$$round.log || { echo "EST-0027 in ECO round $$round"; exit 1; }; \
-	  $(ECO_ENV) ECO_ROUND=$$round ECO_OUTPUT=$$output \
-	    openroad -exit -no_init -threads 8 flow/hooks/eco_extract.tcl 2>&1 | tee $(ECO_LOGS)/eco_extract_$$round.log; \
-	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
-	  input=$$output; spef=$${output%.odb}.spef; \
-	  awk '/^hold/ { hold = $$2 } /^setup/ { setup = $$2 } /^electrical/ { over = $$2 } END { exit !(hold >= $(ECO_HOLD_TARGET_NS) && setup >= 0 && over == "0") }' $${output%.odb}.slack && break; \
-	done; \
-	cp $$input $(ECO_RESULTS)/6_1_fill.odb; cp $${input%.odb}.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ECO_ENV) flow/eco_rounds.sh $(abspath $(FLOW_RESULTS))/6_final.odb $(abspath $(FLOW_RESULTS))/6_final.spef \
+	  $(abspath $(ECO_RESULTS)) $(abspath $(ECO_LOGS)) $(ECO_ROUNDS) $(ECO_HOLD_TARGET_NS)
 
 gds: eco
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc

@@ -69,3 +69,24 @@ patch-gds: patch
 	$(ORFS) FLOW_VARIANT=patch do-6_report do-gds
 	$(PYTHON) scripts/metal_fill.py $(PATCH_RESULTS)/6_1_merged.gds $(PATCH_GDS) linden_rbb
 	$(PYTHON) scripts/layout_image.py $(PATCH_RESULTS)/6_final.def $(FLOW_WORK)/layout.png $(LAYOUT_LEFS)
+
+# Release 1.0's GDS written again from the archive, with release 1.0's seal
+# ring, stream-out and fill, to compare the masks of the two releases. The
+# archive is the final report's DEF of release 1.0, so it is streamed as it
+# is and the final report is not run again.
+RELEASE_VARIANT = release_1.0
+RELEASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/linden_rbb/$(RELEASE_VARIANT)
+RELEASE_OBJECTS = $(FLOW_WORK)/objects/ihp-sg13g2/linden_rbb/$(RELEASE_VARIANT)
+RELEASE_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/linden_rbb/$(RELEASE_VARIANT)
+RELEASE_GDS = $(RELEASE_RESULTS)/6_final.gds
+
+.PHONY: release-1.0-gds
+
+release-1.0-gds: $(ARCHIVE_DEF)
+	mkdir -p $(RELEASE_RESULTS) $(RELEASE_OBJECTS) $(RELEASE_LOGS)
+	xz -dc $< > $(RELEASE_RESULTS)/6_final.def
+	die=$$(awk '/^DIEAREA/ { print ($$7 - $$3) / 1000; exit }' $(RELEASE_RESULTS)/6_final.def); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
+	  -r $(KLAYOUT_SCRIPTS)/sealring.py -rd width=$$die -rd height=$$die -rd output=$(abspath $(RELEASE_OBJECTS))/sealring.gds
+	$(ORFS) FLOW_VARIANT=$(RELEASE_VARIANT) do-gds
+	$(PYTHON) scripts/metal_fill.py $(RELEASE_RESULTS)/6_1_merged.gds $(RELEASE_GDS) linden_rbb

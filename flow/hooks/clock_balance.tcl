@@ -9,9 +9,18 @@
 set block [ord::get_db_block]
 set target $::env(CLOCK_SKEW_TARGET_NS)
 
+# SRAM clock pins that sram_clock.tcl sets ahead of their read registers
+# take no part in the balance, so that no padding undoes their lead.
 proc ::clock_sink { iterm } {
   set master [[$iterm getInst] getMaster]
   if { [$master getType] == "BLOCK" } {
+    if { [info exists ::env(CLOCK_SRAM_PINS)] } {
+      foreach pattern $::env(CLOCK_SRAM_PINS) {
+        if { [string match $pattern "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] } {
+          return 0
+        }
+      }
+    }
     return [string match "*_CLK" [[$iterm getMTerm] getName]]
   }
   return [expr { [string match "sg13g2_*df*" [$master getName]] && [[$iterm getMTerm] getName] == "CLK" }]

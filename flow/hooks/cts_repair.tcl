@@ -9,15 +9,19 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Clock slew, skew, and the slew of the padding buffers
+# Clock slew, skew, SRAM read clocks, and the slew of the padding buffers
 source [file join [file dirname [info script]] clock_slew.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
+if { [info exists ::env(CLOCK_SRAM_PINS)] } {
+  source [file join [file dirname [info script]] sram_clock.tcl]
+}
 source [file join [file dirname [info script]] clock_slew.tcl]
 report_worst_slack -max
 report_worst_slack -min
 
 # Repair
 repair_timing_helper
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -34,6 +34,10 @@ set hold [worst_slack -min]
 set setup [worst_slack -max]
 utl::report "ECO round $round routed and extracted: worst hold [format %.3f $hold] ns, worst setup [format %.3f $setup] ns"
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4 > $::env(ECO_REPORTS)/eco_electrical_$round.rpt
+report_checks -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 -format end -digits 3 \
+  > $::env(ECO_REPORTS)/eco_setup_$round.rpt
+report_checks -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 -format end -digits 3 \
+  > $::env(ECO_REPORTS)/eco_hold_$round.rpt
 
 # Pins over a slew or capacitance limit, but for the output pads' PAD pins,
 # which sign-off holds to their delay tables instead of their Liberty limits

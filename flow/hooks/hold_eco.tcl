@@ -149,6 +149,9 @@ if { $round == 1 } {
   ::load_new_nets [::eco_new_nets]
   source [file join [file dirname [info script]] clock_balance.tcl]
   ::load_new_nets [::eco_new_nets]
+  if { [info exists ::env(CLOCK_SRAM_PINS)] } {
+    source [file join [file dirname [info script]] sram_clock.tcl]
+  }
 }
 
 # Electrical limits and setup by sizing on the extraction, ahead of hold,

@@ -16,6 +16,7 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing_helper -setup
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
