@@ -42,7 +42,7 @@ name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # DRC with the kit's main rules, as the release bars take them at this size.
-# The extra rules passed on run 14's GDS, where one of their five parts took 1 h 31 min.
+# The extra rules run once by hand on the grade's final GDS.
 [decks]
 extra_rules = false
 

@@ -35,9 +35,12 @@ hand-off views from its database. CI (`.ci/run` in a clean clone, empty HOME) pa
 What changed in the masks: Metal1 to Metal5 and Via1 to Via4 (the 34 nets, and the metal
 fill drawn again around them). What did not: every cell with its place and orientation, the
 front-end layers (the base-layer digest of run 20's database and GDS equals release 1.0's),
-TopVia1, TopMetal1, TopVia2 and TopMetal2 with the power grid (compared in the database by
-`frozen`; their GDS fill is drawn again by the same script from the unchanged grid and was not
-compared), the pads, pins and outline, and the clock tree.
+TopVia1, TopMetal1, TopVia2 and TopMetal2 with the power grid and their fill, the pads, pins
+and outline, and the clock tree. Run 21 (`runs/21-masks.rst`) compared every layer of the two
+releases' GDS files, fill and labels included, with `scripts/compare_masks.py`: only Metal1 to
+Metal5, Via1 to Via4 and the fill on Metal2 to Metal5 differ, all within a window of 571 by
+540 um around the register file. `make release-1.0-gds` writes release 1.0's GDS again from
+the archive, and it equals run 17's layer by layer.
 
 **Release 1.0** is commit `3284e08`. Its release run was run 16, a clean rebuild of
 `3ce4216` (`runs/16-release.rst`). Run 16's database was no longer at hand for release 1.1,
@@ -71,7 +74,7 @@ are the same but where the table says otherwise.
 | static IR drop | 1.6% at the workload's power | 0.708% VDD, 0.556% VSS at 70.2 mW | sign-off `ir` |
 | slew, capacitance, fanout | Liberty's limits | no pin over at any corner | sign-off `electrical` |
 | antennas, routing rules | clean | pass | sign-off `antenna`, `routing` |
-| DRC | clean | pass with the kit's main rules and density (645 Pad.fR markers inside the kit's pad cells are not counted; the extra rules passed on run 14's GDS) | sign-off `drc` |
+| DRC | clean | pass with the kit's main rules and density (645 Pad.fR markers inside the kit's pad cells are not counted; the extra rules passed on run 14's GDS and, run by hand, on run 20's: `runs/22-extra-drc.rst`) | sign-off `drc` |
 | LVS | clean | pass (SRAMs and the kit's pad cells as black boxes) | sign-off `lvs` |
 | scan shift, four-state reset, MBIST on the final netlist | pass | pass: MBIST done after 20,502 cycles | `make scan-sim reset-sim mbist-sim` |
 | full build from a clean checkout | 6 h | 1 h 35 min for release 1.1 from the archive, sign-off and own checks included; 4 h 49 min for release 1.0 from synthesis (run 16) | runs 20 and 16 |
@@ -120,7 +123,8 @@ Open items and known weaknesses:
   round). A miss left by the second round would reach sign-off. Release 1.1 adds no ECO
   round;
 - sign-off runs the kit's main DRC rules and its density rules. The extra rules are left out,
-  as the release bars do at this size; they passed on run 14's GDS and were not run since;
+  as the release bars do at this size. They passed on run 14's GDS and once, by hand, on
+  release 1.1's (run 22, 1 h 24 min at 4 cores);
 - the strict antenna check (`make antenna-strict`) is not part of `make signoff` and was run
   by hand on run 20's GDS, where it passed (1 h 33 min);
 - the patch stage names cells and nets of the archived database (`flow/patch/beam_change.tcl`)
@@ -130,7 +134,8 @@ Open items and known weaknesses:
 
 The test command is `.ci/run`, which installs what it uses and runs `make ci`: the model's
 self-checks, the unit benches, the strict antenna check's two cases (`make antenna-cases`),
-the base-layer digest's cases (`make digest-cases`), `signoff run --only
+the base-layer digest's cases (`make digest-cases`), the mask comparison's cases (`make
+mask-cases`), `signoff run --only
 lock,design,bench,mutants,coverage`, the flow through global placement, the floorplan check
 and `signoff run --early` on the placed database. `make scan-sim`, `make reset-sim` and `make
 mbist-sim` run the netlist simulations on the flow's latest database.
