@@ -8,7 +8,7 @@ SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 # --record renews runs/signoff.csv from a run that signs off
 SIGNOFF_FLAGS ?=
 
-.PHONY: help cases model-check unit antenna-strict antenna-cases ci-bench ci-grade ci-flow ci early signoff digest-cases clean
+.PHONY: help cases model-check unit antenna-strict antenna-cases ci-bench ci-grade ci-flow ci early signoff digest-cases archive clean
 
 help:
 	@echo "cases model-check unit ci-bench ci-grade ci-flow early ci synth floorplan place check-floorplan cts route gds views signoff scan-sim reset-sim mbist-sim antenna-strict antenna-cases digest-cases patch patch-gds"
@@ -39,7 +39,7 @@ include tests/netlist/netlist.mk
 # Antennas without diode credit: the final GDS, and two small cases that must
 # fail and pass
 antenna-strict:
-	scripts/antenna_strict.sh $(PATCH_GDS) linden_rbb build/antenna-strict
+	scripts/antenna_strict.sh $(FINAL_GDS) linden_rbb $(if $(filter linden_rbb_130,$(LEVEL)),$(FLOW_WORK)/antenna-strict,build/antenna-strict)
 
 antenna-cases:
 	mkdir -p build/antenna-cases
@@ -83,6 +83,7 @@ ci: model-check unit antenna-cases digest-cases mask-cases ci-bench ci-grade ci-
 ifeq ($(LEVEL),linden_rbb_130)
 # The 130 MHz grade: the whole flow from synthesis
 FINAL_ODB = $(ECO_RESULTS)/6_final.odb
+FINAL_GDS = $(ECO_GDS)
 
 signoff: gds
 	status=0; \
@@ -98,6 +99,7 @@ else
 # out the spare flops that the patch did not use, since their inputs stay on
 # tie cells.
 FINAL_ODB = $(PATCH_ODB)
+FINAL_GDS = $(PATCH_GDS)
 
 signoff: patch-gds
 	status=0; \
@@ -109,6 +111,18 @@ signoff: patch-gds
 	$(MAKE) -k scan-sim reset-sim mbist-sim NETLIST=$(FINAL_ODB) || status=1; \
 	exit $$status
 endif
+
+# Archive of the grade's final database, the start of any later metal-only
+# change of its masks: the final DEF, compressed, and its base-layer digest.
+# It is run after the release run's sign-off, and its files are committed.
+GRADE_ARCHIVE = release/2.0
+
+archive:
+	test "$(LEVEL)" = linden_rbb_130
+	mkdir -p $(GRADE_ARCHIVE)
+	xz -9 -T1 -c $(ECO_RESULTS)/6_final.def > $(GRADE_ARCHIVE)/linden_rbb_130.def.xz
+	$(PYTHON) scripts/base_digest.py write $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds $(GRADE_ARCHIVE)/base.digest
+	$(PYTHON) scripts/base_digest.py check $(GRADE_ARCHIVE)/base.digest $(GRADE_ARCHIVE)/linden_rbb_130.def.xz $(ECO_RESULTS)/6_final.gds
 
 clean:
 	rm -rf build/*

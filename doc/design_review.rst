@@ -388,3 +388,75 @@ made.
        against 2,322, so no flop moves between chains. The chain check runs on the patched
        database with the unused spare flops left out by name.
      - chain check and ``make scan-sim`` on the 1.1 database in run 20
+
+Speed grade review
+------------------
+
+The plan for the 130 MHz grade, ``linden_rbb_130``, was read against the requirements, the
+constraints and flow of release 1.1, and release 1.1's sign-off timing at 7.692 ns, before any
+of the grade's work was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R17
+     - The 8.333 ns period was written in the functional constraints (read by ``func`` and
+       ``mbist``), in the design file (the bench's period, and so the workload that power and
+       drop are judged on) and in the flow's synthesis period. Left alone, the grade fails the
+       ``sdc`` check and its power is never judged at 130 MHz. Edited in place, release 1.1
+       is timed at 7.692 ns and misses at 12 endpoints (worst -0.258 ns, ``wipe_copy`` to
+       ``slot_terms``).
+     - high
+     - The constraints read ``CORE_PERIOD_NS``, which each level sets in its flow settings
+       and in every mode of its sign-off configuration. The grade has its own design file,
+       flow settings, flow variants and build folder.
+     - the grade's ``lock``, ``design`` and ``bench`` checks in CI at 7.692 ns; release
+       1.1's ``make signoff`` at the grade's commits (run 23)
+   * - R18
+     - Every crossing bound was one 120 MHz period, 8.333 ns, or 28.333 ns for ``spi_cs_n``.
+       During ``datapath_reset`` the FIFO drains one entry a core cycle, so its Gray read
+       pointer steps on consecutive 7.692 ns edges, and an 8.333 ns bound lets two bit
+       changes be in flight together.
+     - high
+     - The bounds follow ``CORE_PERIOD_NS`` (7.692 ns and 27.692 ns in the grade), and the
+       constraints say why.
+     - ``crossings``, ``constrained`` and ``exceptions`` in the grade's sign-off
+   * - R19
+     - The integration notes fixed a 120 MHz board oscillator, and both parts read the same
+       ``ID``. On an unchanged board the grade gains nothing, and with a 130 MHz oscillator
+       host software that assumes 120 MHz calibrates out 100 ns of tracking latency where the
+       grade gives 92.3 ns (about 2.3 m of range).
+     - medium
+     - The grade needs a 130 MHz core oscillator and a 120 MHz part is never fitted with one.
+       The board's configuration tells the host which grade it drives, and the host converts
+       cycle counts with the board's clock.
+     - the grade's section of the integration notes
+   * - R20
+     - An ECO that fails its stage when a violation remains stops ``make`` before the GDS
+       and sign-off, so a miss that the plan expects can be neither listed nor signed.
+     - medium
+     - The ECO stops at a clean round, a round without gain or a fixed count of rounds,
+       writes every violation that remains and hands on its best round's database
+       (``flow/eco_rounds.sh``).
+     - the ECO's report in the grade's release run
+   * - R21
+     - Release 1.1 from its archive took 1 h 35 min (run 20) and release 1.0's full flow
+       4 h 49 min (run 16), so one command that rebuilds both parts would take about 6 h 24
+       min before the grade adds repair at global routing and more ECO rounds.
+     - medium
+     - One command for each release, each under six hours on its own, with the ECO's rounds
+       capped at three.
+     - the stage wall times of the grade's release run
+   * - R22
+     - The measured skew counts the SRAM clock pins and was 0.533 ns in release 1.1 against
+       the 0.6 ns bar, so deliberate latency on the SRAM read paths has 0.067 ns to spend.
+     - caution
+     - The grade balances the tree to 0.25 ns before the SRAM read clocks are set ahead of
+       their registers, and the skew is measured on every clock tree run.
+     - ``scripts/clock_report.tcl`` after the tree and on the grade's final database

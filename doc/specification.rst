@@ -355,12 +355,15 @@ Clocks and resets
 clock        source                        period       domain
 ===========  ============================  ===========  ===========================================
 clk_core     pad at the south-west corner  8.333 ns     search, tracking, frame, registers, MBIST
+                                           (7.692 ns
+                                           in the grade)
 smp_clk      forwarded by the front-end    61.27 ns     sample input, capture write, FIFO write,
                                                         ``irq`` and ``frame_pulse``
 spi_sck      host                          50 ns        SPI shift register and command decode
 ===========  ============================  ===========  ===========================================
 
-The three clocks are mutually asynchronous. In test mode (``test_mode`` = 1) a clock mux at
+The 130 MHz grade (``linden_rbb_130``) is the same design run at a 7.692 ns core period, see
+Speed grade below. The three clocks are mutually asynchronous. In test mode (``test_mode`` = 1) a clock mux at
 the root of the sample tree and one at the root of the SPI tree select ``clk_core``, so every
 flop shifts on ``clk_core`` (25 MHz in shift). With ``mbist_en`` the sample tree's mux also
 selects ``clk_core``.
@@ -415,8 +418,10 @@ Every SRAM sits behind a wrapper with its MBIST collar. ``A_DLY`` and ``B_DLY`` 
 the bit masks to all ones. Each port's BIST clock pin is driven by the net of its functional
 clock pin. ``BIST_EN`` changes only with ``MEN`` and ``BIST_MEN`` low for one cycle on each side.
 At the slow corner clock-to-``DOUT`` is 6.4 to 6.9 ns, about 7.2 ns with the 5% derate, which
-leaves about 0.8 ns of the period. ``DOUT`` therefore goes straight into a register placed at
-the pins, and a read address in cycle ``c`` gives data in that register in cycle ``c + 2``.
+leaves about 0.8 ns of the 8.333 ns period and about 0.25 ns of the grade's. ``DOUT`` therefore
+goes straight into a register placed at the pins, and a read address in cycle ``c`` gives data
+in that register in cycle ``c + 2``. In the grade the clock tree also clocks each SRAM read
+port 0.05 to 0.2 ns ahead of the registers at its ``DOUT`` pins.
 Input hold times reach 0.9 ns at the slow corner, so every SRAM input comes from a register,
 through at most one gate (the capture ring's bank decode of the read enable).
 
@@ -596,3 +601,48 @@ fills the free rows, so before the new and resized cells are legalized, decap wi
 of each gives way; without that, run 13's legalizer put delay cells up to 950 um from their
 loads. Long rerouted nets get a diode at each standard-cell input, and the SRAM inputs keep
 the diodes placed before global routing.
+
+Speed grade
+-----------
+
+``linden_rbb_130`` is a 130 MHz grade of release 1.1 for terminals that need a shorter
+acquisition. Its RTL, registers, bench and cycle counts are those of ``linden_rbb``, and it
+keeps the die, the pad ring with every pad on its site, the pinout and the eight SRAMs, but it
+is implemented again on a mask set of its own. A one-bin search pass of 512 cycles takes 3.94
+us at 130 MHz against 4.27 us at 120 MHz, so a search over the same Doppler bins ends about 8%
+sooner. Scan shift stays at 25 MHz, and the sample and SPI clocks and every port budget are
+unchanged.
+
+The core period lives in one variable, ``CORE_PERIOD_NS``, which each level sets: 8.333 ns
+in ``flow/config.mk`` and in every mode of ``signoff/linden_rbb.toml``, 7.692 ns in
+``flow/config_130.mk`` and in every mode of ``signoff/linden_rbb_130.toml``. Every crossing
+bound of one core period follows it, and so does the bound on ``spi_cs_n``, its 20 ns budget
+plus one core period (27.692 ns in the grade). The grade's design file,
+``design_130.json``, runs the bench at 7.692 ns, so power and static drop are judged on the
+workload at 130 MHz. ``make LEVEL=linden_rbb_130`` selects the grade's flow settings, its flow
+variants (``grade`` and ``grade_eco``) and its build folder.
+
+Every target of the specification holds for the grade as for the 120 MHz part. Only what
+lies inside the core ring may change: placement, the clock tree and its balance, repair and
+ECO settings and the routing plan. A change of combinational RTL needs a reason from the
+grade's timing reports and must keep every register with its name and next-state function,
+so that release 1.1's equivalence check still passes on the same RTL. A path that would need a
+new register is reported with its figures and not changed.
+
+The SRAM read paths set the grade. Clock to ``DOUT`` of the two-port capture SRAMs is 6.45 to
+6.86 ns at the slow corner before derate, so the read registers have about 0.25 ns of the
+7.692 ns period for the wire, their setup and the uncertainty. The grade's tree therefore
+leaves the SRAM read clock pins out of its balance and then sets each of them 0.05 to 0.2 ns
+ahead of the earliest register at its ``DOUT`` pins (``flow/hooks/sram_clock.tcl``), by
+moving a late pin up past its leaf buffer or padding an early one. The rest of the tree is
+balanced to 0.25 ns instead of 0.4 ns, so that the skew with the SRAM pins counted stays
+inside the 0.6 ns limit. Setup repair after the tree and after global routing can leave runs
+of dozens of one-load buffers on a side path, and those runs are taken out again
+(``flow/hooks/rebuffer_chains.tcl``).
+
+The grade's ECO works as the 120 MHz part's does, with two differences. It sizes for setup to
+0.1 ns instead of 0.05 ns, and it runs at most three rounds, stopping early at a clean round or
+at a round that gains less than 5 ps of margin without fewer electrical misses. It then hands
+on the best round's database, by margin and then by electrical misses, and lists what that
+round leaves in ``eco_left_setup.rpt``, ``eco_left_hold.rpt`` and ``eco_left_electrical.rpt``,
+so that sign-off judges it and the release records it.

@@ -1,7 +1,8 @@
 # Setup at the slow corner and hold at both on a flow database, with the
-# flow's parasitics: placement estimates at sign-off's RC corners, or a SPEF.
+# flow's parasitics at sign-off's RC corners: placement estimates, global
+# routing estimates from a guide file (GUIDES), or a SPEF.
 # openroad -exit -no_init scripts/stage_timing.tcl, with ODB, CORE_PERIOD_NS and
-# REPORT in the environment, SPEF optionally, and SDC (constraints/func.sdc).
+# REPORT in the environment, and optionally GUIDES or SPEF, and SDC (constraints/func.sdc).
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -24,6 +25,9 @@ set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] .. flow hooks rc_corners.tcl]
 if { [info exists ::env(SPEF)] } {
   read_spef_corners $::env(SPEF)
+} elseif { [info exists ::env(GUIDES)] } {
+  read_guides $::env(GUIDES)
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
