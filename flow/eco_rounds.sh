@@ -29,6 +29,7 @@ best_over=""
 previous_margin=""
 previous_over=""
 for round in $(seq 1 "$rounds"); do
+  echo "ECO round $round starts at $(date '+%F %T')"
   output=$results/eco_round_$round.odb
   set +e
   ECO_ROUND=$round ECO_INPUT=$input ECO_SPEF=$spef ECO_OUTPUT=$output \
@@ -48,7 +49,7 @@ for round in $(seq 1 "$rounds"); do
   test "$status" -eq 0
 
   read -r margin over < <(figures "${output%.odb}.slack")
-  echo "ECO round $round: margin $margin ns, $over electrical misses"
+  echo "ECO round $round ends at $(date '+%F %T'): margin $margin ns, $over electrical misses"
   if [ -z "$best" ] || awk -v m="$margin" -v o="$over" -v bm="$best_margin" -v bo="$best_over" \
        'BEGIN { exit !(m > bm || (m == bm && o < bo)) }'; then
     best=$output

@@ -38,6 +38,7 @@ run  stage reached             commit      WNS        TNS       hold     overflo
 20   1.1 release run, signed   146823e     +0.383     0.00      +0.098   0         0      2.03 (64%)  ``20-release-1.1.rst``
 21   masks of 1.0 and 1.1      6928001     n/a        n/a       n/a      n/a       n/a    n/a         ``21-masks.rst``
 22   1.1 extra DRC rules       146823e     n/a        n/a       n/a      n/a       0      n/a         ``22-extra-drc.rst``
+23   1.1 again, signed         7d8de95     +0.383     0.00      +0.098   0         0      2.03 (64%)  ``23-release-1.1-again.rst``
 ===  ========================  ==========  =========  ========  =======  ========  =====  ==========  ===============================
 
 Run 11's slack is the flow's, on its own extraction after the first ECO round; run 12's is
@@ -71,4 +72,7 @@ release 1.1 on run 17's routed database before its ECO (``19-patch-trial.rst``).
 built release 1.1 from the archive in a clean checkout of ``146823e`` and signed it off with
 ``--record`` in 1 h 35 min (``20-release-1.1.rst``). Run 21 wrote release 1.0's GDS again from the archive and
 compared it layer by layer with run 20's and with run 17's (``21-masks.rst``). Run 22 ran the
-kit's extra DRC rules once on run 20's GDS, and they passed (``22-extra-drc.rst``).
+kit's extra DRC rules once on run 20's GDS, and they passed (``22-extra-drc.rst``). Run 23
+built release 1.1 again with ``make signoff SIGNOFF_FLAGS="--release"`` in a clean clone of
+``7d8de95``, the grade's first flow commit, and it signed off with every record figure equal
+(``23-release-1.1-again.rst``).
