@@ -354,9 +354,9 @@ Clocks and resets
 ===========  ============================  ===========  ===========================================
 clock        source                        period       domain
 ===========  ============================  ===========  ===========================================
-clk_core     pad at the south-west corner  8.333 ns     search, tracking, frame, registers, MBIST
-                                           (7.692 ns
-                                           in the grade)
+clk_core     pad at the south-west corner  8.333 ns,    search, tracking, frame, registers, MBIST
+                                           7.692 ns in
+                                           the grade
 smp_clk      forwarded by the front-end    61.27 ns     sample input, capture write, FIFO write,
                                                         ``irq`` and ``frame_pulse``
 spi_sck      host                          50 ns        SPI shift register and command decode
