@@ -341,3 +341,34 @@ at which the tri-state pad's own table ends, so the ``spi_miso`` load must be ke
 9.74 pF by the board and not by the view. The three SPEF files come from one nominal
 extraction with the kit's rules. The slow and fast files scale its wire capacitance by 1.12
 and 0.88, the RC corners at which sign-off reads the chip.
+
+The 130 MHz grade
+-----------------
+
+``linden_rbb_130`` is a second grade of release 1.1: the same function, registers, pinout,
+pads and package, built again on a mask set of its own to run the core at 130 MHz. Its first
+release will be release 2.0.
+
+**Board.** The grade keeps the footprint, but the board fits a 130 MHz core oscillator
+(7.692 ns) on ``clk_core`` in place of the 120 MHz one. A 120 MHz part must never be fitted
+with a 130 MHz oscillator, since it is timed only to 8.333 ns. A grade fitted with a 120 MHz
+oscillator works but gains nothing. Scan shift stays at 25 MHz from the tester, MBIST runs on
+the board's core clock, and ``smp_clk``, ``spi_sck`` and every other board figure above are
+unchanged.
+
+**Host software.** Both grades read the same ``ID`` and registers, so the host cannot tell
+them apart from the chip. The board's configuration must tell the host which grade it drives,
+and the host converts every count of core cycles into time with the board's core clock.
+Everything counted in cycles is unchanged, and what it means in time scales with the clock:
+
+==================================  ==================  ==================
+figure                              120 MHz part        130 MHz grade
+==================================  ==================  ==================
+one-bin search pass (512 cycles)    4.27 us             3.94 us
+tracking latency, 7 cycles          58.3 ns             53.8 ns
+tracking latency, at most 12        100 ns              92.3 ns
+MBIST, 20,502 cycles                171 us              158 us
+==================================  ==================  ==================
+
+Software that assumed 120 MHz on a 130 MHz board would calibrate 100 ns of tracking latency
+out of its ranging where the grade gives at most 92.3 ns, about 2.3 m of range.

@@ -71,6 +71,11 @@ proc ::size_setup { target passes } {
         }
         set stronger [::stronger_master $inst]
         if { $stronger == "" } {
+          if { [::buffer_for_setup $inst $name $endpoint $slack $worst] } {
+            incr kept
+            set worst [worst_slack -max]
+            break
+          }
           continue
         }
         set weaker [[$inst getMaster] getName]
@@ -178,6 +183,44 @@ proc ::size_electrical { passes } {
     }
   }
   return $swaps
+}
+
+# A cell that comes in one drive only (nand4, o21ai, xor2 and others) and
+# drives a long wire, so that its output edge is slower than 0.5 ns, gets a
+# buffer after it, kept only if the endpoint gains and the worst slack of the
+# chip does not drop. In the grade's first route a nand4_1 into 161 fF took
+# 2.5 ns on the register read path.
+proc ::buffer_for_setup { inst name endpoint slack worst } {
+  if { [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] } {
+    return 0
+  }
+  if { [get_property [get_pins $name] slew_max] < 0.5 } {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set driver [$inst findITerm [lindex [split $name /] end]]
+  set old_net [$driver getNet]
+  set buffer eco_setup_$::env(ECO_ROUND)_[incr ::setup_buffers]
+  set new_net [odb::dbNet_create $block ${buffer}_net]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_ELECTRICAL_BUFFER)] $buffer]
+  $cell setLocation {*}[$inst getLocation]
+  $cell setPlacementStatus PLACED
+  $driver disconnect
+  $driver connect $new_net
+  [$cell findITerm A] connect $new_net
+  [$cell findITerm X] connect $old_net
+  ::load_new_nets [list [$old_net getName] ${buffer}_net]
+  set gain [expr { [get_property [get_pins $endpoint] slack_max] - $slack }]
+  if { $gain > 0.002 && [worst_slack -max] >= $worst - 0.001 } {
+    utl::report "Setup buffer $buffer after $name"
+    return 1
+  }
+  $driver disconnect
+  $driver connect $old_net
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $new_net
+  ::load_new_nets [list [$old_net getName]]
+  return 0
 }
 
 proc ::buffer_after { inst name } {

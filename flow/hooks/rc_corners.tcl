@@ -42,7 +42,10 @@ proc ::read_spef_corners { spef } {
 # Nets made after the extraction
 # A net that an ECO makes has no extracted wires, so its load would be its
 # pins alone and its driver would look fast. Each gets a wire load from its
-# pins' bounding box at the slow corner's figure instead.
+# pins' bounding box at the slow corner's figure instead. The load is set on
+# the net itself: with -wire_load, which applies to ports only, OpenSTA
+# dropped it with STA-0465, and every ECO round up to the grade's first ran
+# without these loads.
 proc ::load_new_nets { names } {
   set block [ord::get_db_block]
   foreach name $names {
@@ -53,6 +56,6 @@ proc ::load_new_nets { names } {
     set box [$net getTermBBox]
     set length [ord::dbu_to_microns [expr { [$box dx] + [$box dy] }]]
     set kind [expr { [$net getSigType] == "CLOCK" ? "clock" : "signal" }]
-    set_load -wire_load [expr { $length * [dict get $::wire_capacitance slow $kind] }] [get_nets $name]
+    set_load [expr { $length * [dict get $::wire_capacitance slow $kind] }] [get_nets $name]
   }
 }

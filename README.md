@@ -14,8 +14,11 @@ implemented flat as the single level `linden_rbb`.
 Releases are named by commit, since the repository keeps no tags. `signoff` is the project's
 sign-off command, and only SIGNOFF PASS is signed off.
 
-**Release 1.1** is commit `146823e`. The commits after it change records and documents, and
-drop one Makefile target that no flow step used. It adds the beam change interrupt
+**Release 1.1** is commit `146823e`. Later commits add the 130 MHz grade below, with the core
+period moved into one variable per level, and keep release 1.1's build: run 23
+(`runs/23-release-1.1-again.rst`) built it again from a clean clone of `7d8de95` with `make
+signoff SIGNOFF_FLAGS="--release"` and it signed off with every record figure equal (1 h 12
+min). Release 1.1 adds the beam change interrupt
 (`IRQ_STATUS[3]` and its enable `IRQ_ENABLE[3]`, `doc/specification.rst`, Frame and beam) as
 a metal-only change on release 1.0's masks. Run 20 (`runs/20-release-1.1.rst`) built it
 from a clean checkout of that commit with one command, `make signoff
