@@ -72,11 +72,19 @@ def report(item, passed, detail):
 
 
 def read_settings(path):
+    """Flow settings of a config file, with a file that it includes from its own folder
+    read in place (the grade's settings include the 120 MHz part's)."""
     settings = {}
     pattern = re.compile(r"^\s*(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*(?:\?=|:=|=)\s*(.*?)\s*$")
+    included = re.compile(r"^include\s.*?([\w.-]+\.mk)\s*$")
     with open(path) as stream:
         for line in stream:
-            match = pattern.match(line.split("#")[0])
+            text = line.split("#")[0]
+            match = included.match(text)
+            if match:
+                settings.update(read_settings(os.path.join(os.path.dirname(path), match.group(1))))
+                continue
+            match = pattern.match(text)
             if match:
                 settings[match.group(1)] = match.group(2)
     return settings
