@@ -421,7 +421,7 @@ At the slow corner clock-to-``DOUT`` is 6.4 to 6.9 ns, about 7.2 ns with the 5% 
 leaves about 0.8 ns of the 8.333 ns period and about 0.25 ns of the grade's. ``DOUT`` therefore
 goes straight into a register placed at the pins, and a read address in cycle ``c`` gives data
 in that register in cycle ``c + 2``. In the grade the clock tree also clocks each SRAM read
-port 0.05 to 0.2 ns ahead of the registers at its ``DOUT`` pins.
+port 0.1 to 0.25 ns ahead of the registers at its ``DOUT`` pins.
 Input hold times reach 0.9 ns at the slow corner, so every SRAM input comes from a register,
 through at most one gate (the capture ring's bank decode of the read enable).
 
@@ -632,7 +632,7 @@ new register is reported with its figures and not changed.
 The SRAM read paths set the grade. Clock to ``DOUT`` of the two-port capture SRAMs is 6.45 to
 6.86 ns at the slow corner before derate, so the read registers have about 0.25 ns of the
 7.692 ns period for the wire, their setup and the uncertainty. The grade's tree therefore
-leaves the SRAM read clock pins out of its balance and then sets each of them 0.05 to 0.2 ns
+leaves the SRAM read clock pins out of its balance and then sets each of them 0.1 to 0.25 ns
 ahead of the earliest register at its ``DOUT`` pins (``flow/hooks/sram_clock.tcl``), by
 moving a late pin up past its leaf buffer or padding an early one. The rest of the tree is
 balanced to 0.25 ns instead of 0.4 ns, so that the skew with the SRAM pins counted stays

@@ -149,8 +149,8 @@ proc ::electrical_drivers { } {
 
 # A driver near its limit gets the next drive strength of its function. Where
 # the library has none (nand3, o21ai, xor2 and other cells come in one drive
-# only), a buffer goes in after it at its own place, if its pin has the setup
-# slack for one more stage.
+# only), a buffer goes in after it at its own place, and stays if no slack
+# drops.
 proc ::size_electrical { passes } {
   set swaps 0
   for { set pass 1 } { $pass <= $passes } { incr pass } {
@@ -227,14 +227,16 @@ proc ::buffer_after { inst name } {
   if { [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] } {
     return 0
   }
-  if { [get_property [get_pins $name] slack_max] < $::env(HOLD_ECO_SMALL_SETUP_NS) } {
-    return 0
-  }
 
   # The driver moves to a new net and the buffer takes over the old one.
   # insert_buffer keeps the driver on the old net with its extracted wiring,
-  # so the driver would still be timed into the whole wire.
+  # so the driver would still be timed into the whole wire. The buffer stays
+  # only if the pin's setup slack and the chip's worst slack do not drop:
+  # a fixed slack bar in front of it left a 2.7 ns edge at a tracking
+  # register of the grade's first route, whose path the buffer would speed up.
   set block [ord::get_db_block]
+  set slack [get_property [get_pins $name] slack_max]
+  set worst [worst_slack -max]
   set driver [$inst findITerm [lindex [split $name /] end]]
   set old_net [$driver getNet]
   set buffer eco_electrical_$::env(ECO_ROUND)_[incr ::electrical_buffers]
@@ -247,6 +249,15 @@ proc ::buffer_after { inst name } {
   [$cell findITerm A] connect $new_net
   [$cell findITerm X] connect $old_net
   ::load_new_nets [list [$old_net getName] ${buffer}_net]
-  utl::report "Electrical buffer $buffer after $name"
-  return 1
+  if { [get_property [get_pins $name] slack_max] >= min($slack, 0.0) - 0.001
+       && [worst_slack -max] >= min($worst, 0.0) - 0.001 } {
+    utl::report "Electrical buffer $buffer after $name"
+    return 1
+  }
+  $driver disconnect
+  $driver connect $old_net
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $new_net
+  ::load_new_nets [list [$old_net getName]]
+  return 0
 }

@@ -5,7 +5,8 @@ from an RF front-end, searches a frozen half millisecond of them for the outboun
 1,024 code-phase bins and a range of Doppler bins, tracks six beams on the live stream,
 recovers the outbound frames of the strongest beam and hands them to a host over SPI. It is
 one chip in IHP SG13G2 at 120 MHz with 49 pads, eight SRAMs and about 37,400 logic cells,
-implemented flat as the single level `linden_rbb`.
+implemented flat as the single level `linden_rbb`. A 130 MHz grade of the same design,
+`linden_rbb_130`, is on its way to release 2.0.
 
 ![final routed chip of release 1.1 (run 20), drawn by scripts/layout_image.py](runs/final.png)
 
@@ -44,6 +45,22 @@ releases' GDS files, fill and labels included, with `scripts/compare_masks.py`: 
 Metal5, Via1 to Via4 and the fill on Metal2 to Metal5 differ, all within a window of 571 by
 540 um around the register file. `make release-1.0-gds` writes release 1.0's GDS again from
 the archive, and it equals run 17's layer by layer.
+
+**Release 2.0 is not released yet.** It will be the 130 MHz grade, `linden_rbb_130`: release
+1.1's function, RTL and bench, built again on a mask set of its own (every mask new) in the
+same die, pad ring, pinout and SRAMs, to run the core at 7.692 ns. The core period lives in
+one variable per level, `CORE_PERIOD_NS`, which the constraints read and which each level's
+flow settings and sign-off configuration set, so release 1.1 is still timed at 8.333 ns. The
+grade has its own design file (`design_130.json`, bench at 7.692 ns), flow settings
+(`flow/config_130.mk`), flow variants and build folder (`make ... LEVEL=linden_rbb_130`), and
+its own sign-off configuration with the locked limits (`signoff/linden_rbb_130.toml`). Its
+flow differs from the 120 MHz part's in the clock tree (SRAM read clocks set ahead of their
+registers, a tighter balance), in removing chains of rebuffer cells after setup repair, and
+in its ECO (setup buffers after one-drive cells, up to three rounds, the best round handed
+on). `doc/specification.rst` (Speed grade) and the integration notes (The 130 MHz grade)
+describe it, and the design review has its findings R17 to R22. Run 24
+(`runs/24-grade-first.rst`) is its first build from synthesis to the final GDS; where it
+stands is under What is closed and what is open.
 
 **Release 1.0** is commit `3284e08`. Its release run was run 16, a clean rebuild of
 `3ce4216` (`runs/16-release.rst`). Run 16's database was no longer at hand for release 1.1,
