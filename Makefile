@@ -89,7 +89,8 @@ signoff: gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	openroad -python -no_init scripts/check_floorplan.py $(FLOW_CONFIG) $(PLACED_ODB) || status=1; \
-	openroad -python -no_init scripts/check_floorplan.py --chains /dev/null $(FINAL_ODB) || status=1; \
+	: > $(FLOW_WORK)/used_spare_flops.txt; \
+	openroad -python -no_init scripts/check_floorplan.py --chains $(FLOW_WORK)/used_spare_flops.txt $(FINAL_ODB) || status=1; \
 	ODB=$(FINAL_ODB) openroad -exit -no_init scripts/clock_report.tcl || status=1; \
 	openroad -python -no_init scripts/spare_distance.py $(FINAL_ODB) || status=1; \
 	$(MAKE) -k scan-sim reset-sim mbist-sim NETLIST=$(FINAL_ODB) || status=1; \

@@ -116,6 +116,25 @@ from that archive, signed off with `frozen` and `equiv` (run 20); the project's 
 chain and netlist checks on the patched database; the hand-off views and the integration
 notes.
 
+Closed for the 130 MHz grade (release 2.0, not released): the grade's level with the core
+period in one variable per level, its design file, flow settings, variants and sign-off
+configuration with the locked limits, its quick checks in CI; release 1.1's build and
+sign-off at the grade's commits (run 23); the masks of release 1.0 and 1.1 compared layer by
+layer (run 21) and the kit's extra DRC rules on release 1.1's GDS (run 22); the grade's first
+build from synthesis to the final GDS (run 24), in which four of the five groups that set
+the grade now pass with 0.35 to 0.87 ns to spare, hold passes everywhere, and the bench,
+equivalence, crossings, constraints, power and static drop at 130 MHz pass in sign-off.
+
+Open for the 130 MHz grade, each listed in `signoff/pending` with its figure from run 24:
+setup -0.013 ns at capture bank 2's read registers; four pins over their slew limit (2.71 ns
+against 2.51 ns at worst); one net over the antenna ratio (291 against 200); the clock tree
+at 3.522 ns of insertion and 0.679 ns of skew against 3.5 and 0.6 ns. Each has a fix in the
+flow since run 24 (a 0.1 ns SRAM read clock lead, buffers that the ECO keeps on slack, wire
+loads on the ECO's new nets), not yet tried in a build. Not yet done: the grade's release run
+with `--release` and its record, its strict antenna check and extra DRC rules, its archive,
+its hand-off views and pin timing tables, and a clean one-command build timed against six
+hours (run 24 took 3 h 28 min to the GDS, stage by stage).
+
 Open items and known weaknesses:
 - five mutants survive while both bars pass, none of them in the new logic. Each was worked
   through from the RTL, and four were also run on a mutated copy: `walk_search_end` inverted
@@ -159,6 +178,14 @@ mask-cases`), `signoff run --only
 lock,design,bench,mutants,coverage`, the flow through global placement, the floorplan check
 and `signoff run --early` on the placed database. `make scan-sim`, `make reset-sim` and `make
 mbist-sim` run the netlist simulations on the flow's latest database.
+
+`make signoff LEVEL=linden_rbb_130` builds the 130 MHz grade from a clean checkout
+(synthesis to GDS in `build/linden_rbb_130`), runs `signoff run signoff/linden_rbb_130.toml
+$(SIGNOFF_FLAGS)` and the project's own checks on its final database; `make grt
+LEVEL=linden_rbb_130` stops at global routing, `make archive LEVEL=linden_rbb_130` writes
+`release/2.0` from the final database, and `make views LEVEL=linden_rbb_130` writes the
+grade's views into `build/linden_rbb_130/views`. `scripts/group_paths.tcl` and `.py` report
+the worst path of the five groups that set the grade.
 
 `make signoff` builds release 1.1 from a clean checkout: synthesis of the RTL, the patch stage
 on the archived release 1.0 database (`make patch`, `flow/patch.mk`), then the final report,
