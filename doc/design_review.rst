@@ -444,7 +444,8 @@ of the grade's work was done.
      - The ECO stops at a clean round, a round without gain or a fixed count of rounds,
        writes every violation that remains and hands on its best round's database
        (``flow/eco_rounds.sh``).
-     - the ECO's report in the grade's release run
+     - the ECO's report in run 24 (best of three rounds handed on, its 14 setup endpoints
+       listed and judged by sign-off); the grade's release run
    * - R21
      - Release 1.1 from its archive took 1 h 35 min (run 20) and release 1.0's full flow
        4 h 49 min (run 16), so one command that rebuilds both parts would take about 6 h 24
@@ -452,11 +453,14 @@ of the grade's work was done.
      - medium
      - One command for each release, each under six hours on its own, with the ECO's rounds
        capped at three.
-     - the stage wall times of the grade's release run
+     - the stage wall times of run 24 (3 h 28 min to the GDS) and of the grade's release
+       run
    * - R22
      - The measured skew counts the SRAM clock pins and was 0.533 ns in release 1.1 against
        the 0.6 ns bar, so deliberate latency on the SRAM read paths has 0.067 ns to spend.
      - caution
      - The grade balances the tree to 0.25 ns before the SRAM read clocks are set ahead of
        their registers, and the skew is measured on every clock tree run.
-     - ``scripts/clock_report.tcl`` after the tree and on the grade's final database
+     - ``scripts/clock_report.tcl`` after the tree (run 24: 0.421 ns on placement
+       estimates) and on the grade's final database (run 24: 0.679 ns, open, see
+       ``signoff/pending``)

@@ -640,9 +640,11 @@ inside the 0.6 ns limit. Setup repair after the tree and after global routing ca
 of dozens of one-load buffers on a side path, and those runs are taken out again
 (``flow/hooks/rebuffer_chains.tcl``).
 
-The grade's ECO works as the 120 MHz part's does, with two differences. It sizes for setup to
-0.1 ns instead of 0.05 ns, and it runs at most three rounds, stopping early at a clean round or
-at a round that gains less than 5 ps of margin without fewer electrical misses. It then hands
-on the best round's database, by margin and then by electrical misses, and lists what that
-round leaves in ``eco_left_setup.rpt``, ``eco_left_hold.rpt`` and ``eco_left_electrical.rpt``,
-so that sign-off judges it and the release records it.
+The ECO rounds stop at a clean round, at a round that gains less than 5 ps of margin without
+fewer electrical misses, or at a fixed count, three in the grade. The best round, by margin
+and then by electrical misses, is handed on, and what it leaves is listed in
+``eco_left_setup.rpt``, ``eco_left_hold.rpt`` and ``eco_left_electrical.rpt``, so that sign-off
+judges it and the release records it. The grade sizes for setup to 0.1 ns instead of 0.05 ns.
+Where a cell on a failing path comes in one drive only and drives a slow edge, setup sizing
+puts a buffer after it, and an electrical miss gets one in the same way. Each buffer stays only
+if no slack drops.
