@@ -10,7 +10,8 @@ spare cells and new metal only, so that every placed cell, the pads, pins, outli
 tree stay as they were. Figures measured on the chip come from run 20, the release run of
 release 1.1 (``runs/20-release-1.1.rst``), and its sign-off, unless another run is named.
 Release 1.0's figures are in run 16's record (``runs/16-release.rst``), and run 17, the
-rebuild of release 1.0 that is archived as its masks, gave them again.
+rebuild of release 1.0 that is archived as its masks, gave them again. The last section is
+about the 130 MHz grade, which is not released yet.
 
 Pad ring
 --------
