@@ -148,10 +148,14 @@ coverage, since a whole run would not have ended within this session.
            fail setup/func/slow_1p08V_125C: -0.01334 ns (at least 0), u_core.u_capture.u_bank2.u_macro/B_DOUT[24]
            to u_core.u_capture.u_bank2.read_data_b[24]$_DFF_P_/D; 14 of 20099 endpoints miss, by 0.08772 ns in all
 
-Hold passed in every mode at every corner, and so did ``clocks`` (port-register skew and
-clock slew), ``sdc``, ``constrained``, ``exceptions`` and ``crossings`` with the grade's
-7.692 ns bounds, ``equiv``, ``rtl``, ``power`` and ``ir`` on the bench's workload at 130 MHz,
-``coverage`` and ``gatesim``.
+Hold passed in every mode at every corner (+0.100 ns at worst), and so did ``clocks`` (port
+register skew, clock slew 97.5 ps typical), ``sdc``, ``constrained``, ``exceptions`` and
+``crossings`` with the grade's 7.692 ns bounds, ``equiv``, ``rtl``, ``structure``,
+``routing``, ``grid``, ``placement``, ``goals``, ``coverage``, ``gatesim`` and ``mutants``.
+On the bench's workload at 130 MHz the chip takes 76.93 mW (45.06 mW of it in the clock
+network), against 70.17 mW for release 1.1 at 120 MHz, and the static drop is 0.819% on VDD
+and 0.68% on VSS against the 1.6% limit at the workload's own power. ``record`` could not run,
+since ``runs/signoff.csv`` holds no row of the grade yet.
 
 The five groups, on sign-off's extraction at the slow corner:
 
@@ -186,6 +190,8 @@ check                               result
 ``scripts/spare_distance.py``       PASS, 223.3 um at most
 ``make scan-sim``                   SCAN PASS, four chains shift 512 bits each
 ``make reset-sim``                  RESET PASS, every control output known after reset
+``make mbist-sim``                  MBIST PASS, done after 20,502 cycles, fail 0 without a
+                                    fault and 1 with ``B_DOUT[21]`` of bank 2 stuck at 1
 ==================================  ====================================================
 
 The tree fails the specification's insertion and skew limits on the final database. Its

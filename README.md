@@ -99,6 +99,22 @@ are the same but where the table says otherwise.
 | scan shift, four-state reset, MBIST on the final netlist | pass | pass: MBIST done after 20,502 cycles | `make scan-sim reset-sim mbist-sim` |
 | full build from a clean checkout | 6 h | 1 h 35 min for release 1.1 from the archive, sign-off and own checks included; 4 h 49 min for release 1.0 from synthesis (run 16) | runs 20 and 16 |
 
+The 130 MHz grade's first build, run 24 (`runs/24-grade-first.rst`, flow of `7d8de95` with
+the ECO changes of `edc1096` in its last two rounds), against the same targets at 7.692 ns.
+It is not signed off; the misses are in `signoff/pending`.
+
+| target | limit | run 24 | source |
+|---|---|---|---|
+| core clock setup, slow corner | 0 ns slack | -0.013 ns, 14 read registers of capture bank 2 (func and mbist) | sign-off `slack` |
+| hold, every mode and corner | 0 ns slack | +0.100 ns | sign-off `slack` |
+| slew, capacitance, fanout | Liberty's limits | 4 pins over the slew limit (2.706 ns against 2.507 ns at worst) | sign-off `electrical` |
+| antennas | clean | 1 net at a ratio of 291 against 200 | sign-off `antenna` |
+| clock insertion delay and skew, slow corner | 3.5 ns, 0.6 ns | 3.522 ns, 0.679 ns (fast: 1.592 ns, 0.352 ns) | `scripts/clock_report.tcl` |
+| static IR drop | 1.6% at the workload's power | 0.819% VDD, 0.68% VSS at 76.93 mW (130 MHz workload) | sign-off `ir`, `power` |
+| spare groups, scan chains | 300 um, lengths within one | 223.3 um; 2,323, 2,322, 2,322 and 2,322 flops | own scripts |
+| scan shift, reset, MBIST on the final netlist | pass | pass; MBIST done after 20,502 cycles | `make scan-sim reset-sim mbist-sim` |
+| build time, synthesis to GDS | 6 h with sign-off | 3 h 28 min at 8 threads, sign-off not included | run 24 |
+
 ## What is closed and what is open
 
 Closed: the specification and interface specification, with the scan test program and the
