@@ -151,7 +151,8 @@ coverage, since a whole run would not have ended within this session.
 Hold passed in every mode at every corner (+0.100 ns at worst), and so did ``clocks`` (port
 register skew, clock slew 97.5 ps typical), ``sdc``, ``constrained``, ``exceptions`` and
 ``crossings`` with the grade's 7.692 ns bounds, ``equiv``, ``rtl``, ``structure``,
-``routing``, ``grid``, ``placement``, ``goals``, ``coverage``, ``gatesim`` and ``mutants``.
+``routing``, ``grid``, ``placement``, ``goals``, ``coverage``, ``gatesim``, ``mutants`` and
+``lvs`` (27 of 27 items, SRAMs and the kit's pad cells as black boxes).
 On the bench's workload at 130 MHz the chip takes 76.93 mW (45.06 mW of it in the clock
 network), against 70.17 mW for release 1.1 at 120 MHz, and the static drop is 0.819% on VDD
 and 0.68% on VSS against the 1.6% limit at the workload's own power. ``record`` could not run,

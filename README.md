@@ -113,6 +113,7 @@ It is not signed off; the misses are in `signoff/pending`.
 | static IR drop | 1.6% at the workload's power | 0.819% VDD, 0.68% VSS at 76.93 mW (130 MHz workload) | sign-off `ir`, `power` |
 | spare groups, scan chains | 300 um, lengths within one | 223.3 um; 2,323, 2,322, 2,322 and 2,322 flops | own scripts |
 | scan shift, reset, MBIST on the final netlist | pass | pass; MBIST done after 20,502 cycles | `make scan-sim reset-sim mbist-sim` |
+| LVS | clean | pass | sign-off `lvs` |
 | build time, synthesis to GDS | 6 h with sign-off | 3 h 28 min at 8 threads, sign-off not included | run 24 |
 
 ## What is closed and what is open
@@ -134,7 +135,8 @@ notes.
 
 Closed for the 130 MHz grade (release 2.0, not released): the grade's level with the core
 period in one variable per level, its design file, flow settings, variants and sign-off
-configuration with the locked limits, its quick checks in CI; release 1.1's build and
+configuration with the locked limits, its quick checks in CI (`.ci/run` in a clean clone
+with an empty HOME passed on `66b346f` in 17 min 40 s); release 1.1's build and
 sign-off at the grade's commits (run 23); the masks of release 1.0 and 1.1 compared layer by
 layer (run 21) and the kit's extra DRC rules on release 1.1's GDS (run 22); the grade's first
 build from synthesis to the final GDS (run 24), in which four of the five groups that set
