@@ -152,7 +152,9 @@ Hold passed in every mode at every corner (+0.100 ns at worst), and so did ``clo
 register skew, clock slew 97.5 ps typical), ``sdc``, ``constrained``, ``exceptions`` and
 ``crossings`` with the grade's 7.692 ns bounds, ``equiv``, ``rtl``, ``structure``,
 ``routing``, ``grid``, ``placement``, ``goals``, ``coverage``, ``gatesim``, ``mutants`` and
-``lvs`` (27 of 27 items, SRAMs and the kit's pad cells as black boxes).
+``lvs`` (27 of 27 items, SRAMs and the kit's pad cells as black boxes) and ``drc`` with the
+kit's main rules and density (3 of 3 items, 50 min; the 645 Pad.fR markers inside the kit's
+pad cells are not counted, as in release 1.1).
 On the bench's workload at 130 MHz the chip takes 76.93 mW (45.06 mW of it in the clock
 network), against 70.17 mW for release 1.1 at 120 MHz, and the static drop is 0.819% on VDD
 and 0.68% on VSS against the 1.6% limit at the workload's own power. ``record`` could not run,
@@ -201,5 +203,6 @@ without their wires (the ``load_new_nets`` fault above), so every padded branch 
 than planned: the latest register moved from 3.321 ns to 3.522 ns. With the loads now set, the
 balance sees its own buffers' wires.
 
-Not done in this run: the strict antenna check and the kit's extra DRC rules on this GDS,
+Not done in this run: a single whole sign-off run, the strict antenna check and the kit's
+extra DRC rules on this GDS,
 the archive, ``--release``, and the hand-off views. This is not release 2.0.

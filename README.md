@@ -113,7 +113,7 @@ It is not signed off; the misses are in `signoff/pending`.
 | static IR drop | 1.6% at the workload's power | 0.819% VDD, 0.68% VSS at 76.93 mW (130 MHz workload) | sign-off `ir`, `power` |
 | spare groups, scan chains | 300 um, lengths within one | 223.3 um; 2,323, 2,322, 2,322 and 2,322 flops | own scripts |
 | scan shift, reset, MBIST on the final netlist | pass | pass; MBIST done after 20,502 cycles | `make scan-sim reset-sim mbist-sim` |
-| LVS | clean | pass | sign-off `lvs` |
+| DRC, LVS | clean | pass (main rules and density; extra rules not run) | sign-off `drc`, `lvs` |
 | build time, synthesis to GDS | 6 h with sign-off | 3 h 28 min at 8 threads, sign-off not included | run 24 |
 
 ## What is closed and what is open
