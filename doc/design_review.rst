@@ -445,7 +445,8 @@ of the grade's work was done.
        writes every violation that remains and hands on its best round's database
        (``flow/eco_rounds.sh``).
      - the ECO's report in run 24 (best of three rounds handed on, its 14 setup endpoints
-       listed and judged by sign-off); the grade's release run
+       listed and judged by sign-off) and run 25 (stopped at its first clean round); the
+       grade's release run
    * - R21
      - Release 1.1 from its archive took 1 h 35 min (run 20) and release 1.0's full flow
        4 h 49 min (run 16), so one command that rebuilds both parts would take about 6 h 24
@@ -462,5 +463,5 @@ of the grade's work was done.
      - The grade balances the tree to 0.25 ns before the SRAM read clocks are set ahead of
        their registers, and the skew is measured on every clock tree run.
      - ``scripts/clock_report.tcl`` after the tree (run 24: 0.421 ns on placement
-       estimates) and on the grade's final database (run 24: 0.679 ns, open, see
-       ``signoff/pending``)
+       estimates) and on the grade's final database (run 24: 0.679 ns, run 25: 0.802 ns,
+       open, see ``signoff/pending``)

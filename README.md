@@ -143,12 +143,15 @@ build from synthesis to the final GDS (run 24), in which four of the five groups
 the grade now pass with 0.35 to 0.87 ns to spare, hold passes everywhere, and the bench,
 equivalence, crossings, constraints, power and static drop at 130 MHz pass in sign-off.
 
-Open for the 130 MHz grade, each listed in `signoff/pending` with its figure from run 24:
-setup -0.013 ns at capture bank 2's read registers; four pins over their slew limit (2.71 ns
-against 2.51 ns at worst); one net over the antenna ratio (291 against 200); the clock tree
-at 3.522 ns of insertion and 0.679 ns of skew against 3.5 and 0.6 ns. Each has a fix in the
-flow since run 24 (a 0.1 ns SRAM read clock lead, buffers that the ECO keeps on slack, wire
-loads on the ECO's new nets), not yet tried in a build. Not yet done: the grade's release run
+Run 24 missed setup by 0.013 ns at capture bank 2's read registers and left four pins over
+their slew limit. With the fixes that followed (a 0.1 ns SRAM read clock lead, buffers that
+the ECO keeps on slack, wire loads on the ECO's new nets), its ECO stage run again on the same
+route (run 25, `runs/25-grade-eco-trial.rst`) ended clean after two rounds: in sign-off's
+timing groups setup +0.069 ns, hold +0.094 ns, no slew miss, and all five groups that set the
+grade pass. Open for the grade, listed in `signoff/pending`: one net over the antenna ratio
+(358 against 200 in run 25), and the clock tree at 3.555 ns of insertion and 0.802 ns of
+skew against 3.5 and 0.6 ns (run 25; 3.522 and 0.679 ns in run 24), since the balance pads
+every leaf up to the latest one and routing makes that one later still. Not yet done: the grade's release run
 with `--release` and its record, its strict antenna check and extra DRC rules, its archive,
 its hand-off views and pin timing tables, and a clean one-command build timed against six
 hours (run 24 took 3 h 28 min to the GDS, stage by stage).
