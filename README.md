@@ -136,7 +136,7 @@ notes.
 Closed for the 130 MHz grade (release 2.0, not released): the grade's level with the core
 period in one variable per level, its design file, flow settings, variants and sign-off
 configuration with the locked limits, its quick checks in CI (`.ci/run` in a clean clone
-with an empty HOME passed on `66b346f` in 17 min 40 s); release 1.1's build and
+with an empty HOME passed on `66b346f` in 17 min 40 s and on `e425e53` in 14 min 32 s); release 1.1's build and
 sign-off at the grade's commits (run 23); the masks of release 1.0 and 1.1 compared layer by
 layer (run 21) and the kit's extra DRC rules on release 1.1's GDS (run 22); the grade's first
 build from synthesis to the final GDS (run 24), in which four of the five groups that set
