@@ -73,8 +73,14 @@ proc ::clock_span { net } {
   return [list $early $late]
 }
 
-# Buffer in front of the given loads of a net, at their centroid. It is
-# taken out again when it pushes any register below past the latest arrival.
+# Buffer in front of the given loads of a net. It is taken out again when it
+# pushes any register below past the latest arrival.
+# A buffer in front of every load sits beside the net's driver, so that it
+# adds a cell delay and no wire. At the centroid of the loads it had doubled
+# the wire: in run 24 a branch to the north-west corner ran 300 um north to
+# such a buffer, back south to a slew buffer and north again to its leaf
+# buffer, and its registers became the latest of the tree.
+# A buffer in front of some early registers sits at their centroid.
 proc ::clock_pad_loads { net loads master latest } {
   global clock_pad_count
   set sum_x 0
@@ -88,23 +94,58 @@ proc ::clock_pad_loads { net loads master latest } {
   }
   set x [ord::dbu_to_microns [expr { $sum_x / [llength $loads] }]]
   set y [ord::dbu_to_microns [expr { $sum_y / [llength $loads] }]]
+  set driver [$net getFirstDriverInst]
+  if { [llength $loads] == [llength [::clock_loads $net]] && $driver != "NULL" } {
+    lassign [$driver getLocation] x y
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+  }
   set name clock_pad_$clock_pad_count
   insert_buffer -buffer_cell $master -net [get_nets -of_objects [lindex $pins 0]] \
     -load_pins $pins -location [list $x $y] -buffer_name $name -net_name ${name}_net
   set padded [[lindex $loads 0] getNet]
-  lassign [::clock_span $padded] early late
+  if { [info exists ::env(CLOCK_SLEW_ROUTED)] && $::env(CLOCK_SLEW_ROUTED) } {
+    ::clock_pad_parasitics [list $net $padded]
+  }
+
+  # The whole net is judged, since a buffer for some of its loads also
+  # changes the wire and the delay of the others.
+  lassign [::clock_span $net] early late
   if { $late > $latest } {
     set buffer [$padded getFirstDriverInst]
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $net
+    if { [info exists ::env(CLOCK_SLEW_ROUTED)] && $::env(CLOCK_SLEW_ROUTED) } {
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $padded
+      ::clock_pad_parasitics [list $net]
+    } else {
+      # remove_buffers strips every buffer of the chip when its argument
+      # matches nothing, so the name is checked first.
+      set buffer_name [$buffer getName]
+      if { $buffer_name == "" || [llength [get_cells -quiet $buffer_name]] != 1 } {
+        utl::error FLW 972 "Clock pad buffer $buffer_name not found"
+      }
+      remove_buffers $buffer_name
     }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $padded
     return "NULL"
   }
   incr clock_pad_count
   return $padded
+}
+
+# Wire loads of changed nets on the routed chip
+# The extraction stays on the driver's net after a change, so both nets get
+# wire loads from their pins. On placement, insert_buffer and remove_buffers
+# estimate their nets themselves.
+proc ::clock_pad_parasitics { nets } {
+  set names {}
+  foreach net $nets {
+    lappend names [$net getName]
+  }
+  ::load_new_nets $names
 }
 
 # A net whose whole subtree is early gets buffers in front of all its loads,

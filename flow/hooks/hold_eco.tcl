@@ -385,12 +385,13 @@ global_route -end_incremental
 
 # Detailed routing, then antenna repair, at most three times
 # Each repair routes the chip again (16 minutes on run 12), so the repair
-# stops once a pass makes no progress or only the nets that failed before
-# this round are left: the route stage of run 13 left one net that five
-# repairs there could not mend.
+# stops once a pass makes no progress. It also runs on nets that failed
+# before the round: stopping at the count from before left net _25440_ over
+# the ratio through every round of runs 24 and 25, since its diode beside
+# the pin was legalized 70 um away and no repair followed.
 detailed_route -output_drc $reports/eco_route_${round}_drc.rpt -verbose 1
 set antennas [check_antennas]
-for { set pass 1 } { $pass <= 3 && $antennas > $antennas_before } { incr pass } {
+for { set pass 1 } { $pass <= 3 && $antennas > 0 } { incr pass } {
   utl::report "ECO round $round: antenna repair $pass"
   global_route -start_incremental
   set standing {}
