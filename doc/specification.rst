@@ -507,7 +507,10 @@ tree below each branch end, with clusters of at most eight sinks within 60 um, b
 Liberty's fanout limit of 8 also binds the clock nets. Clock gates whose registers spread
 wider than 250 um are cloned per region before the tree is built. After the tree, slow clock
 edges are split, and early leaves are padded with buffers until every register arrives
-within 0.4 ns of the latest one.
+within 0.4 ns of the latest one. A buffer in front of every load of a net is placed beside
+the net's driver, so that it adds a cell delay and no wire, and a buffer in front of a few
+early registers at their centroid. A buffer stays only if no register on the net it hangs
+from then arrives after the latest one.
 
 The sample and SPI trees hang behind their test muxes. The sample mux takes ``clk_core`` from
 the core tree like any other sink. The SPI mux takes it from the tap through three buffers of
