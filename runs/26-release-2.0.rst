@@ -1,0 +1,87 @@
+Run 26: the grade's release run
+===============================
+
+Run 26 built the 130 MHz grade from a clean clone of ``59b542b``, with the locked limits
+beside it, and signed it off with one command:
+
+.. code-block:: text
+
+   make signoff LEVEL=linden_rbb_130 SIGNOFF_FLAGS="--release --record"
+
+The flow ran at its pinned 8 threads on an Intel Xeon Processor at 2.00 GHz with 15 cores.
+Run 27 (release 1.1 at the same commit), a CI run and, after the GDS, the strict antenna
+check and the extra DRC rules ran beside it on the same machine. It started at 11:05.
+
+What changed since run 25
+-------------------------
+
+The tree of runs 24 and 25 failed the specification's insertion and skew limits (3.522 ns and
+0.679 ns, then 3.555 ns and 0.802 ns). We traced the clock paths of the latest registers on
+run 24's databases, pin by pin, on placement estimates after the tree and on the extraction
+after routing and after the ECO.
+
+The latest registers after the tree were those at the north-west edge of the core (the frame
+collars, the host's ``consumed`` synchronizer, ``datapath_run``), at 3.323 ns. Their branch ran
+from ``clkbuf_5_6_0`` at y = 1,727 um north to a padding buffer at y = 2,022 um, back south to
+a slew buffer at y = 1,746 um and north again to the leaf buffer at y = 2,034 um, three legs of
+about 290 um at 0.2 to 0.3 ns each. The balance had placed the padding buffer at the centroid
+of its net's loads, so the buffer drew a new wire as long as the old one, and the slew repair
+then split it. Routing made most registers 0.3 to 0.4 ns earlier than their placement
+estimate but these only 0.05 to 0.08 ns, so they stayed the latest (3.274 ns on run 24's
+route, against 2.504 ns for the earliest pin). In the ECO, two padding buffers of the same
+kind went in front of the north-east branch and of ``clkbuf_4_3_0``, each 0.23 to 0.27 ns
+instead of the 0.1 ns step, which made the register file's ``g_setting`` registers the latest
+at 3.555 ns in run 25.
+
+The balance now puts a buffer that takes every load of a net beside the net's driver, so it
+adds a cell delay and no wire, and judges every buffer on the whole net it hangs from, since a
+buffer for some loads changes the wire of the others. A rejected buffer is taken out with
+``remove_buffers``, which estimates its net again, where the old code reconnected the pins in
+the database and left the estimate stale. On run 24's placement the tree then came out at:
+
+.. code-block:: text
+
+   Clock balance: arrivals 2.405 to 3.363 ns, padding below 3.113 ns
+   Clock balance: 259 buffers, arrivals 2.786 to 3.363 ns        (run 24: 260, 2.998 to 3.522 ns)
+
+and ``scripts/clock_report.tcl`` read 2.801 to 3.228 ns (skew 0.427 ns) at the slow corner
+on placement estimates, against 3.323 ns of insertion before.
+
+The ECO's antenna repair ran only while a round left more nets over the ratio than it found,
+so net ``_25440_`` stayed over it through every round of runs 24 and 25. It now runs while any
+net is over, up to three passes, and stops when a pass gains nothing.
+
+Flow
+----
+
+==========================  ==========  ==============================================
+stage                       wall time   result
+==========================  ==========  ==============================================
+synthesis, floorplan        2 min
+placement                   13 min
+clock tree                  10.5 min    259 padding buffers, arrivals 2.786 to 3.363 ns
+                                        (estimates), worst setup -0.19 ns
+global routing and repair   28 min      no overflow; worst setup -0.61 ns, hold -0.45 ns
+                                        on its own estimates
+detailed routing            1 h 41 min  0 violations, 1 antenna net left
+final report                7 min
+==========================  ==========  ==============================================
+
+The ECO's first round read the extraction and found the tree much tighter than in run 24:
+
+.. code-block:: text
+
+   ECO round 1 start: worst hold -0.386 ns, worst setup -1.328 ns
+   Clock balance: arrivals 2.430 to 3.159 ns, padding below 2.859 ns
+   Clock balance: 28 buffers, arrivals 2.628 to 3.159 ns
+   SRAM clocks: 4 moves up the tree and buffers
+   ECO round 1 edited: worst hold 0.074 ns, worst setup 0.110 ns
+
+The first round's extraction read -0.020 ns of setup at four read registers of capture bank
+3 (``read_data_b[12]`` to ``[15]``) and -0.069 ns of hold, with one pin over a slew or
+capacitance limit, and no net over the antenna ratio. Bank 3's read clock stood 0.122 ns ahead
+of its registers when the round set it, near the bottom of its 0.1 to 0.25 ns window, and the
+later rounds do not move the SRAM clocks.
+
+This record was written while the ECO's second round ran. Its sign-off, the own checks and
+the checks after the GDS follow below once they end.

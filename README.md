@@ -59,8 +59,12 @@ registers, a tighter balance), in removing chains of rebuffer cells after setup 
 in its ECO (setup buffers after one-drive cells, up to three rounds, the best round handed
 on). `doc/specification.rst` (Speed grade) and the integration notes (The 130 MHz grade)
 describe it, and the design review has its findings R17 to R22. Run 24
-(`runs/24-grade-first.rst`) is its first build from synthesis to the final GDS; where it
-stands is under What is closed and what is open.
+(`runs/24-grade-first.rst`) is its first build from synthesis to the final GDS. Run 26
+(`runs/26-release-2.0.rst`) is its release run, `make signoff LEVEL=linden_rbb_130
+SIGNOFF_FLAGS="--release --record"` in a clean clone of `59b542b`; where it stands is under
+What is closed and what is open. At the same commit release 1.1's `make signoff
+SIGNOFF_FLAGS="--release"` gave SIGNOFF PASS (31 passed) with every own check (run 27,
+`runs/27-release-1.1-at-59b542b.rst`, 1 h 20 min).
 
 **Release 1.0** is commit `3284e08`. Its release run was run 16, a clean rebuild of
 `3ce4216` (`runs/16-release.rst`). Run 16's database was no longer at hand for release 1.1,
@@ -136,25 +140,28 @@ notes.
 Closed for the 130 MHz grade (release 2.0, not released): the grade's level with the core
 period in one variable per level, its design file, flow settings, variants and sign-off
 configuration with the locked limits, its quick checks in CI (`.ci/run` in a clean clone
-with an empty HOME passed on `66b346f` in 17 min 40 s and on `e425e53` in 14 min 32 s); release 1.1's build and
-sign-off at the grade's commits (run 23); the masks of release 1.0 and 1.1 compared layer by
+with an empty HOME passed on `66b346f` in 17 min 40 s, on `e425e53` in 14 min 32 s and on
+`90851c9` in 15 min 40 s); release 1.1's build and sign-off at the grade's commits (run 23,
+and run 27 at `59b542b`, the grade's release commit, with `--release`); the masks of release 1.0 and 1.1 compared layer by
 layer (run 21) and the kit's extra DRC rules on release 1.1's GDS (run 22); the grade's first
 build from synthesis to the final GDS (run 24), in which four of the five groups that set
 the grade now pass with 0.35 to 0.87 ns to spare, hold passes everywhere, and the bench,
 equivalence, crossings, constraints, power and static drop at 130 MHz pass in sign-off.
 
 Run 24 missed setup by 0.013 ns at capture bank 2's read registers and left four pins over
-their slew limit. With the fixes that followed (a 0.1 ns SRAM read clock lead, buffers that
-the ECO keeps on slack, wire loads on the ECO's new nets), its ECO stage run again on the same
-route (run 25, `runs/25-grade-eco-trial.rst`) ended clean after two rounds: in sign-off's
-timing groups setup +0.069 ns, hold +0.094 ns, no slew miss, and all five groups that set the
-grade pass. Open for the grade, listed in `signoff/pending`: one net over the antenna ratio
-(358 against 200 in run 25), and the clock tree at 3.555 ns of insertion and 0.802 ns of
-skew against 3.5 and 0.6 ns (run 25; 3.522 and 0.679 ns in run 24), since the balance pads
-every leaf up to the latest one and routing makes that one later still. Not yet done: the grade's release run
-with `--release` and its record, its strict antenna check and extra DRC rules, its archive,
-its hand-off views and pin timing tables, and a clean one-command build timed against six
-hours (run 24 took 3 h 28 min to the GDS, stage by stage).
+their slew limit; run 25 ran its ECO again with fixes and ended clean, but two misses
+remained: one net over the antenna ratio, and the clock tree at 3.555 ns of insertion and
+0.802 ns of skew against 3.5 and 0.6 ns. The tree's latest registers were those behind
+padding buffers that the balance had placed at their loads' centroid, so each drew a new wire
+as long as the old one. The balance now puts such a buffer beside the net's driver, and the
+ECO's antenna repair runs while any net is over the ratio (`runs/26-release-2.0.rst`).
+
+Run 26, the grade's release run at `59b542b`, is under way. Its extracted tree before the
+ECO spread from 2.430 to 3.159 ns (run 24: 2.504 to 3.274 ns), the antenna net was mended in
+the ECO's first round, and that round ended at -0.020 ns of setup at capture bank 3's read
+registers and -0.069 ns of hold. Its sign-off, strict antenna check, extra DRC rules,
+archive, views and pin timing tables are not in yet, so release 2.0 is not released, and
+`signoff/pending`, emptied for that run, will list what it misses.
 
 Open items and known weaknesses:
 - five mutants survive while both bars pass, none of them in the new logic. Each was worked
