@@ -83,5 +83,7 @@ capacitance limit, and no net over the antenna ratio. Bank 3's read clock stood 
 of its registers when the round set it, near the bottom of its 0.1 to 0.25 ns window, and the
 later rounds do not move the SRAM clocks.
 
-This record was written while the ECO's second round ran. Its sign-off, the own checks and
+The second round mended hold and gained 2 ps of setup (extracted: hold +0.099 ns, setup
+-0.018 ns), after one more antenna repair pass for a net that its own changes had put over
+the ratio. This record was written while the third and last round ran. Its sign-off, the own checks and
 the checks after the GDS follow below once they end.
