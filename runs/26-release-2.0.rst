@@ -85,5 +85,34 @@ later rounds do not move the SRAM clocks.
 
 The second round mended hold and gained 2 ps of setup (extracted: hold +0.099 ns, setup
 -0.018 ns), after one more antenna repair pass for a net that its own changes had put over
-the ratio. This record was written while the third and last round ran. Its sign-off, the own checks and
+the ratio. The third round gained nothing (setup -0.019 ns), so the stage ended with round 2:
+
+.. code-block:: text
+
+   ECO ends with round 2: margin -0.0177 ns, 0 electrical misses
+
+``eco_left_setup.rpt`` lists the four read registers of capture bank 3 (-0.018, -0.017,
+-0.009 and -0.003 ns), and the hold and electrical lists are empty. The ECO took 2 h 27 min,
+with two antenna repair passes. The GDS followed at 16:21, 5 h 16 min after the start.
+
+Clock tree
+----------
+
+``scripts/clock_report.tcl`` on the final database, extracted at maximum RC, passes:
+
+==========  ==========  ==========  ==========  ==================
+corner      earliest    latest      skew        run 24 / run 25
+==========  ==========  ==========  ==========  ==================
+slow        2.620 ns    3.173 ns    0.553 ns    3.522 / 3.555 ns,
+                                                0.679 / 0.802 ns
+fast        1.129 ns    1.436 ns    0.307 ns    1.592 / 1.615 ns
+==========  ==========  ==========  ==========  ==================
+
+The skew counts the SRAM clock pins, which are set ahead of their read registers on
+purpose. Without them the ECO's balance left the registers 2.628 to 3.159 ns apart, 0.531 ns,
+which is not tighter than release 1.1's 0.533 ns in any useful sense, so the plan's condition
+for spending latency on purpose (R22) is met only at the limit, and bank 3's read clock could
+not be given more lead within the 0.6 ns bar.
+
+This record was written while sign-off ran. Its sign-off, the own checks and
 the checks after the GDS follow below once they end.
