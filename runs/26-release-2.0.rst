@@ -110,9 +110,10 @@ fast        1.129 ns    1.436 ns    0.307 ns    1.592 / 1.615 ns
 
 The skew counts the SRAM clock pins, which are set ahead of their read registers on
 purpose. Without them the ECO's balance left the registers 2.628 to 3.159 ns apart, 0.531 ns,
-which is not tighter than release 1.1's 0.533 ns in any useful sense, so the plan's condition
-for spending latency on purpose (R22) is met only at the limit, and bank 3's read clock could
-not be given more lead within the 0.6 ns bar.
+about release 1.1's 0.533 ns and not tighter, so the plan's condition for spending latency on
+purpose (R22) is not met. Which pin is the earliest was not read out. If it is an SRAM read
+clock, 0.047 ns are left under the 0.6 ns bar, more than the 0.018 ns that bank 3's read
+registers miss by.
 
 This record was written while sign-off ran. Its sign-off, the own checks and
 the checks after the GDS follow below once they end.
