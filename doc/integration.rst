@@ -373,3 +373,28 @@ MBIST, 20,502 cycles                171 us              158 us
 
 Software that assumed 120 MHz on a 130 MHz board would calibrate 100 ns of tracking latency
 out of its ranging where the grade gives at most 92.3 ns, about 2.3 m of range.
+
+**Timing at the pins.** The budgets at the pins are those of the 120 MHz part. The slack
+below is the worst over the three corners in run 26's sign-off of the grade
+(``scripts/pin_timing.py``). That run is not signed off: four internal read registers of a
+capture SRAM miss setup by 0.018 ns, and no pin is involved. ``spi_cs_n`` has 1.16 ns less
+than in the 120 MHz part (+4.443 ns), 0.641 ns of it because its bound is 20 ns plus one core
+period.
+
+==================================  =================  =================  =================
+pins                                ``func`` setup     ``func`` hold      ``mbist`` setup
+==================================  =================  =================  =================
+``smp_i``, ``smp_q``                +32.872            +0.220             +31.263
+``spi_mosi``                        +27.095            +0.189             +27.095
+``spi_cs_n``                        +3.283             +0.909             +3.283
+``spi_miso``                        +7.030             +0.909             +7.030
+``irq``, ``frame_pulse``            +23.392            +2.465             +25.685
+``scan_in[3:0]``                    +17.565            +2.440             +17.565
+``rst_n``                           +4.483             none               +4.580
+``scan_out``, ``mbist_done``,       +50.804            none               +50.804
+``mbist_fail``
+==================================  =================  =================  =================
+
+In ``mbist`` the hold slack equals ``func``'s where a pin is timed, and the sample bus and
+event outputs carry none. In ``shift``, ``scan_in`` has +10.168 ns of setup and +2.440 ns of
+hold, and the strobed outputs +20.114 ns and +2.886 ns.

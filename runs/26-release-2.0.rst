@@ -115,5 +115,36 @@ purpose (R22) is not met. Which pin is the earliest was not read out. If it is a
 clock, 0.047 ns are left under the 0.6 ns bar, more than the 0.018 ns that bank 3's read
 registers miss by.
 
-This record was written while sign-off ran. Its sign-off, the own checks and
+Sign-off
+--------
+
+The command's sign-off stopped at once:
+
+.. code-block:: text
+
+   signoff run signoff/linden_rbb_130.toml --release --record || status=1; \
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+A release run compares its figures with the record, so the record must come from an earlier
+run of its own, and ``--release --record`` together is refused. The one command therefore
+built the grade and ran the own checks, but signed nothing off. We started ``signoff run
+signoff/linden_rbb_130.toml`` by hand on the same database at 16:32, without either flag.
+
+Own checks
+----------
+
+The command's own checks ran on the final database, all passing:
+
+==================================  ==================================================
+check                               result
+==================================  ==================================================
+floorplan and utilization           pass: 51.7% planned, 56.4% placed (band 49 to 60%)
+chains                              2,323, 2,322, 2,322 and 2,322 flops
+clock tree (``clock_report.tcl``)   pass: 3.173 ns and 0.553 ns slow, 1.436 ns and
+                                    0.307 ns fast
+spare distance                      223.3 um
+scan shift, reset, MBIST            pass; MBIST done after 20,502 cycles
+==================================  ==================================================
+
+This record was written while that sign-off ran. Its sign-off, the own checks and
 the checks after the GDS follow below once they end.
