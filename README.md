@@ -156,12 +156,21 @@ padding buffers that the balance had placed at their loads' centroid, so each dr
 as long as the old one. The balance now puts such a buffer beside the net's driver, and the
 ECO's antenna repair runs while any net is over the ratio (`runs/26-release-2.0.rst`).
 
-Run 26, the grade's release run at `59b542b`, is under way. Its extracted tree before the
-ECO spread from 2.430 to 3.159 ns (run 24: 2.504 to 3.274 ns), the antenna net was mended in
-the ECO's first round, and that round ended at -0.020 ns of setup at capture bank 3's read
-registers and -0.069 ns of hold. Its sign-off, strict antenna check, extra DRC rules,
-archive, views and pin timing tables are not in yet, so release 2.0 is not released, and
-`signoff/pending`, emptied for that run, will list what it misses.
+Run 26, the grade's release run at `59b542b`, built the grade from a clean clone with one
+command in 5 h 16 min to the GDS (synthesis to detailed routing 2 h 41 min, the ECO 2 h 27
+min, at 8 threads). Its sign-off did not start, since the command refuses `--release` and
+`--record` together (a record must come from a run of its own), so the command signed nothing
+off. Its own checks passed on the final database: floorplan, chains (2,323, 2,322, 2,322 and
+2,322 flops), the clock tree at 3.173 ns of insertion and 0.553 ns of skew (slow, extracted;
+1.436 and 0.307 ns fast), spares within 223.3 um, and the scan shift, reset and MBIST
+simulations. `signoff run signoff/linden_rbb_130.toml`, started by hand on the same database,
+misses setup by 0.018 ns in `func` and `mbist` at four read registers of capture bank 3,
+whose read clock the ECO set only 0.122 ns ahead of them; the antenna net of runs 24 and 25
+is mended. Open for the grade, listed in `signoff/pending`: that setup miss, and the record,
+which is written only from a run that signs off. Not yet done: a release run that signs off
+with `--release` after a run with `--record`, the strict antenna check and the extra DRC
+rules on the grade's GDS, its archive (`make archive LEVEL=linden_rbb_130`) and its hand-off
+views. The grade's pin timing tables from run 26 are in the integration notes.
 
 Open items and known weaknesses:
 - five mutants survive while both bars pass, none of them in the new logic. Each was worked
