@@ -146,5 +146,8 @@ spare distance                      223.3 um
 scan shift, reset, MBIST            pass; MBIST done after 20,502 cycles
 ==================================  ==================================================
 
+The picture of the final layout, ``grade_final.png``, was drawn by ``scripts/layout_image.py``
+from this run's final DEF.
+
 This record was written while that sign-off ran. Its sign-off, the own checks and
 the checks after the GDS follow below once they end.

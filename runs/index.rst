@@ -41,6 +41,7 @@ run  stage reached             commit      WNS        TNS       hold     overflo
 23   1.1 again, signed         7d8de95     +0.383     0.00      +0.098   0         0      2.03 (64%)  ``23-release-1.1-again.rst``
 24   grade, first build        see record  -0.013     -0.088    +0.100   0         n/a    n/a         ``24-grade-first.rst``
 25   grade ECO trial on 24     d492a3b     +0.069     0.00      +0.094   0         n/a    n/a         ``25-grade-eco-trial.rst``
+26   grade release run         59b542b     -0.018     -0.047    see rec  0         n/a    n/a         ``26-release-2.0.rst``
 27   1.1 at grade's commit     59b542b     +0.383     0.00      +0.098   0         0      2.03 (64%)  ``27-release-1.1-at-59b542b.rst``
 ===  ========================  ==========  =========  ========  =======  ========  =====  ==========  ===============================
 
@@ -81,6 +82,7 @@ built release 1.1 again with ``make signoff SIGNOFF_FLAGS="--release"`` in a cle
 (``23-release-1.1-again.rst``). Run 24 is the 130 MHz grade's first build from synthesis
 to the final GDS, stage by stage, with the ECO changes that its record names; its slack is
 sign-off's at 7.692 ns, and its DRC and LVS are in the record (``24-grade-first.rst``). Run 25 ran the grade's ECO stage again on
-run 24's route with the fixes that followed it (``25-grade-eco-trial.rst``). Run 27 built
+run 24's route with the fixes that followed it (``25-grade-eco-trial.rst``). Run 26 is the grade's release run
+from a clean clone of ``59b542b``; its sign-off ran by hand (``26-release-2.0.rst``). Run 27 built
 release 1.1 again from its archive with ``--release`` at ``59b542b``, the commit of the grade's
 release run, and it signed off (``27-release-1.1-at-59b542b.rst``).
