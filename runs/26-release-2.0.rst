@@ -146,8 +146,34 @@ spare distance                      223.3 um
 scan shift, reset, MBIST            pass; MBIST done after 20,502 cycles
 ==================================  ==================================================
 
+The sign-off by hand ended at 17:23 with exit status 1 after 51 min:
+
+.. code-block:: text
+
+   FAIL  slack        55 of 57 items passed, 218 s
+           fail setup/func/slow_1p08V_125C: -0.017719 ns (at least 0), u_core.u_capture.u_bank3.u_macro/B_DOUT[14]
+             to u_core.u_capture.u_bank3.read_data_b[14]$_DFF_P_/D; 4 of 20098 endpoints miss, by 0.04686 ns in all
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for linden_rbb_130: run once with --record, and commit it
+   SIGNOFF FAIL linden_rbb_130 (not signed off): 28 passed; failed: slack, record; not applicable: frozen, rebuilt, levels, faults
+
+Every other group passed: lock, design, size, bench, placement, structure, antenna, grid,
+parasitics, electrical, corners, crossings, coverage, macros, equiv, exceptions, constrained,
+clocks, sdc, gatesim, mutants, power, routing, ir, rtl, lvs, drc (main rules and density) and
+goals. Hold is +0.099 ns at worst (fast corner). Power on the bench's workload at 130 MHz is
+76.09 mW (44.27 mW of it in the clock network), and static drop 0.82% on VDD and 0.68% on
+VSS. The worst path is the SRAM's own: bank 3's ``B_CLK`` arrives at 2.987 ns with the late
+derate, its read register's clock at 2.630 ns with the early one, and the clock to ``B_DOUT``
+takes 6.933 ns, with 0.160 ns of common path given back. The ECO's extraction read the same
+-0.018 ns, so the estimate and the extraction agree on this path.
+
 The picture of the final layout, ``grade_final.png``, was drawn by ``scripts/layout_image.py``
 from this run's final DEF.
 
-This record was written while that sign-off ran. Its sign-off, the own checks and
-the checks after the GDS follow below once they end.
+Not run
+-------
+
+- A release: the one command's sign-off was refused, and the run by hand fails slack and
+  record. No record of the grade was written.
+- The strict antenna check and the kit's extra DRC rules on this GDS, the archive and the
+  hand-off views. They wait for a database that signs off.

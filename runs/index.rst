@@ -41,7 +41,7 @@ run  stage reached             commit      WNS        TNS       hold     overflo
 23   1.1 again, signed         7d8de95     +0.383     0.00      +0.098   0         0      2.03 (64%)  ``23-release-1.1-again.rst``
 24   grade, first build        see record  -0.013     -0.088    +0.100   0         n/a    n/a         ``24-grade-first.rst``
 25   grade ECO trial on 24     d492a3b     +0.069     0.00      +0.094   0         n/a    n/a         ``25-grade-eco-trial.rst``
-26   grade release run         59b542b     -0.018     -0.047    see rec  0         n/a    n/a         ``26-release-2.0.rst``
+26   grade release run         59b542b     -0.018     -0.047    +0.099   0         0      n/a         ``26-release-2.0.rst``
 27   1.1 at grade's commit     59b542b     +0.383     0.00      +0.098   0         0      2.03 (64%)  ``27-release-1.1-at-59b542b.rst``
 ===  ========================  ==========  =========  ========  =======  ========  =====  ==========  ===============================
 

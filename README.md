@@ -163,10 +163,12 @@ min, at 8 threads). Its sign-off did not start, since the command refuses `--rel
 off. Its own checks passed on the final database: floorplan, chains (2,323, 2,322, 2,322 and
 2,322 flops), the clock tree at 3.173 ns of insertion and 0.553 ns of skew (slow, extracted;
 1.436 and 0.307 ns fast), spares within 223.3 um, and the scan shift, reset and MBIST
-simulations. `signoff run signoff/linden_rbb_130.toml`, started by hand on the same database,
-misses setup by 0.018 ns in `func` and `mbist` at four read registers of capture bank 3,
-whose read clock the ECO set only 0.122 ns ahead of them; the antenna net of runs 24 and 25
-is mended. Open for the grade, listed in `signoff/pending`: that setup miss, and the record,
+simulations. `signoff run signoff/linden_rbb_130.toml`, run by hand on the same database, gave SIGNOFF
+FAIL: 28 groups passed (hold +0.099 ns, antenna, electrical, clocks, crossings, equivalence,
+power 76.09 mW and static drop 0.82% and 0.68% at 130 MHz, DRC and LVS among them), `slack`
+misses setup by 0.018 ns in `func` and `mbist` at four read registers of capture bank 3, whose
+read clock the ECO set only 0.122 ns ahead of them, and `record` has no row for the grade.
+The antenna net of runs 24 and 25 is mended. Open for the grade, listed in `signoff/pending`: that setup miss, and the record,
 which is written only from a run that signs off. Not yet done: a release run that signs off
 with `--release` after a run with `--record`, the strict antenna check and the extra DRC
 rules on the grade's GDS, its archive (`make archive LEVEL=linden_rbb_130`) and its hand-off
