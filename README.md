@@ -172,7 +172,9 @@ The antenna net of runs 24 and 25 is mended. Open for the grade, listed in `sign
 which is written only from a run that signs off. Not yet done: a release run that signs off
 with `--release` after a run with `--record`, the strict antenna check and the extra DRC
 rules on the grade's GDS, its archive (`make archive LEVEL=linden_rbb_130`) and its hand-off
-views. The grade's pin timing tables from run 26 are in the integration notes.
+views. The grade's pin timing tables from run 26 are in the integration notes. Run 26 took 5 h 16 min
+to the GDS and its sign-off 51 min, so one command for the grade stays over the six hours of
+R21 until the ECO (2 h 27 min in three rounds) or detailed routing (1 h 41 min) gets faster.
 
 Open items and known weaknesses:
 - five mutants survive while both bars pass, none of them in the new logic. Each was worked
