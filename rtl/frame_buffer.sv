@@ -2,8 +2,10 @@
 // While no frame is being filled, the last header_length bits are compared with the sync
 // header, upright and inverted. After a header the next 32 * words bits are packed MSB first
 // into the filling bank, inverted if the header was, and the full frame swaps the banks if the
-// host owns none or is dropped and counted otherwise. Host reads have no side effect, since
-// only word_consumed moves the host's pointer.
+// host owns none or is dropped and counted otherwise. A frame keeps the word count in force
+// when its header was found, through the fill and while the host owns it. Host reads have no
+// side effect, since only word_consumed moves the host's pointer, and only past a word that
+// was fetched from the frame the host still owns.
 module frame_buffer (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -38,6 +40,9 @@ module frame_buffer (
   logic [4:0]  history_count;
   logic        frame_inverted;
   logic [2:0]  frame_beam;
+  logic [7:0]  frame_words;
+  logic [7:0]  host_words;
+  logic        fetched_owned;
   logic [4:0]  bit_count;
   logic [7:0]  word_index;
   logic [30:0] word_shift;
@@ -83,6 +88,7 @@ module frame_buffer (
       filling        <= 1'b0;
       frame_inverted <= 1'b0;
       frame_beam     <= '0;
+      frame_words    <= '0;
       bit_count      <= '0;
       word_index     <= '0;
       word_shift     <= '0;
@@ -104,6 +110,7 @@ module frame_buffer (
             filling        <= 1'b1;
             frame_inverted <= !upright;
             frame_beam     <= beam;
+            frame_words    <= words_minus_one;
             bit_count      <= '0;
             word_index     <= '0;
           end
@@ -112,7 +119,7 @@ module frame_buffer (
           bit_count  <= bit_count + 5'd1;
           if (word_done) begin
             word_index <= word_index + 8'd1;
-            if (word_index >= words_minus_one) begin
+            if (word_index >= frame_words) begin
               filling    <= 1'b0;
               frame_done <= 1'b1;
             end
@@ -124,7 +131,7 @@ module frame_buffer (
 
   // Bank ports. The last word is stored in the cycle after frame_done is set, before the swap
   // makes the bank the host's, so a host read never meets a write on the same bank.
-  assign past_end = (host_pointer > {1'b0, words_minus_one});
+  assign past_end = (host_pointer > {1'b0, host_words});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -184,7 +191,9 @@ module frame_buffer (
       host_full     <= 1'b0;
       host_beam     <= '0;
       host_inverted <= 1'b0;
+      host_words    <= '0;
       host_pointer  <= '0;
+      fetched_owned <= 1'b0;
       overruns      <= '0;
       frame_ready   <= 1'b0;
       frame_overrun <= 1'b0;
@@ -192,23 +201,34 @@ module frame_buffer (
       frame_ready   <= 1'b0;
       frame_overrun <= 1'b0;
 
+      // A swap or a release leaves any word already fetched with the old frame.
       if (frame_done && !host_owned) begin
         fill_bank     <= !fill_bank;
         host_full     <= 1'b1;
         host_beam     <= frame_beam;
         host_inverted <= frame_inverted;
+        host_words    <= frame_words;
         host_pointer  <= '0;
+        fetched_owned <= 1'b0;
         frame_ready   <= 1'b1;
-      end else if (frame_done) begin
+      end else if (release_bank) begin
+        host_full     <= 1'b0;
+        host_pointer  <= '0;
+        fetched_owned <= 1'b0;
+      end else begin
+        if (read_request) begin
+          fetched_owned <= host_full && !past_end;
+        end
+        if (word_consumed && fetched_owned && host_full && !past_end) begin
+          host_pointer <= host_pointer + 9'd1;
+        end
+      end
+
+      if (frame_done && host_owned) begin
         if (overruns != 8'hFF) begin
           overruns <= overruns + 8'd1;
         end
         frame_overrun <= 1'b1;
-      end else if (release_bank) begin
-        host_full    <= 1'b0;
-        host_pointer <= '0;
-      end else if (word_consumed && host_full && !past_end) begin
-        host_pointer <= host_pointer + 9'd1;
       end
     end
   end

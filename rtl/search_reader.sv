@@ -45,12 +45,12 @@ module search_reader #(
   logic [10:0] block_word;
   logic        final_pass;
 
-  // Pass position
-  assign first_block  = (block == '0);
-  assign last_block   = (block == blocks_minus_one);
-  assign last_group   = ({1'b0, bin_base} >= 11'd1024 - LANES);
-  assign last_doppler = (doppler == doppler_minus_one);
-  assign final_pass   = last_group & last_block & last_doppler;
+  // Pass position. The block and Doppler bounds are read once, as each pass begins, so that
+  // the reader and the lanes behind it agree on the search's last pass even when the host
+  // rewrites SEARCH_CONFIG in the middle of a search.
+  assign first_block = (block == '0);
+  assign last_group  = ({1'b0, bin_base} >= 11'd1024 - LANES);
+  assign final_pass  = last_group & last_block & last_doppler;
 
   // Sequence
   always_ff @(posedge clk or negedge rst_n) begin
@@ -62,6 +62,8 @@ module search_reader #(
       doppler     <= '0;
       oldest_word <= '0;
       block_word  <= '0;
+      last_block   <= 1'b0;
+      last_doppler <= 1'b0;
     end else if (stop) begin
       state <= IDLE;
     end else begin
@@ -78,8 +80,10 @@ module search_reader #(
         WAIT: begin
           if (frozen & code_ready) begin
             state       <= RUN;
-            oldest_word <= frozen_oldest_word;
-            block_word  <= frozen_oldest_word;
+            oldest_word  <= frozen_oldest_word;
+            block_word   <= frozen_oldest_word;
+            last_block   <= (blocks_minus_one == '0);
+            last_doppler <= (doppler_minus_one == '0);
           end
         end
         RUN: begin
@@ -88,16 +92,22 @@ module search_reader #(
             if (final_pass) begin
               state <= IDLE;
             end else if (!last_group) begin
-              bin_base <= bin_base + LANES[9:0];
+              bin_base     <= bin_base + LANES[9:0];
+              last_block   <= (block == blocks_minus_one);
+              last_doppler <= (doppler == doppler_minus_one);
             end else if (!last_block) begin
-              bin_base   <= '0;
-              block      <= block + 4'd1;
-              block_word <= block_word + 11'd128;
+              bin_base     <= '0;
+              block        <= block + 4'd1;
+              block_word   <= block_word + 11'd128;
+              last_block   <= (block + 4'd1 == blocks_minus_one);
+              last_doppler <= (doppler == doppler_minus_one);
             end else begin
-              bin_base   <= '0;
-              block      <= '0;
-              block_word <= oldest_word;
-              doppler    <= doppler + 8'd1;
+              bin_base     <= '0;
+              block        <= '0;
+              block_word   <= oldest_word;
+              doppler      <= doppler + 8'd1;
+              last_block   <= (blocks_minus_one == '0);
+              last_doppler <= (doppler + 8'd1 == doppler_minus_one);
             end
           end
         end
