@@ -11,7 +11,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: help cases model-check unit antenna-strict antenna-cases ci-bench ci-grade ci-flow ci early signoff digest-cases archive clean
 
 help:
-	@echo "cases model-check unit ci-bench ci-grade ci-flow early ci synth floorplan place check-floorplan cts route gds views signoff scan-sim reset-sim mbist-sim antenna-strict antenna-cases digest-cases patch patch-gds"
+	@echo "cases model-check unit ci-bench ci-grade ci-flow early ci synth floorplan place check-floorplan cts route gds views signoff scan-sim reset-sim mbist-sim antenna-strict antenna-cases digest-cases"
 
 # Reference model and the bench's vectors
 cases:
@@ -30,7 +30,6 @@ unit: unit-infra unit-search unit-tracking unit-host
 
 # Implementation
 include flow/flow.mk
-include flow/patch.mk
 include flow/views.mk
 
 # Netlist simulations: scan shift, four-state reset, MBIST
@@ -77,11 +76,10 @@ early: place
 
 ci: model-check unit antenna-cases digest-cases mask-cases ci-bench ci-grade ci-flow
 
-# Full sign-off from a clean checkout, then the project's own checks on the
-# same database. Every check runs even when an earlier one fails, and the
-# target fails if any did.
-ifeq ($(LEVEL),linden_rbb_130)
-# The 130 MHz grade: the whole flow from synthesis
+# Full sign-off from a clean checkout: the whole flow from synthesis, then the
+# project's own checks on the same database. Every check runs even when an
+# earlier one fails, and the target fails if any did. The chain check leaves
+# out the spare flops, whose inputs stay on tie cells.
 FINAL_ODB = $(ECO_RESULTS)/6_final.odb
 FINAL_GDS = $(ECO_GDS)
 
@@ -95,23 +93,6 @@ signoff: gds
 	openroad -python -no_init scripts/spare_distance.py $(FINAL_ODB) || status=1; \
 	$(MAKE) -k scan-sim reset-sim mbist-sim NETLIST=$(FINAL_ODB) || status=1; \
 	exit $$status
-else
-# Release 1.1 patched onto the archived release 1.0. The chain check leaves
-# out the spare flops that the patch did not use, since their inputs stay on
-# tie cells.
-FINAL_ODB = $(PATCH_ODB)
-FINAL_GDS = $(PATCH_GDS)
-
-signoff: patch-gds
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	openroad -python -no_init scripts/check_floorplan.py --chains $(PATCH_REPORTS)/used_spare_flops.txt $(FINAL_ODB) || status=1; \
-	$(PYTHON) scripts/base_digest.py check $(ARCHIVE_DIGEST) $(PATCH_RESULTS)/6_final.def $(PATCH_GDS) || status=1; \
-	ODB=$(FINAL_ODB) openroad -exit -no_init scripts/clock_report.tcl || status=1; \
-	openroad -python -no_init scripts/spare_distance.py $(FINAL_ODB) || status=1; \
-	$(MAKE) -k scan-sim reset-sim mbist-sim NETLIST=$(FINAL_ODB) || status=1; \
-	exit $$status
-endif
 
 # Archive of the grade's final database, the start of any later metal-only
 # change of its masks: the final DEF, compressed, and its base-layer digest.

@@ -1,4 +1,6 @@
 # Release 1.1: the beam change interrupt, patched onto release 1.0's masks.
+# The Makefile no longer includes this file, since the 120 MHz part is laid
+# out again from synthesis; it builds release 1.1 at commit 7f8855d.
 #
 # Release 1.0's final database is archived in release/1.0 as a compressed DEF
 # with a digest of its base layers. The patch stage reads it, moves pins of

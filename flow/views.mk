@@ -1,13 +1,7 @@
 # Hand-off views of the final database: GDS, LEF, Liberty and SPEF per corner, netlists and mode SDC
 
-# Release 1.1 is the patch stage's database, the 130 MHz grade the ECO's
-ifeq ($(LEVEL),linden_rbb_130)
 VIEW_RESULTS ?= $(ECO_RESULTS)
 VIEW_STAGE = gds
-else
-VIEW_RESULTS ?= $(PATCH_RESULTS)
-VIEW_STAGE = patch-gds
-endif
 VIEW_DIR = $(FLOW_WORK)/views
 VIEW_LOGS = $(FLOW_WORK)/logs/views
 VIEW_ODB = $(VIEW_RESULTS)/6_final.odb

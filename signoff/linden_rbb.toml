@@ -3,30 +3,15 @@ include = "signoff/linden_rbb.limits.toml"
 design = "design.json"
 patience = 4
 
-# Release 1.1 is release 1.0's final database with the beam change interrupt
-# patched on in metal (the flow's patch variant). synth is the new RTL's own
-# synthesis, which equiv compares the patched netlist with.
+# The whole flow from synthesis; the final database is the ECO stage's. synth
+# is the RTL's own synthesis, which equiv compares the final netlist with.
 [vars]
-variant = "patch"
+variant = "eco"
 
 [files]
 synth = "build/linden_rbb/results/ihp-sg13g2/linden_rbb/base/1_2_yosys.v"
 odb = "build/linden_rbb/results/ihp-sg13g2/linden_rbb/$variant/6_final.odb"
 gds = "build/linden_rbb/results/ihp-sg13g2/linden_rbb/$variant/6_final.gds"
-
-# Metal-only change on release 1.0's masks, from the archived DEF. The patch
-# rewires the spare cells it uses and three cells of release 1.0: the irq
-# register's D pin, the read multiplexer's input for bit 3 and the scan input
-# of the chain member after the two new flops.
-[frozen]
-start = "build/linden_rbb/results/ihp-sg13g2/linden_rbb/patch/start.odb"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_4_7_flop0", "spare_4_7_flop1", "spare_4_7_mux2_1", "spare_4_7_nor2_2", "spare_4_7_o21ai_1",
-          "spare_4_7_nand2_2", "spare_4_7_a21oi_1", "spare_4_7_inv_2", "spare_4_6_a21oi_1", "spare_4_6_nand2_2",
-          "spare_4_6_o21ai_1", "spare_5_6_nand2_2", "spare_5_6_inv_2",
-          "u_core.u_host.u_register_file.irq_level$_DFF_PN0_", "_66612_", "u_core.u_frame.u_bank0.read_data[9]$_DFF_P_"]
-reason = "the beam change interrupt: spare cells placed for metal-only changes leave their tie cells for its nets, irq_level and the read multiplexer's bit 3 take its outputs, and the chain member after its two flops takes their scan output"
 
 # Modes
 [[mode]]
