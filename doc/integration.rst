@@ -96,7 +96,9 @@ clock           source                            frequency                     
                                                   in scan shift
 ``smp_clk``     forwarded by the front-end on     16.32 MHz (61.27 ns)                the sample bus follows it in the
                 the west side                                                         pinout order
-``spi_sck``     host                              up to 20 MHz (50 ns)                low between transfers (mode 0)
+``spi_sck``     host                              up to 20 MHz (50 ns)                idles low (mode 0). Its last
+                                                                                      falling edge may follow the rise
+                                                                                      of ``spi_cs_n``
 ==============  ================================  ==================================  ==================================
 
 The three clocks are asynchronous to each other, so no phase relation is needed on the board.

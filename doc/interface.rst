@@ -53,8 +53,9 @@ scan shift              the tester drives ``scan_in``, strobes ``scan_out`` and 
                         other pin, as the shift test program in the specification (Scan) sets out
 scan inputs             ``scan_in`` changes 5 to 10 ns after the rising edge of ``clk_core`` in
                         every mode
-static test inputs      ``test_mode``, ``mbist_en`` change only while the chip is idle or in reset;
-                        ``mbist_done`` and ``mbist_fail`` are static levels
+static test inputs      ``test_mode`` changes only while ``rst_n`` is low. ``mbist_en`` may rise at any
+                        time, and the chip is reset with ``rst_n`` after MBIST. ``mbist_done`` and
+                        ``mbist_fail`` are static levels
 ======================  ==========================================================================
 
 SPI protocol
@@ -63,22 +64,24 @@ SPI protocol
 The port is an SPI slave in mode 0: data is sampled on the rising edge of ``spi_sck`` and
 changes on the falling edge, most significant bit first. A transfer starts when ``spi_cs_n``
 falls and ends when it rises. ``spi_cs_n`` must be high for at least 50 ns between transfers
-and fall at least 20 ns before the first rising edge of ``spi_sck``.
+and fall at least 20 ns before the first rising edge of ``spi_sck``. It rises after the last
+falling edge of ``spi_sck``, or up to 20 ns after the last rising edge while ``spi_sck`` is still
+high.
 
 The first byte is the command: bit 7 is 1 for a read and 0 for a write, bits 6 to 0 are the
 register address.
 
 - **Write.** 32-bit words follow the command. Each complete word is written to the address,
-  and the address then moves to the next register, except on ``FRAME_DATA``. A partial word
-  at the end of a transfer is discarded.
+  and the address then moves to the next register (0x7F is followed by 0x00), except on
+  ``FRAME_DATA``. A partial word at the end of a transfer is discarded.
 - **Read.** One turnaround byte follows the command, in which ``spi_miso`` is 0 and the first
   word is fetched. Then words are shifted out; after each word the address moves on as for
   writes. The next word is fetched while the current one is shifted out. A fetch has no side
   effect: only ``FRAME_DATA`` changes state on a read, and only for words whose first bit the
   host has sampled.
 
-``spi_miso`` is driven at 0 from the fall of ``spi_cs_n``, changes on falling edges of
-``spi_sck`` and is released when ``spi_cs_n`` rises.
+``spi_miso`` is driven at 0 from the fall of ``spi_cs_n`` and stays 0 through a write. In a
+read it changes on falling edges of ``spi_sck``. It is released when ``spi_cs_n`` rises.
 
 Example: reading ``STATUS`` (address 0x03) sends 0x83, then 8 clocks of turnaround, then 32
 clocks in which ``STATUS`` is shifted out, 48 clocks in all.
@@ -87,7 +90,8 @@ Registers
 ---------
 
 Addresses are word addresses (7 bits). Reserved bits read as 0 and ignore writes. Unlisted
-addresses read as 0 and ignore writes. RW registers reset to 0 unless stated.
+addresses read as 0 and ignore writes. RW registers reset to 0 unless stated, and read-only
+registers to 0 (ID aside).
 
 Global
 ~~~~~~
@@ -113,7 +117,8 @@ addr   name            access  fields
 
 ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. ``STATUS.selected_beam``
 is meaningful only while ``beam_valid`` is set. After a deselection it keeps the last beam, and
-``datapath_reset`` and MBIST set it to 0.
+``datapath_reset`` and MBIST set it to 0. ``STATUS.bit_locked`` is set while a beam is selected
+and bit sync has found its bit edge (at once with one dump per bit).
 
 Search
 ~~~~~~
@@ -143,7 +148,8 @@ addr   name            access  fields
 0x21   LOOP_GAINS      RW      [4:0] carrier KP, [12:8] carrier KI, [20:16] code KP, [28:24] code KI
 0x22   CN0_CONFIG      RW      [3:0] averaging shift
 0x23   TRACK_LATENCY   RO      [3:0] longest latency in cycles from a sample at the FIFO head to channel
-                               5's accumulators, since reset
+                               5's accumulators since ``rst_n`` or ``datapath_reset``, measured at
+                               channel 5's slot whether or not channel 5 runs
 =====  ==============  ======  ===========================================================================
 
 Each channel ``c`` (0 to 5) has eight registers at ``0x40 + 8c``:
@@ -161,6 +167,9 @@ offset  name            access  fields
 +7      CH_CODE_NOW     RO      code rate in use
 ======  ==============  ======  ==========================================================================
 
+While a channel is stopped, its read-only fields other than ``running`` are unspecified, and a
+dump it made before it stopped or restarted may still update its ``CH_PROMPT`` and estimate.
+
 Frame and beam
 ~~~~~~~~~~~~~~
 
@@ -172,7 +181,8 @@ addr   name            access  fields
 0x29   SYNC_HEADER     RW      header bits, the last bit received in bit 0
 0x2A   BEAM_CONFIG     RW      [15:0] hysteresis, [23:16] bit sync threshold
 0x2B   FRAME_STATUS    RO      [8:0] host read pointer, [11:9] host frame's beam, [12] host frame
-                               inverted, [23:16] overruns
+                               inverted, [23:16] overruns. [12:9] are meaningful only while
+                               ``STATUS.host_full`` is set
 0x2C   FRAME_DATA      RO      next word of the host's frame (see below)
 =====  ==============  ======  ===========================================================================
 
@@ -180,9 +190,11 @@ addr   name            access  fields
 ``FRAME_DATA`` returns word ``FRAME_STATUS.pointer`` of it, and a burst on ``FRAME_DATA``
 returns consecutive words. The pointer moves on by one at the rising edge of ``spi_sck`` at
 which the host samples the first bit of a word, so a word that was fetched but not shifted
-out is returned again by the next read. Past the last word, while the host owns no frame and
-while the frame unit is held in reset, ``FRAME_DATA`` returns 0 and the pointer stays. ``COMMAND.frame_release`` gives the bank back and
-clears the pointer.
+out is returned again by the next read. A word fetched before a frame swaps in or before a
+release is shifted out as it was fetched (0 if the host owned no frame) and does not move the
+pointer, so the next frame is read from its word 0. Past the last word, while the host owns no
+frame and while the frame unit is held in reset, ``FRAME_DATA`` returns 0 and the pointer stays.
+``COMMAND.frame_release`` gives the bank back and clears the pointer.
 
 Resets
 ------
@@ -205,9 +217,10 @@ CONTROL              search, tracking, frame and beam,         registers, captur
   sample domain's reset synchronizer two ``smp_clk`` edges after the bit is cleared. Sample
   numbers start again from 0. A search in progress stops as if aborted, since ``frozen`` falls.
 - ``datapath_reset`` holds the units in reset while the bit is set. Results and channel
-  status read as their reset values meanwhile. Channels must be re-armed afterwards (their
-  ``CH_CONTROL`` bits are kept, so a channel with ``enable`` set re-arms at once and starts
-  with its ``CH_START`` rule).
+  status read as their reset values meanwhile. The search results stay 0 until a search
+  completes, and a ``search_start`` while the bit is set is ignored. Channels must be
+  re-armed afterwards (their ``CH_CONTROL`` bits are kept, so a channel with ``enable`` set
+  re-arms at once and starts with its ``CH_START`` rule).
 - After ``rst_n`` rises, the SPI port ignores all input until ``spi_cs_n`` has been high for
   at least 50 ns, counted from the later of the rises of ``rst_n`` and ``spi_cs_n``. It accepts
   commands from the next fall of ``spi_cs_n``, so the rest of a transfer that ``rst_n``
@@ -228,6 +241,14 @@ event on the same bit in one cycle             the host clears it stays set
 SPI write to ``CH_CARRIER`` or                 the loop unit reads the base at the dump it processes; a
 ``CH_CODE_RATE`` while the loop runs           write takes effect in the pending rate of the next dump
                                                after it, and in use one dump later
+``LOOP_GAINS``, ``CN0_CONFIG`` or a            each step reads the register as it stands, so that dump
+channel's loop bits written while the loop     may mix old and new values across its loops, terms and
+unit works on a dump                           C/N0 averages, and a loop bit may reach the pending rate
+                                               and not the integrator, or the reverse. The next dump
+                                               uses the new value throughout
+``TRACK_DUMP``, ``CODE_G1_TAPS`` to            each channel takes the write at its own slot
+``CODE_LENGTH`` or a channel's G2 start
+state written while channels run
 loop update and the channel's rotation slot    the loop unit writes pending rates only outside the
                                                channel's slot; they are put in use at the channel's next
                                                dump, so the order is fixed
@@ -247,6 +268,8 @@ automatic beam change during a frame           held until the frame ends or is d
 forced beam change during a frame              the partial frame is discarded; bit sync and the header
                                                search restart on the new beam
 ``frame_release`` as a frame completes        the release comes first, so that frame swaps in
+``FRAME_CONFIG`` written while a frame is      that frame keeps its ``W``, and the new ``W`` applies
+filled or owned                                from the next header
 ``CONTROL.frame_enable`` cleared              no beam is selected and a partial frame is discarded;
                                               the host's frame and the overrun count are kept, and
                                               ``IRQ_STATUS.beam_change`` is not set

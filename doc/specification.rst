@@ -77,6 +77,8 @@ state. One step of a register ``g`` with taps ``t`` is::
 Chip ``m`` of the code (``m`` from 0 to L-1) is ``G1[10] ^ G2[10]`` after ``m`` steps from the
 start states, and chip L is chip 0 again: after L steps both registers reload their start
 states. A chip bit of 0 stands for +1 and 1 for -1. ``r(m)`` below means chip ``m mod L``.
+A running channel's generator reads these registers as they stand at each step, and it
+reloads at any step from a chip count of L-1 or more.
 
 With B1I-style settings (G1 taps 0x7C1, G2 taps 0x59F, start states 0x2AA) and a length of
 2046, the code repeats every 8,184 samples, about 0.5 ms.
@@ -184,8 +186,8 @@ shadow register, which loads into the delay line in parallel at the pass boundar
 never waits between passes, so the interval between the starts of consecutive passes is 512
 cycles in every case, including a change of block or Doppler bin (the limit is 527). Only the
 first pass of a search waits, for the ring to be frozen and for the generator to step from its
-start state to chip ``P0``. With the ring already frozen, the first read comes
-``P0 + C + 7`` cycles after the start command.
+start state to chip ``P0``, and the two waits overlap. With the ring already frozen, the first
+read comes ``P0 + C + 7`` cycles after the start command.
 
 ``SEARCH_PASS_CYCLES`` reports the longest interval between consecutive pass starts of the last
 search, and ``SEARCH_CYCLES`` the cycles from the start command to the end of the search. With
@@ -197,10 +199,14 @@ frozen for the whole search, whatever ``CONTROL.freeze`` says, and the first pas
 once ``frozen`` is high. An abort stops the search within a few cycles, leaves the result
 registers as they were and raises no interrupt. If ``frozen`` falls during a search (a capture
 reset), the search stops as if aborted. The search and code registers are read as they stand
-during the search; changing them mid-search gives meaningless results, but the search still
-ends. With ``CONTROL.freeze`` clear, the ring unfreezes when a search ends, so a new start
-searches a new capture once 8,192 new samples are in. To search one capture several times,
-keep ``CONTROL.freeze`` set.
+during the search, so changing them mid-search gives meaningless results. The block and
+Doppler counts of ``SEARCH_CONFIG`` are read once as each pass begins, and both the reader and
+the accumulation take the search's end from that reading. A search rewritten in its last pass
+therefore ends as a whole, and the next search is an ordinary one. A count written below the
+block or Doppler bin in progress makes the search run on until its counters come round to it,
+at most 16 * 256 blocks of ``G`` passes. With ``CONTROL.freeze`` clear, the ring unfreezes when
+a search ends, so a new start searches a new capture once 8,192 new samples are in. To search
+one capture several times, keep ``CONTROL.freeze`` set.
 
 A complete search of ``D`` Doppler bins and ``N`` blocks takes ``D * N * G`` passes. At 16
 lanes, 16 blocks and one Doppler bin that is 1,024 passes, 524,288 cycles or 4.4 ms.
@@ -272,7 +278,7 @@ since reset.
 A channel's estimate is invalid from its start until its first dump has been processed, and
 its pending rates exist once the loop unit has processed one dump since the start. The frame
 unit takes each dump once the loop unit has processed it, in the order of the dumps, so the
-C/N0 estimates it reads include that dump and every earlier one.
+C/N0 estimates it reads include that dump and every earlier one, and no later one.
 
 One sequential divider serves both divisions. The loop unit takes dumps in order of arrival
 and finishes all six channels well within the minimum dump length of 64 samples (470 cycles).
@@ -321,7 +327,8 @@ clears it, so a header needs ``H`` bits since the restart and may end in the fir
 a frame. The header is searched only while no frame is being filled.
 
 **Frame.** The ``32 * W`` bits after a header (``W = FRAME_CONFIG.words``, 1 to 256) are the
-frame. Each is inverted if the header was found inverted, and they are packed into words
+frame. ``W`` is taken when the header is found and stays with the frame until the host
+releases it. Each is inverted if the header was found inverted, and they are packed into words
 first bit in bit 31, written to the filling bank. When the last bit is in:
 
 - if the host owns no frame, the banks swap: the filled bank becomes the host's, with the
@@ -386,7 +393,11 @@ sample to core         FIFO pointer     Gray code, two-flop synchronizer
 sample to core         frozen           level, two-flop synchronizer; qualifies the held
                                         oldest-word address and ``FREEZE_COUNT``
 core to sample         freeze request   level, two-flop synchronizer
-core to sample         capture reset    asynchronous assertion, synchronized release
+core to sample, core   capture reset    asserted at once on both sides by clearing a reset
+                                        synchronizer on each clock, even with ``smp_clk`` stopped,
+                                        and released two edges of that side's clock after the bit
+                                        is cleared. The core side holds the FIFO's read side and
+                                        the capture buffer's core-side state
 core to sample         FIFO pointer     Gray code, two-flop synchronizer
 core to sample         irq level        two-flop synchronizer
 core to sample         frame toggle     two-flop synchronizer and edge detect
@@ -402,6 +413,14 @@ core to SPI            read-valid       two-flop synchronizer on ``spi_sck``; qu
 
 Toggles that cross between domains, and their receiving flops, are reset by ``rst_n`` only, so
 a reset of one domain never shows as an event on the other side.
+
+``datapath_reset`` is asserted by a ``clk_core`` register (``datapath_run``) that clears the
+search, tracking and frame units directly, and released at a ``clk_core`` edge. Both resets
+reach registers that they leave alone through clear-to-output arcs, which static timing
+follows only when preset and clear arcs are enabled. The paths from ``CONTROL.capture_reset``
+and from ``datapath_run`` through those clears to every ``clk_core`` register are therefore
+timed by ``scripts/clear_paths.tcl`` (``make clear-paths``) in every mode at the slow and fast
+corners on the extracted final database, and the run records give their slack.
 
 Memories
 --------
