@@ -174,6 +174,7 @@ SHORT = {
         beam(3685, -400.0, 1.00, 0, 55.0, -25.0),
     ],
     "search": {"beam": 2, "blocks": 2, "dopplers": 1, "doppler_bin": 0, "peak_bin": 904},
+    "one_block_search": True,
     "frame": {"words": 1, "dumps_per_bit": 1, "header_length": 8, "header": 0x47,
               "hysteresis": 0x180, "bitsync_threshold": 2},
     "beam_steps": BEAM_STEPS,
@@ -492,6 +493,17 @@ def beam_step_lines(case, samples, track_cfg, records, steps):
     return lines, failures
 
 
+def write_search(path, search_result, freeze_count):
+    index = search_result["doppler"] << 16 | search_result["bin"]
+    write_lines(path, register_lines([
+        (FREEZE_COUNT, freeze_count),
+        (RESULT_PEAK, search_result["peak"]),
+        (RESULT_INDEX, index),
+        (RESULT_SECOND, search_result["second"]),
+        (RESULT_SUM, search_result["sum"]),
+    ]))
+
+
 def write_case(folder, samples, config, search_result, records, frame_list, freeze_count, changes):
     folder.mkdir(parents=True, exist_ok=True)
 
@@ -500,14 +512,7 @@ def write_case(folder, samples, config, search_result, records, frame_list, free
     write_lines(folder / "counts.hex", ["%08X" % len(samples), "%08X" % len(records),
                                         "%08X" % sum(frame["delivered"] for frame in frame_list)])
 
-    index = search_result["doppler"] << 16 | search_result["bin"]
-    write_lines(folder / "search.hex", register_lines([
-        (FREEZE_COUNT, freeze_count),
-        (RESULT_PEAK, search_result["peak"]),
-        (RESULT_INDEX, index),
-        (RESULT_SECOND, search_result["second"]),
-        (RESULT_SUM, search_result["sum"]),
-    ]))
+    write_search(folder / "search.hex", search_result, freeze_count)
 
     dump_lines = []
     for record in records:
@@ -705,6 +710,11 @@ def main(argv=None):
 
         folder = Path(arguments.output) / name
         write_case(folder, samples, config, result, records, frame_list, freeze_count, unit.changes)
+
+        # The freeze run searches the same capture again with one block and one Doppler bin
+        if case.get("one_block_search"):
+            single = model.search(samples[oldest:oldest + model.RING], CODE, dict(search_cfg, blocks=1, dopplers=1))
+            write_search(folder / "search_one_block.hex", single, freeze_count)
 
         if case.get("beam_steps"):
             lines, step_failures = beam_step_lines(case, samples, track_cfg, records, case["beam_steps"])

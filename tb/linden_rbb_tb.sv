@@ -1417,7 +1417,73 @@ module linden_rbb_tb;
     end
   endtask
 
-  // Freeze and search start in one transfer, then unfreeze and freeze again within 0.5 ms
+  task automatic load_search_lines(string file);
+    string path;
+    path = {cases_dir, "/", case_name, "/", file};
+    require_file(path);
+    for (int line = 0; line < MAX_LINES; line++) search_lines[line] = {8'hFF, 32'h0};
+    $readmemh(path, search_lines);
+  endtask
+
+  localparam int GROUPS = (1024 + CORRELATORS - 1) / CORRELATORS;
+
+  // A search of two blocks whose SEARCH_CONFIG is rewritten to one block and two Doppler bins
+  // in its last pass, then an ordinary search of one block on the same frozen capture
+  task automatic check_search_after_rewrite();
+    logic [31:0] status;
+    logic [31:0] value;
+    longint last_pass;
+    longint lead;
+    longint rewrite_cycle;
+    longint expected_cycles;
+    int start_chip;
+    int search_samples;
+    start_chip = int'(shadow[REG_SEARCH_CODE][26:16]);
+    reg_write(REG_SEARCH_CONFIG, 32'h0000_0001);
+    start_search();
+    freeze_checked = 1'b1;
+
+    // Interrupts are served until well before the last pass, then the write is timed to land
+    // in its middle. The first read comes start_chip + CORRELATORS + 7 cycles after the start.
+    last_pass = search_start_cycle + start_chip + CORRELATORS + 7 + 512 * (2 * GROUPS - 1);
+    lead = longint'((SPI_SELECT_SETUP_NS + 39.0 * SPI_PERIOD_NS) / core_period_ns);
+    host_wait(newest_sample() + int'(real'(last_pass - 12000 - core_cycles) * core_period_ns / SAMPLE_PERIOD_NS));
+    while (core_cycles < last_pass + 256 - lead) @(posedge clk_core);
+    reg_write(REG_SEARCH_CONFIG, 32'h0000_0100);
+    rewrite_cycle = spi_word_cycle;
+    check(rewrite_cycle >= last_pass + 64 && rewrite_cycle <= last_pass + 448,
+          $sformatf("SEARCH_CONFIG rewritten %0d cycles into the last pass", rewrite_cycle - last_pass));
+
+    // The search still ends. Its results mean nothing, so search_done is cleared here.
+    expected_cycles = 512 * 2 * GROUPS + start_chip + 2 * CORRELATORS + 19;
+    do reg_read(REG_STATUS, status);
+    while ((status & STATUS_SEARCH_BUSY) != 0 && core_cycles < search_start_cycle + expected_cycles + 2000);
+    check((status & STATUS_SEARCH_BUSY) == 0,
+          $sformatf("search with SEARCH_CONFIG rewritten in its last pass ends by cycle %0d, %0d stated",
+                    core_cycles - search_start_cycle, expected_cycles));
+    reg_read(REG_IRQ_STATUS, value);
+    check((value & IRQ_SEARCH_DONE) != 0, $sformatf("IRQ_STATUS %0h after the rewritten search: search_done set", value));
+    reg_write(REG_IRQ_STATUS, IRQ_SEARCH_DONE);
+    irq_rises_seen = irq_rises;
+    search_running = 1'b0;
+
+    // One block and one Doppler bin
+    reg_write(REG_SEARCH_CONFIG, 32'h0);
+    load_search_lines("search_one_block.hex");
+    start_search();
+    freeze_checked = 1'b1;
+    expected_cycles = 512 * GROUPS + start_chip + 2 * CORRELATORS + 19;
+    search_samples = int'(real'(expected_cycles) * core_period_ns / SAMPLE_PERIOD_NS);
+    host_loop(0, 1'b1, 0, 0, newest_sample() + search_samples + 100);
+    check(search_checked, $sformatf("search_done within %0d samples of the start after the rewritten search", search_samples + 100));
+    reg_read(REG_SEARCH_CYCLES, value);
+    check(value == 32'(expected_cycles),
+          $sformatf("SEARCH_CYCLES %0d after the rewritten search, %0d stated for one block", value, expected_cycles));
+    load_search_lines("search.hex");
+  endtask
+
+  // Freeze and search start in one transfer, a search rewritten in its last pass and one after it,
+  // then unfreeze and freeze again within 0.5 ms
   task automatic run_freeze();
     logic [31:0] value;
     int unfreeze_sample;
@@ -1437,6 +1503,7 @@ module linden_rbb_tb;
           $sformatf("STATUS %04h after the search: CONTROL.freeze still holds the ring", value[15:0]));
     reg_read(REG_FREEZE_COUNT, value);
     check_value("FREEZE_COUNT after the search", value, search_expected(REG_FREEZE_COUNT, found));
+    check_search_after_rewrite();
 
     reg_write(REG_CONTROL, CONTROL_FRAME_ENABLE);
     unfreeze_sample = newest_sample();
