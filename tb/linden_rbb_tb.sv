@@ -504,6 +504,7 @@ module linden_rbb_tb;
   bit frames_expected = 1'b1;
   bit keep_frame = 1'b0;
   int split_frames = 0;
+  int resized_frames = 0;
   int last_frame_beam = -1;
 
   function automatic int bit_samples();
@@ -519,10 +520,14 @@ module linden_rbb_tb;
     logic [31:0] status;
     logic [31:0] word;
     logic [31:0] expected_status;
+    logic [31:0] frame_config;
     int length;
+    int other_length;
     int errors;
     int index;
+    bit resized;
     index = frames_read;
+    resized = 1'b0;
     length = frame_length();
     if (index >= frame_count && frames_expected) begin
       if (irq_rise_sample < sample_count - 16)
@@ -552,6 +557,17 @@ module linden_rbb_tb;
       reg_read_burst(REG_FRAME_DATA, length - 1);
       for (int position = length - 1; position > 0; position--) spi_rx[position] = spi_rx[position - 1];
       spi_rx[0] = word;
+    end else if (resized_frames > 0 && split_frames == 0) begin
+      // The old length goes back once the frame is read, before the next header can end,
+      // so that later frames still match the model
+      resized_frames--;
+      resized = 1'b1;
+      frame_config = shadow[REG_FRAME_CONFIG];
+      other_length = length > 1 ? length - 1 : length + 1;
+      reg_write(REG_FRAME_CONFIG, {frame_config[31:8], 8'(other_length - 1)});
+      reg_read_burst(REG_FRAME_DATA, length + 1);
+      check_value($sformatf("FRAME_DATA after the last word of frame %0d in one burst, FRAME_CONFIG.words now %0d",
+                            index, other_length), spi_rx[length], 32'h0);
     end else begin
       reg_read_burst(REG_FRAME_DATA, length);
     end
@@ -566,7 +582,9 @@ module linden_rbb_tb;
     reg_read(REG_FRAME_DATA, word);
     check_value("FRAME_DATA past the last word", word, 32'h0);
     reg_read(REG_FRAME_STATUS, status);
-    check_value("FRAME_STATUS after the frame", status, expected_status | 32'(length));
+    check_value(resized ? "FRAME_STATUS after a frame owned across a FRAME_CONFIG.words write" : "FRAME_STATUS after the frame",
+                status, expected_status | 32'(length));
+    if (resized) reg_write(REG_FRAME_CONFIG, frame_config);
     frames_read++;
     check(frame_pulses == frames_read, $sformatf("frame_pulse count %0d after %0d frames", frame_pulses, frames_read));
   endtask
@@ -1041,6 +1059,7 @@ module linden_rbb_tb;
     print_figures = 1'b1;
     start_search();
     split_frames = 1;
+    resized_frames = 1;
     want_filling_check = 1'b1;
     host_loop(frame_count, 1'b1, 36, 800, sample_count - 100);
     check_latency();
@@ -1096,10 +1115,14 @@ module linden_rbb_tb;
   // rst_n during a search, tracking and an SPI write, then a transfer starting at once
   task automatic run_reset_rst();
     logic [31:0] value;
+    logic [31:0] frame_config;
     int live;
+    int first_frame_sample;
+    int resize_sample;
     start_case("short");
     start_search();
     host_loop(1, 1'b0, 6, 300, sample_count - 100);
+    first_frame_sample = irq_rise_sample;
     host_wait(9000);
     reg_read(REG_STATUS, value);
     check((value & STATUS_FROZEN) != 0 && (value & STATUS_SEARCH_BUSY) != 0 && value[13:8] == enabled_channels(),
@@ -1131,6 +1154,22 @@ module linden_rbb_tb;
     configure_case();
     check_configured_in_time();
     reg_write(REG_CONTROL, CONTROL_FRAME_ENABLE);
+
+    // FRAME_CONFIG.words goes up 16 bits before frame 0 ends, and back once it has ended. The
+    // frame keeps its one word, so it must end where it did before rst_n.
+    frame_config = shadow[REG_FRAME_CONFIG];
+    resize_sample = first_frame_sample - 16 * bit_samples();
+    host_wait(resize_sample);
+    reg_write(REG_FRAME_CONFIG, {frame_config[31:8], frame_config[7:0] + 8'd1});
+    while (!irq && newest_sample() < first_frame_sample + 64) @(posedge smp_clk);
+    if (irq)
+      check(irq_rise_sample >= first_frame_sample - 8 && irq_rise_sample <= first_frame_sample + 8,
+            $sformatf("frame_ready at sample %0d with FRAME_CONFIG.words raised at sample %0d, at sample %0d before rst_n",
+                      irq_rise_sample, resize_sample, first_frame_sample));
+    else
+      note_fail($sformatf("no frame_ready by sample %0d with FRAME_CONFIG.words raised at sample %0d, frame 0 ended at sample %0d before rst_n",
+                          newest_sample(), resize_sample, first_frame_sample));
+    reg_write(REG_FRAME_CONFIG, frame_config);
     channel_next_check = 0;
     host_loop(1, 1'b0, 12, 200, sample_count - 100);
   endtask
@@ -1300,7 +1339,7 @@ module linden_rbb_tb;
     read_live(live);
   endtask
 
-  // Transfers cut by spi_cs_n in mid-traffic
+  // Transfers cut by spi_cs_n in mid-traffic, then a frame read across a FRAME_CONFIG write
   task automatic run_reset_cs();
     logic [31:0] value;
     start_case("short");
@@ -1335,7 +1374,8 @@ module linden_rbb_tb;
     check_value("read after a read cut in its turnaround returns its own data", value, 32'h1122_3344);
     check_registers_kept("after cut transfers");
 
-    // The rest of the chip is undisturbed
+    // The rest of the chip is undisturbed. Frame 0 is read across a FRAME_CONFIG.words write.
+    resized_frames = 1;
     host_loop(1, 1'b0, 6, 300, sample_count - 100);
   endtask
 
