@@ -242,6 +242,11 @@ module linden_rbb_tb;
   bit spi_early_end = 1'b0;
   bit spi_busy = 1'b0;
 
+  // A test can hold spi_sck low before a given edge until it clears spi_hold
+  int spi_hold_edge = -1;
+  bit spi_hold = 1'b0;
+  bit spi_holding = 1'b0;
+
   always begin
     int total;
     int edges;
@@ -258,6 +263,11 @@ module linden_rbb_tb;
     spi_mosi = spi_stream_bit(spi_command, 0);
     #(SPI_SELECT_SETUP_NS);
     for (int position = 0; position < edges; position++) begin
+      if (position == spi_hold_edge) begin
+        spi_holding = 1'b1;
+        wait (!spi_hold);
+        spi_holding = 1'b0;
+      end
       miso_bit = spi_miso;
       spi_sck = 1'b1;
       spi_edges = position + 1;
@@ -596,6 +606,35 @@ module linden_rbb_tb;
     check_quietly(status[8:0] == 9'd0, "FRAME_STATUS pointer clears on frame_release");
     reg_read(REG_STATUS, status);
     check_quietly((status & STATUS_HOST_FULL) == 0, "STATUS.host_full clears on frame_release");
+  endtask
+
+  // A poll of FRAME_STATUS and FRAME_DATA in one burst while the host owns no frame, held with
+  // spi_sck low between the two words until frame_ready rises. The FRAME_DATA word was fetched
+  // before the swap, so it reads 0 and leaves the pointer at 0 for the frame's own read.
+  task automatic poll_across_swap(int first_sample, int last_sample);
+    int hold_sample;
+    int ready_sample;
+    bit ready_before;
+    host_wait(first_sample);
+    spi_hold_edge = 16 + 32;
+    spi_hold = 1'b1;
+    fork
+      reg_read_burst(REG_FRAME_STATUS, 2);
+      begin
+        wait (spi_holding);
+        hold_sample = newest_sample();
+        ready_before = irq;
+        while (!irq && newest_sample() < last_sample) @(posedge smp_clk);
+        ready_sample = newest_sample();
+        wait_sample_clocks(4);
+        spi_hold = 1'b0;
+      end
+    join
+    spi_hold_edge = -1;
+    check(!ready_before && irq && ready_sample - hold_sample >= 4,
+          $sformatf("frame_ready rises at sample %0d in a poll held from sample %0d", ready_sample, hold_sample));
+    check_value("FRAME_STATUS pointer in the held poll", spi_rx[0] & 32'h1FF, 32'h0);
+    check_value("FRAME_DATA fetched before the frame swapped in", spi_rx[1], 32'h0);
   endtask
 
   // Search
@@ -1339,9 +1378,10 @@ module linden_rbb_tb;
     read_live(live);
   endtask
 
-  // Transfers cut by spi_cs_n in mid-traffic, then a frame read across a FRAME_CONFIG write
+  // Transfers cut by spi_cs_n in mid-traffic, then frames read across a FRAME_CONFIG write and a held poll
   task automatic run_reset_cs();
     logic [31:0] value;
+    int next_frame;
     start_case("short");
     host_wait(3500);
     reg_write(REG_DOPPLER_START, 32'h0BAD_F00D);
@@ -1377,6 +1417,11 @@ module linden_rbb_tb;
     // The rest of the chip is undisturbed. Frame 0 is read across a FRAME_CONFIG.words write.
     resized_frames = 1;
     host_loop(1, 1'b0, 6, 300, sample_count - 100);
+
+    // Frame 1 follows frame 0 directly in this case
+    next_frame = irq_rise_sample + frame_samples();
+    poll_across_swap(next_frame - 200, next_frame + 400);
+    host_loop(2, 1'b0, 6, 300, sample_count - 100);
   endtask
 
   // Words that would be taken as writes wherever a port restarted its decoding
