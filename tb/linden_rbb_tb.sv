@@ -242,6 +242,11 @@ module linden_rbb_tb;
   bit spi_early_end = 1'b0;
   bit spi_busy = 1'b0;
 
+  // A test can hold spi_sck low before a given edge until it clears spi_hold
+  int spi_hold_edge = -1;
+  bit spi_hold = 1'b0;
+  bit spi_holding = 1'b0;
+
   always begin
     int total;
     int edges;
@@ -258,6 +263,11 @@ module linden_rbb_tb;
     spi_mosi = spi_stream_bit(spi_command, 0);
     #(SPI_SELECT_SETUP_NS);
     for (int position = 0; position < edges; position++) begin
+      if (position == spi_hold_edge) begin
+        spi_holding = 1'b1;
+        wait (!spi_hold);
+        spi_holding = 1'b0;
+      end
       miso_bit = spi_miso;
       spi_sck = 1'b1;
       spi_edges = position + 1;
@@ -504,6 +514,7 @@ module linden_rbb_tb;
   bit frames_expected = 1'b1;
   bit keep_frame = 1'b0;
   int split_frames = 0;
+  int resized_frames = 0;
   int last_frame_beam = -1;
 
   function automatic int bit_samples();
@@ -519,10 +530,14 @@ module linden_rbb_tb;
     logic [31:0] status;
     logic [31:0] word;
     logic [31:0] expected_status;
+    logic [31:0] frame_config;
     int length;
+    int other_length;
     int errors;
     int index;
+    bit resized;
     index = frames_read;
+    resized = 1'b0;
     length = frame_length();
     if (index >= frame_count && frames_expected) begin
       if (irq_rise_sample < sample_count - 16)
@@ -552,6 +567,17 @@ module linden_rbb_tb;
       reg_read_burst(REG_FRAME_DATA, length - 1);
       for (int position = length - 1; position > 0; position--) spi_rx[position] = spi_rx[position - 1];
       spi_rx[0] = word;
+    end else if (resized_frames > 0 && split_frames == 0) begin
+      // The old length goes back once the frame is read, before the next header can end,
+      // so that later frames still match the model
+      resized_frames--;
+      resized = 1'b1;
+      frame_config = shadow[REG_FRAME_CONFIG];
+      other_length = length > 1 ? length - 1 : length + 1;
+      reg_write(REG_FRAME_CONFIG, {frame_config[31:8], 8'(other_length - 1)});
+      reg_read_burst(REG_FRAME_DATA, length + 1);
+      check_value($sformatf("FRAME_DATA after the last word of frame %0d in one burst, FRAME_CONFIG.words now %0d",
+                            index, other_length), spi_rx[length], 32'h0);
     end else begin
       reg_read_burst(REG_FRAME_DATA, length);
     end
@@ -566,7 +592,9 @@ module linden_rbb_tb;
     reg_read(REG_FRAME_DATA, word);
     check_value("FRAME_DATA past the last word", word, 32'h0);
     reg_read(REG_FRAME_STATUS, status);
-    check_value("FRAME_STATUS after the frame", status, expected_status | 32'(length));
+    check_value(resized ? "FRAME_STATUS after a frame owned across a FRAME_CONFIG.words write" : "FRAME_STATUS after the frame",
+                status, expected_status | 32'(length));
+    if (resized) reg_write(REG_FRAME_CONFIG, frame_config);
     frames_read++;
     check(frame_pulses == frames_read, $sformatf("frame_pulse count %0d after %0d frames", frame_pulses, frames_read));
   endtask
@@ -578,6 +606,35 @@ module linden_rbb_tb;
     check_quietly(status[8:0] == 9'd0, "FRAME_STATUS pointer clears on frame_release");
     reg_read(REG_STATUS, status);
     check_quietly((status & STATUS_HOST_FULL) == 0, "STATUS.host_full clears on frame_release");
+  endtask
+
+  // A poll of FRAME_STATUS and FRAME_DATA in one burst while the host owns no frame, held with
+  // spi_sck low between the two words until frame_ready rises. The FRAME_DATA word was fetched
+  // before the swap, so it reads 0 and leaves the pointer at 0 for the frame's own read.
+  task automatic poll_across_swap(int first_sample, int last_sample);
+    int hold_sample;
+    int ready_sample;
+    bit ready_before;
+    host_wait(first_sample);
+    spi_hold_edge = 16 + 32;
+    spi_hold = 1'b1;
+    fork
+      reg_read_burst(REG_FRAME_STATUS, 2);
+      begin
+        wait (spi_holding);
+        hold_sample = newest_sample();
+        ready_before = irq;
+        while (!irq && newest_sample() < last_sample) @(posedge smp_clk);
+        ready_sample = newest_sample();
+        wait_sample_clocks(4);
+        spi_hold = 1'b0;
+      end
+    join
+    spi_hold_edge = -1;
+    check(!ready_before && irq && ready_sample - hold_sample >= 4,
+          $sformatf("frame_ready rises at sample %0d in a poll held from sample %0d", ready_sample, hold_sample));
+    check_value("FRAME_STATUS pointer in the held poll", spi_rx[0] & 32'h1FF, 32'h0);
+    check_value("FRAME_DATA fetched before the frame swapped in", spi_rx[1], 32'h0);
   endtask
 
   // Search
@@ -1041,6 +1098,7 @@ module linden_rbb_tb;
     print_figures = 1'b1;
     start_search();
     split_frames = 1;
+    resized_frames = 1;
     want_filling_check = 1'b1;
     host_loop(frame_count, 1'b1, 36, 800, sample_count - 100);
     check_latency();
@@ -1096,10 +1154,14 @@ module linden_rbb_tb;
   // rst_n during a search, tracking and an SPI write, then a transfer starting at once
   task automatic run_reset_rst();
     logic [31:0] value;
+    logic [31:0] frame_config;
     int live;
+    int first_frame_sample;
+    int resize_sample;
     start_case("short");
     start_search();
     host_loop(1, 1'b0, 6, 300, sample_count - 100);
+    first_frame_sample = irq_rise_sample;
     host_wait(9000);
     reg_read(REG_STATUS, value);
     check((value & STATUS_FROZEN) != 0 && (value & STATUS_SEARCH_BUSY) != 0 && value[13:8] == enabled_channels(),
@@ -1131,6 +1193,22 @@ module linden_rbb_tb;
     configure_case();
     check_configured_in_time();
     reg_write(REG_CONTROL, CONTROL_FRAME_ENABLE);
+
+    // FRAME_CONFIG.words goes up 16 bits before frame 0 ends, and back once it has ended. The
+    // frame keeps its one word, so it must end where it did before rst_n.
+    frame_config = shadow[REG_FRAME_CONFIG];
+    resize_sample = first_frame_sample - 16 * bit_samples();
+    host_wait(resize_sample);
+    reg_write(REG_FRAME_CONFIG, {frame_config[31:8], frame_config[7:0] + 8'd1});
+    while (!irq && newest_sample() < first_frame_sample + 64) @(posedge smp_clk);
+    if (irq)
+      check(irq_rise_sample >= first_frame_sample - 8 && irq_rise_sample <= first_frame_sample + 8,
+            $sformatf("frame_ready at sample %0d with FRAME_CONFIG.words raised at sample %0d, at sample %0d before rst_n",
+                      irq_rise_sample, resize_sample, first_frame_sample));
+    else
+      note_fail($sformatf("no frame_ready by sample %0d with FRAME_CONFIG.words raised at sample %0d, frame 0 ended at sample %0d before rst_n",
+                          newest_sample(), resize_sample, first_frame_sample));
+    reg_write(REG_FRAME_CONFIG, frame_config);
     channel_next_check = 0;
     host_loop(1, 1'b0, 12, 200, sample_count - 100);
   endtask
@@ -1300,9 +1378,10 @@ module linden_rbb_tb;
     read_live(live);
   endtask
 
-  // Transfers cut by spi_cs_n in mid-traffic
+  // Transfers cut by spi_cs_n in mid-traffic, then frames read across a FRAME_CONFIG write and a held poll
   task automatic run_reset_cs();
     logic [31:0] value;
+    int next_frame;
     start_case("short");
     host_wait(3500);
     reg_write(REG_DOPPLER_START, 32'h0BAD_F00D);
@@ -1335,8 +1414,14 @@ module linden_rbb_tb;
     check_value("read after a read cut in its turnaround returns its own data", value, 32'h1122_3344);
     check_registers_kept("after cut transfers");
 
-    // The rest of the chip is undisturbed
+    // The rest of the chip is undisturbed. Frame 0 is read across a FRAME_CONFIG.words write.
+    resized_frames = 1;
     host_loop(1, 1'b0, 6, 300, sample_count - 100);
+
+    // Frame 1 follows frame 0 directly in this case
+    next_frame = irq_rise_sample + frame_samples();
+    poll_across_swap(next_frame - 200, next_frame + 400);
+    host_loop(2, 1'b0, 6, 300, sample_count - 100);
   endtask
 
   // Words that would be taken as writes wherever a port restarted its decoding
@@ -1417,7 +1502,73 @@ module linden_rbb_tb;
     end
   endtask
 
-  // Freeze and search start in one transfer, then unfreeze and freeze again within 0.5 ms
+  task automatic load_search_lines(string file);
+    string path;
+    path = {cases_dir, "/", case_name, "/", file};
+    require_file(path);
+    for (int line = 0; line < MAX_LINES; line++) search_lines[line] = {8'hFF, 32'h0};
+    $readmemh(path, search_lines);
+  endtask
+
+  localparam int GROUPS = (1024 + CORRELATORS - 1) / CORRELATORS;
+
+  // A search of two blocks whose SEARCH_CONFIG is rewritten to one block and two Doppler bins
+  // in its last pass, then an ordinary search of one block on the same frozen capture
+  task automatic check_search_after_rewrite();
+    logic [31:0] status;
+    logic [31:0] value;
+    longint last_pass;
+    longint lead;
+    longint rewrite_cycle;
+    longint expected_cycles;
+    int start_chip;
+    int search_samples;
+    start_chip = int'(shadow[REG_SEARCH_CODE][26:16]);
+    reg_write(REG_SEARCH_CONFIG, 32'h0000_0001);
+    start_search();
+    freeze_checked = 1'b1;
+
+    // Interrupts are served until well before the last pass, then the write is timed to land
+    // in its middle. The first read comes start_chip + CORRELATORS + 7 cycles after the start.
+    last_pass = search_start_cycle + start_chip + CORRELATORS + 7 + 512 * (2 * GROUPS - 1);
+    lead = longint'((SPI_SELECT_SETUP_NS + 39.0 * SPI_PERIOD_NS) / core_period_ns);
+    host_wait(newest_sample() + int'(real'(last_pass - 12000 - core_cycles) * core_period_ns / SAMPLE_PERIOD_NS));
+    while (core_cycles < last_pass + 256 - lead) @(posedge clk_core);
+    reg_write(REG_SEARCH_CONFIG, 32'h0000_0100);
+    rewrite_cycle = spi_word_cycle;
+    check(rewrite_cycle >= last_pass + 64 && rewrite_cycle <= last_pass + 448,
+          $sformatf("SEARCH_CONFIG rewritten %0d cycles into the last pass", rewrite_cycle - last_pass));
+
+    // The search still ends. Its results mean nothing, so search_done is cleared here.
+    expected_cycles = 512 * 2 * GROUPS + start_chip + 2 * CORRELATORS + 19;
+    do reg_read(REG_STATUS, status);
+    while ((status & STATUS_SEARCH_BUSY) != 0 && core_cycles < search_start_cycle + expected_cycles + 2000);
+    check((status & STATUS_SEARCH_BUSY) == 0,
+          $sformatf("search with SEARCH_CONFIG rewritten in its last pass ends by cycle %0d, %0d stated",
+                    core_cycles - search_start_cycle, expected_cycles));
+    reg_read(REG_IRQ_STATUS, value);
+    check((value & IRQ_SEARCH_DONE) != 0, $sformatf("IRQ_STATUS %0h after the rewritten search: search_done set", value));
+    reg_write(REG_IRQ_STATUS, IRQ_SEARCH_DONE);
+    irq_rises_seen = irq_rises;
+    search_running = 1'b0;
+
+    // One block and one Doppler bin
+    reg_write(REG_SEARCH_CONFIG, 32'h0);
+    load_search_lines("search_one_block.hex");
+    start_search();
+    freeze_checked = 1'b1;
+    expected_cycles = 512 * GROUPS + start_chip + 2 * CORRELATORS + 19;
+    search_samples = int'(real'(expected_cycles) * core_period_ns / SAMPLE_PERIOD_NS);
+    host_loop(0, 1'b1, 0, 0, newest_sample() + search_samples + 100);
+    check(search_checked, $sformatf("search_done within %0d samples of the start after the rewritten search", search_samples + 100));
+    reg_read(REG_SEARCH_CYCLES, value);
+    check(value == 32'(expected_cycles),
+          $sformatf("SEARCH_CYCLES %0d after the rewritten search, %0d stated for one block", value, expected_cycles));
+    load_search_lines("search.hex");
+  endtask
+
+  // Freeze and search start in one transfer, a search rewritten in its last pass and one after it,
+  // then unfreeze and freeze again within 0.5 ms
   task automatic run_freeze();
     logic [31:0] value;
     int unfreeze_sample;
@@ -1437,6 +1588,7 @@ module linden_rbb_tb;
           $sformatf("STATUS %04h after the search: CONTROL.freeze still holds the ring", value[15:0]));
     reg_read(REG_FREEZE_COUNT, value);
     check_value("FREEZE_COUNT after the search", value, search_expected(REG_FREEZE_COUNT, found));
+    check_search_after_rewrite();
 
     reg_write(REG_CONTROL, CONTROL_FRAME_ENABLE);
     unfreeze_sample = newest_sample();
