@@ -11,7 +11,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: help cases model-check unit antenna-strict antenna-cases ci-bench ci-grade ci-flow ci early signoff digest-cases archive clean
 
 help:
-	@echo "cases model-check unit ci-bench ci-grade ci-flow early ci synth floorplan place check-floorplan cts route gds views signoff scan-sim reset-sim mbist-sim antenna-strict antenna-cases digest-cases"
+	@echo "cases model-check unit ci-bench ci-grade ci-flow early ci synth floorplan place check-floorplan cts route gds views signoff scan-sim reset-sim mbist-sim antenna-strict antenna-cases digest-cases clear-paths clear-paths-case"
 
 # Reference model and the bench's vectors
 cases:
@@ -69,7 +69,7 @@ ci-bench:
 ci-grade:
 	signoff run signoff/linden_rbb_130.toml --only lock,design,bench --out build/signoff/ci-grade
 
-ci-flow: place check-floorplan early
+ci-flow: place check-floorplan early clear-paths-case
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/ci-early
@@ -90,9 +90,35 @@ signoff: gds
 	: > $(FLOW_WORK)/used_spare_flops.txt; \
 	openroad -python -no_init scripts/check_floorplan.py --chains $(FLOW_WORK)/used_spare_flops.txt $(FINAL_ODB) || status=1; \
 	ODB=$(FINAL_ODB) openroad -exit -no_init scripts/clock_report.tcl || status=1; \
+	$(MAKE) -k clear-paths || status=1; \
 	openroad -python -no_init scripts/spare_distance.py $(FINAL_ODB) || status=1; \
 	$(MAKE) -k scan-sim reset-sim mbist-sim NETLIST=$(FINAL_ODB) || status=1; \
 	exit $$status
+
+# Paths through the clear pins of the capture and datapath resets, in every
+# mode on the final database, from one extraction. The case times the placed
+# database, whose reset nets are not yet buffered, at a period long enough for
+# them and at one far too short, where the script must report the misses.
+.PHONY: clear-paths clear-paths-case
+
+CLEAR_PATHS_SPEF = $(FLOW_WORK)/clear_paths.spef
+
+clear-paths:
+	rm -f $(CLEAR_PATHS_SPEF)
+	status=0; \
+	for mode in func shift mbist; do \
+	  MODE=$$mode ODB=$(FINAL_ODB) SPEF=$(CLEAR_PATHS_SPEF) openroad -exit -no_init scripts/clear_paths.tcl \
+	    > $(FLOW_WORK)/clear_paths_$$mode.log 2>&1 || status=1; \
+	  grep -v '^OpenROAD\|^Features\|^This program\|^Components' $(FLOW_WORK)/clear_paths_$$mode.log; \
+	done; \
+	exit $$status
+
+clear-paths-case: place
+	mkdir -p build/clear-paths-case
+	MODE=func CORE_PERIOD_NS=200 ODB=$(PLACED_ODB) openroad -exit -no_init scripts/clear_paths.tcl > build/clear-paths-case/long.log 2>&1
+	! MODE=func CORE_PERIOD_NS=1.0 ODB=$(PLACED_ODB) openroad -exit -no_init scripts/clear_paths.tcl > build/clear-paths-case/short.log 2>&1
+	grep -q '^FAIL capture_reset: setup slack' build/clear-paths-case/short.log
+	grep -q '^FAIL datapath_reset: setup slack' build/clear-paths-case/short.log
 
 # Archive of the grade's final database, the start of any later metal-only
 # change of its masks: the final DEF, compressed, and its base-layer digest.
