@@ -43,6 +43,7 @@ run  stage reached             commit      WNS        TNS       hold     overflo
 25   grade ECO trial on 24     d492a3b     +0.069     0.00      +0.094   0         n/a    n/a         ``25-grade-eco-trial.rst``
 26   grade release run         59b542b     -0.018     -0.047    +0.099   0         0      n/a         ``26-release-2.0.rst``
 27   1.1 at grade's commit     59b542b     +0.383     0.00      +0.098   0         0      2.03 (64%)  ``27-release-1.1-at-59b542b.rst``
+28   120 MHz part laid again   12e8b35     +0.090     0.00      +0.090   0         0      n/a         ``28-release-1.2.rst``
 ===  ========================  ==========  =========  ========  =======  ========  =====  ==========  ===============================
 
 Run 11's slack is the flow's, on its own extraction after the first ECO round; run 12's is
@@ -86,3 +87,9 @@ run 24's route with the fixes that followed it (``25-grade-eco-trial.rst``). Run
 from a clean clone of ``59b542b``; its sign-off ran by hand (``26-release-2.0.rst``). Run 27 built
 release 1.1 again from its archive with ``--release`` at ``59b542b``, the commit of the grade's
 release run, and it signed off (``27-release-1.1-at-59b542b.rst``).
+
+Run 28 laid the 120 MHz part out again from synthesis with the frame and search mends
+(``make gds`` in a clean clone of ``12e8b35``, 3 h 48 min at 8 threads) and signed it off at
+``3edc461`` on the same database: SIGNOFF FAIL with 28 groups passed, one fanout miss on the
+SPI clock root, and the project's clear-path timing failing by 3.4 to 3.7 ns
+(``28-release-1.2.rst``).
