@@ -15,6 +15,28 @@ implemented flat as the single level `linden_rbb`. A 130 MHz grade of the same d
 Releases are named by commit, since the repository keeps no tags. `signoff` is the project's
 sign-off command, and only SIGNOFF PASS is signed off.
 
+**The 120 MHz part after the frame and search mends is not signed off.** Release 1.1 carries
+three RTL faults (a frame that swaps in during a FRAME_DATA read loses its word 0; a write of
+`FRAME_CONFIG.words` changes the frame being filled and the frame the host owns; a search
+rewritten in its last pass swallows the next start) and leaves the assertion paths of
+`capture_reset` and `datapath_reset` untimed. The RTL is mended (`7fb8b4f`), the chip bench
+checks each fault (failing on `7f8855d`, passing after), and `scripts/clear_paths.tcl` (`make
+clear-paths`) times the paths through the clear pins. Since the mends add registers, `make
+signoff` now lays `linden_rbb` out from synthesis like the grade; the patch stage of release
+1.1 (`flow/patch.mk`, `flow/patch/`, `flow/hooks/patch_route.tcl`, `scripts/compare_wires.py`,
+`make release-1.0-gds`) stays in the tree outside the build and CI and runs at `7f8855d`.
+Run 28 (`runs/28-release-1.2.rst`, build from a clean clone of `12e8b35` in 3 h 48 min at 8
+threads, sign-off at `3edc461`) gave SIGNOFF FAIL with 28 groups passed: setup +0.090 ns, hold
++0.090 ns, power 70.9 mW, drop 0.74% and 0.60%, DRC, LVS, equivalence, bench, mutants and
+coverage pass, and `electrical` fails on one pin (fanout 16 against 8 at the SPI clock tree's
+root, where `clock_slew.tcl` adds its buffers to the root net). Own checks pass (clock tree
+3.135 ns and 0.452 ns slow, spares 222.4 um, chains 2,327 each, scan, reset and MBIST) except
+`clear_paths`: the capture and datapath reset assertion paths miss setup by 3.439 and 3.676 ns
+at the slow corner, because after the clear they cross up to 5.9 ns of FIFO head and tracking
+logic. Timing them therefore cannot close, and the mend that remains is a synchronous clear of
+the core side. Both misses are in `signoff/pending`. The figures in the table below are
+release 1.1's (run 20); run 28's are in its record and in `runs/signoff.csv`, which it wrote.
+
 **Release 1.1** is commit `146823e`. Later commits add the 130 MHz grade below, with the core
 period moved into one variable per level, and keep release 1.1's build: run 23
 (`runs/23-release-1.1-again.rst`) built it again from a clean clone of `7d8de95` with `make
@@ -228,9 +250,8 @@ LEVEL=linden_rbb_130` stops at global routing, `make archive LEVEL=linden_rbb_13
 grade's views into `build/linden_rbb_130/views`. `scripts/group_paths.tcl` and `.py` report
 the worst path of the five groups that set the grade.
 
-`make signoff` builds release 1.1 from a clean checkout: synthesis of the RTL, the patch stage
-on the archived release 1.0 database (`make patch`, `flow/patch.mk`), then the final report,
-GDS, seal ring and fill (`make patch-gds`). It runs `signoff run signoff/linden_rbb.toml
+`make signoff` builds the 120 MHz part from a clean checkout, synthesis to GDS in
+`build/linden_rbb` (release 1.1's patch stage runs at `7f8855d`). It runs `signoff run signoff/linden_rbb.toml
 $(SIGNOFF_FLAGS)` and then the project's own checks on the patched database: the scan chain
 check with the unused spare flops left out, the base-layer digest against the archive's,
 `scripts/clock_report.tcl` (insertion delay and skew), `scripts/spare_distance.py`, and the
