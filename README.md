@@ -252,13 +252,13 @@ the worst path of the five groups that set the grade.
 
 `make signoff` builds the 120 MHz part from a clean checkout, synthesis to GDS in
 `build/linden_rbb` (release 1.1's patch stage runs at `7f8855d`). It runs `signoff run signoff/linden_rbb.toml
-$(SIGNOFF_FLAGS)` and then the project's own checks on the patched database: the scan chain
-check with the unused spare flops left out, the base-layer digest against the archive's,
-`scripts/clock_report.tcl` (insertion delay and skew), `scripts/spare_distance.py`, and the
-scan shift, four-state reset and MBIST simulations. `make views` writes the hand-off views
+$(SIGNOFF_FLAGS)` and then the project's own checks on the final database: the floorplan
+check, the scan chain check with the unused spare flops left out, `scripts/clock_report.tcl`
+(insertion delay and skew), `make clear-paths`, `scripts/spare_distance.py`, and the scan
+shift, four-state reset and MBIST simulations. `make views` writes the hand-off views
 (GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlists and the SDC of
 each mode) into `build/linden_rbb/views`; it builds the GDS first, and `make views -o
-patch-gds` writes them from the database already built. `scripts/pin_timing.py` turns a
+gds` writes them from the database already built. `scripts/pin_timing.py` turns a
 sign-off run's timing tables into the pin timing tables of the integration notes.
 
 The release 1.0 flow is still there: `make gds` rebuilds the chip from synthesis to the final
