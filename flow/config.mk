@@ -98,6 +98,8 @@ export CLOCK_SKEW_TARGET_NS = 0.4
 export CLOCK_PAD_BUFFERS = sg13g2_buf_8 sg13g2_buf_2
 export CLOCK_PAD_LIMIT = 4
 export CLOCK_PAD_STEP_NS = 0.1
+export CLOCK_FANOUT_LIMIT = 8
+export CLOCK_FANOUT_BUFFER = sg13g2_buf_8
 # Wire-dominated clock edges are as slow at the typical corner as at the slow
 # one, so the slow corner is held to the typical limit of 150 ps with margin.
 export CLOCK_SLEW_LIMIT_NS = 0.14

@@ -10,6 +10,7 @@ module accumulate_unit
 ) (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           sync_reset,
   input  logic           clear,
   input  logic           walk_start,
   input  logic [9:0]     bin_base,
@@ -57,6 +58,9 @@ module accumulate_unit
     if (!rst_n) begin
       walking <= 1'b0;
       lane    <= '0;
+    end else if (sync_reset) begin
+      walking <= 1'b0;
+      lane    <= '0;
     end else if (clear) begin
       walking <= 1'b0;
       lane    <= '0;
@@ -83,6 +87,21 @@ module accumulate_unit
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      head_valid      <= 1'b0;
+      head_bin        <= '0;
+      head_end        <= 1'b0;
+      magnitude_valid <= 1'b0;
+      magnitude_bin   <= '0;
+      magnitude_end   <= 1'b0;
+      add_valid       <= 1'b0;
+      add_bin         <= '0;
+      add_end         <= 1'b0;
+      total_valid     <= 1'b0;
+      total_bin       <= '0;
+      total_end       <= 1'b0;
+      close           <= 1'b0;
+      finished        <= 1'b0;
+    end else if (sync_reset) begin
       head_valid      <= 1'b0;
       head_bin        <= '0;
       head_end        <= 1'b0;
@@ -165,6 +184,10 @@ module accumulate_unit
         sram_enable[bank]  <= 1'b0;
         sram_write[bank]   <= 1'b0;
         sram_address[bank] <= '0;
+      end else if (sync_reset) begin
+        sram_enable[bank]  <= 1'b0;
+        sram_write[bank]   <= 1'b0;
+        sram_address[bank] <= '0;
       end else begin
         sram_enable[bank] <= write_request | read_request;
         sram_write[bank]  <= write_request;
@@ -229,6 +252,7 @@ module accumulate_unit
   ) u_peak (
     .clk           (clk),
     .rst_n         (rst_n),
+    .sync_reset    (sync_reset),
     .clear         (clear),
     .bin_valid     (total_valid & last_block),
     .bin           (total_bin),

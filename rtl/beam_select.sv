@@ -8,6 +8,7 @@ module beam_select
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 sync_reset,
   input  logic                 enable,
   input  logic                 beam_force,
   input  logic [2:0]           forced_beam,
@@ -67,6 +68,8 @@ module beam_select
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_valid <= 1'b0;
+    end else if (sync_reset) begin
+      pair_valid <= 1'b0;
     end else begin
       pair_valid <= dump_event.valid;
     end
@@ -104,6 +107,8 @@ module beam_select
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      best_event <= 1'b0;
+    end else if (sync_reset) begin
       best_event <= 1'b0;
     end else begin
       best_event <= pair_valid;
@@ -147,6 +152,12 @@ module beam_select
   // and restart never sits in front of the bit sync arithmetic.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      beam_valid      <= 1'b0;
+      selected_beam   <= '0;
+      restart         <= 1'b0;
+      decided_valid   <= 1'b0;
+      beam_dump_valid <= 1'b0;
+    end else if (sync_reset) begin
       beam_valid      <= 1'b0;
       selected_beam   <= '0;
       restart         <= 1'b0;

@@ -6,6 +6,7 @@
 module bit_sync (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sync_reset,
   input  logic        restart,
   input  logic [3:0]  dumps_per_bit_minus_one,
   input  logic [7:0]  threshold,
@@ -49,6 +50,18 @@ module bit_sync (
   // restart belongs to the old beam and is dropped.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      for (int j = 0; j < 16; j++) begin
+        edge_count[j] <= '0;
+      end
+      position      <= '0;
+      previous_sign <= 1'b0;
+      have_previous <= 1'b0;
+      locked        <= 1'b0;
+      phase         <= '0;
+      started       <= 1'b0;
+      sum           <= '0;
+      bit_valid     <= 1'b0;
+    end else if (sync_reset) begin
       for (int j = 0; j < 16; j++) begin
         edge_count[j] <= '0;
       end

@@ -12,6 +12,7 @@ module capture_buffer
   input  logic           rst_sample_n,
   input  logic           clk_core,
   input  logic           rst_core_n,
+  input  logic           core_sync_reset,
   input  logic [7:0]     sample,
   input  logic           sample_strobe,
   input  logic           freeze_request,
@@ -31,6 +32,8 @@ module capture_buffer
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
+      request_core <= 1'b0;
+    end else if (core_sync_reset) begin
       request_core <= 1'b0;
     end else begin
       request_core <= freeze_request;
@@ -146,6 +149,10 @@ module capture_buffer
   // loaded once as the level arrives.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
+      frozen             <= 1'b0;
+      frozen_count       <= 32'd0;
+      frozen_oldest_word <= 11'd0;
+    end else if (core_sync_reset) begin
       frozen             <= 1'b0;
       frozen_count       <= 32'd0;
       frozen_oldest_word <= 11'd0;

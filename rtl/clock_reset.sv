@@ -1,5 +1,7 @@
-// Clock roots and the reset of every domain. Each reset asserts asynchronously
-// and is released through a synchronizer on its own clock. In test mode every
+// Clock roots and the reset of every domain. rst_n asserts asynchronously and
+// is released through a synchronizer on each clock. The datapath reset and the
+// core side of the capture reset are synchronous clk_core resets, while the
+// sample side of the capture reset asserts asynchronously. In test mode every
 // reset follows rst_n directly, so the tester controls them during scan.
 module clock_reset (
   input  logic clk_core,
@@ -13,8 +15,8 @@ module clock_reset (
   output logic clk_sample,
   output logic clk_spi,
   output logic rst_core_n,
-  output logic rst_datapath_n,
-  output logic rst_capture_n,
+  output logic datapath_sync_reset,
+  output logic capture_sync_reset,
   output logic rst_sample_n,
   output logic rst_sample_por_n,
   output logic rst_spi_n
@@ -69,26 +71,32 @@ module clock_reset (
     end
   end
 
-  assign rst_datapath_n = test_mode ? rst_n : datapath_run;
+  // A synchronous reset keeps every path from the datapath into the
+  // registers, the FIFO and the SRAMs an ordinary clk_core path.
+  assign datapath_sync_reset = ~datapath_run & ~test_mode;
 
-  // Capture reset, asserted on both sides at once
+  // Capture reset
   // The sample side must reset even with smp_clk stopped, so capture_reset
-  // and mbist_en act on the synchronizers asynchronously. capture_reset is
+  // and mbist_en act on its synchronizer asynchronously. capture_reset is
   // blocked in test mode, because as a scan flop it would reset the
-  // synchronizers during shift.
+  // synchronizer during shift. The core side takes the same bits as a
+  // synchronous reset, so the FIFO head and the frozen level change only at a
+  // clk_core edge.
   logic capture_raw_n;
-  logic capture_sync_n;
+  logic capture_hold;
   logic sample_sync_n;
 
   assign capture_raw_n = rst_n & ~(capture_reset & ~test_mode) & ~mbist_en;
 
-  reset_sync u_capture_reset (
-    .clk        (clk_core),
-    .rst_n      (capture_raw_n),
-    .rst_sync_n (capture_sync_n)
-  );
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      capture_hold <= 1'b0;
+    end else begin
+      capture_hold <= capture_reset | mbist_core;
+    end
+  end
 
-  assign rst_capture_n = test_mode ? rst_n : capture_sync_n;
+  assign capture_sync_reset = capture_hold & ~test_mode;
 
   reset_sync u_sample_reset (
     .clk        (clk_sample),

@@ -9,6 +9,7 @@
 module frame_buffer (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  sync_reset,
   input  logic                  restart,
   input  logic [7:0]            words_minus_one,
   input  logic [4:0]            header_minus_one,
@@ -93,6 +94,17 @@ module frame_buffer (
       word_index     <= '0;
       word_shift     <= '0;
       frame_done     <= 1'b0;
+    end else if (sync_reset) begin
+      history        <= '0;
+      history_count  <= '0;
+      filling        <= 1'b0;
+      frame_inverted <= 1'b0;
+      frame_beam     <= '0;
+      frame_words    <= '0;
+      bit_count      <= '0;
+      word_index     <= '0;
+      word_shift     <= '0;
+      frame_done     <= 1'b0;
     end else begin
       frame_done <= 1'b0;
 
@@ -140,6 +152,12 @@ module frame_buffer (
       read_stage  <= '0;
       read_zero   <= '0;
       read_bank   <= '0;
+    end else if (sync_reset) begin
+      bank_enable <= '0;
+      bank_write  <= '0;
+      read_stage  <= '0;
+      read_zero   <= '0;
+      read_bank   <= '0;
     end else begin
       bank_enable <= '0;
 
@@ -174,6 +192,9 @@ module frame_buffer (
     if (!rst_n) begin
       read_valid <= 1'b0;
       read_data  <= '0;
+    end else if (sync_reset) begin
+      read_valid <= 1'b0;
+      read_data  <= '0;
     end else begin
       read_valid <= read_stage[2];
       if (read_stage[2]) begin
@@ -187,6 +208,17 @@ module frame_buffer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      fill_bank     <= 1'b0;
+      host_full     <= 1'b0;
+      host_beam     <= '0;
+      host_inverted <= 1'b0;
+      host_words    <= '0;
+      host_pointer  <= '0;
+      fetched_owned <= 1'b0;
+      overruns      <= '0;
+      frame_ready   <= 1'b0;
+      frame_overrun <= 1'b0;
+    end else if (sync_reset) begin
       fill_bank     <= 1'b0;
       host_full     <= 1'b0;
       host_beam     <= '0;

@@ -6,6 +6,7 @@ module frame_unit
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            sync_reset,
   // No clock gate here, since the state moves at every dump and host access.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic            scan_en,
@@ -64,6 +65,7 @@ module frame_unit
   beam_select u_beam_select (
     .clk              (clk),
     .rst_n            (rst_n),
+    .sync_reset       (sync_reset),
     .enable           (config_in.enable),
     .beam_force       (config_in.beam_force),
     .forced_beam      (config_in.forced_beam),
@@ -85,6 +87,7 @@ module frame_unit
   bit_sync u_bit_sync (
     .clk                     (clk),
     .rst_n                   (rst_n),
+    .sync_reset              (sync_reset),
     .restart                 (restart),
     .dumps_per_bit_minus_one (config_in.dumps_per_bit_minus_one),
     .threshold               (config_in.bitsync_threshold),
@@ -98,6 +101,7 @@ module frame_unit
   frame_buffer u_frame_buffer (
     .clk              (clk),
     .rst_n            (rst_n),
+    .sync_reset       (sync_reset),
     .restart          (restart),
     .words_minus_one  (config_in.words_minus_one),
     .header_minus_one (config_in.header_minus_one),

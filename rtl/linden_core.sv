@@ -31,8 +31,8 @@ module linden_core
   logic clk_sample;
   logic clk_spi;
   logic rst_core_n;
-  logic rst_datapath_n;
-  logic rst_capture_n;
+  logic datapath_sync_reset;
+  logic capture_sync_reset;
   logic rst_sample_n;
   logic rst_sample_por_n;
   logic rst_spi_n;
@@ -40,22 +40,22 @@ module linden_core
   logic capture_reset;
 
   clock_reset u_clocks (
-    .clk_core         (clk_core),
-    .smp_clk          (smp_clk),
-    .spi_sck          (spi_sck),
-    .rst_n            (rst_n),
-    .test_mode        (test_mode),
-    .mbist_en         (mbist_en),
-    .datapath_reset   (datapath_reset),
-    .capture_reset    (capture_reset),
-    .clk_sample       (clk_sample),
-    .clk_spi          (clk_spi),
-    .rst_core_n       (rst_core_n),
-    .rst_datapath_n   (rst_datapath_n),
-    .rst_capture_n    (rst_capture_n),
-    .rst_sample_n     (rst_sample_n),
-    .rst_sample_por_n (rst_sample_por_n),
-    .rst_spi_n        (rst_spi_n)
+    .clk_core            (clk_core),
+    .smp_clk             (smp_clk),
+    .spi_sck             (spi_sck),
+    .rst_n               (rst_n),
+    .test_mode           (test_mode),
+    .mbist_en            (mbist_en),
+    .datapath_reset      (datapath_reset),
+    .capture_reset       (capture_reset),
+    .clk_sample          (clk_sample),
+    .clk_spi             (clk_spi),
+    .rst_core_n          (rst_core_n),
+    .datapath_sync_reset (datapath_sync_reset),
+    .capture_sync_reset  (capture_sync_reset),
+    .rst_sample_n        (rst_sample_n),
+    .rst_sample_por_n    (rst_sample_por_n),
+    .rst_spi_n           (rst_spi_n)
   );
 
   // Sample input
@@ -87,7 +87,8 @@ module linden_core
     .clk_sample         (clk_sample),
     .rst_sample_n       (rst_sample_n),
     .clk_core           (clk_core),
-    .rst_core_n         (rst_capture_n),
+    .rst_core_n         (rst_core_n),
+    .core_sync_reset    (capture_sync_reset),
     .sample             (sample),
     .sample_strobe      (sample_strobe),
     .freeze_request     (freeze | search_hold),
@@ -109,20 +110,21 @@ module linden_core
   logic        tracking_ready;
 
   sample_fifo u_fifo (
-    .clk_sample    (clk_sample),
-    .rst_sample_n  (rst_sample_n),
-    .clk_core      (clk_core),
-    .rst_core_n    (rst_capture_n),
-    .sample        (sample),
-    .sample_strobe (sample_strobe),
-    .head_valid    (head_valid),
-    .head_sample   (head_sample),
-    .head_number   (head_number),
-    .head_ready    (head_ready)
+    .clk_sample      (clk_sample),
+    .rst_sample_n    (rst_sample_n),
+    .clk_core        (clk_core),
+    .rst_core_n      (rst_core_n),
+    .core_sync_reset (capture_sync_reset),
+    .sample          (sample),
+    .sample_strobe   (sample_strobe),
+    .head_valid      (head_valid),
+    .head_sample     (head_sample),
+    .head_number     (head_number),
+    .head_ready      (head_ready)
   );
 
   // The live stream keeps moving while the datapath is held in reset.
-  assign head_ready = tracking_ready | ~rst_datapath_n;
+  assign head_ready = tracking_ready | datapath_sync_reset;
 
   // Host port and registers
   code_config_t   code_config;
@@ -193,7 +195,8 @@ module linden_core
     .CORRELATORS (CORRELATORS)
   ) u_search (
     .clk                (clk_core),
-    .rst_n              (rst_datapath_n),
+    .rst_n              (rst_core_n),
+    .sync_reset         (datapath_sync_reset),
     .scan_en            (scan_en),
     .code_config        (code_config),
     .search_config      (search_config),
@@ -214,7 +217,8 @@ module linden_core
   // Tracking
   tracking_unit u_tracking (
     .clk          (clk_core),
-    .rst_n        (rst_datapath_n),
+    .rst_n        (rst_core_n),
+    .sync_reset   (datapath_sync_reset),
     .scan_en      (scan_en),
     .code_config  (code_config),
     .config_in    (track_config),
@@ -231,7 +235,8 @@ module linden_core
 
   frame_unit u_frame (
     .clk                (clk_core),
-    .rst_n              (rst_datapath_n),
+    .rst_n              (rst_core_n),
+    .sync_reset         (datapath_sync_reset),
     .scan_en            (scan_en),
     .config_in          (frame_config),
     .track_status       (track_status),

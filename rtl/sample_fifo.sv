@@ -7,6 +7,7 @@ module sample_fifo (
   input  logic        rst_sample_n,
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        core_sync_reset,
   input  logic [7:0]  sample,
   input  logic        sample_strobe,
   output logic        head_valid,
@@ -64,6 +65,11 @@ module sample_fifo (
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
+      read_binary <= 4'd0;
+      read_gray   <= 4'd0;
+      head_valid  <= 1'b0;
+      head_number <= 32'd0;
+    end else if (core_sync_reset) begin
       read_binary <= 4'd0;
       read_gray   <= 4'd0;
       head_valid  <= 1'b0;

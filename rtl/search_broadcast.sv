@@ -4,6 +4,7 @@ module search_broadcast #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        sync_reset,
   input  logic                        flush,
   input  logic [5:0]                  wiped_i,
   input  logic [5:0]                  wiped_q,
@@ -42,6 +43,8 @@ module search_broadcast #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         first_last[copy] <= 1'b0;
+      end else if (sync_reset) begin
+        first_last[copy] <= 1'b0;
       end else begin
         first_last[copy] <= wiped_last & ~flush;
       end
@@ -58,6 +61,8 @@ module search_broadcast #(
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
+        second_last[copy] <= 1'b0;
+      end else if (sync_reset) begin
         second_last[copy] <= 1'b0;
       end else begin
         second_last[copy] <= first_last[copy / 4] & ~flush;
@@ -77,6 +82,12 @@ module search_broadcast #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      first_valid <= 1'b0;
+      first_load  <= 1'b0;
+      stage_valid <= 1'b0;
+      stage_last  <= 1'b0;
+      stage_load  <= 1'b0;
+    end else if (sync_reset) begin
       first_valid <= 1'b0;
       first_load  <= 1'b0;
       stage_valid <= 1'b0;

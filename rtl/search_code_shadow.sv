@@ -9,6 +9,7 @@ module search_code_shadow
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   sync_reset,
   input  code_config_t           code_config,
   input  logic [10:0]            g2_init,
   input  logic [10:0]            start_chip,
@@ -102,6 +103,10 @@ module search_code_shadow
   // Sequence
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      state     <= IDLE;
+      change    <= CHANGE_NONE;
+      remaining <= '0;
+    end else if (sync_reset) begin
       state     <= IDLE;
       change    <= CHANGE_NONE;
       remaining <= '0;

@@ -8,6 +8,7 @@ module search_peak #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  sync_reset,
   input  logic                  clear,
   input  logic                  bin_valid,
   input  logic [9:0]            bin,
@@ -33,6 +34,14 @@ module search_peak #(
   // Stream rule
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      peak              <= '0;
+      peak_bin          <= '0;
+      second            <= '0;
+      earlier_max       <= '0;
+      previous          <= '0;
+      previous_was_peak <= 1'b0;
+      sum               <= '0;
+    end else if (sync_reset) begin
       peak              <= '0;
       peak_bin          <= '0;
       second            <= '0;
@@ -71,6 +80,12 @@ module search_peak #(
   // Best Doppler bin
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      best_peak    <= '0;
+      best_bin     <= '0;
+      best_doppler <= '0;
+      best_second  <= '0;
+      best_sum     <= '0;
+    end else if (sync_reset) begin
       best_peak    <= '0;
       best_bin     <= '0;
       best_doppler <= '0;

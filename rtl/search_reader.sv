@@ -7,6 +7,7 @@ module search_reader #(
 ) (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           sync_reset,
   input  logic [3:0]     blocks_minus_one,
   input  logic [7:0]     doppler_minus_one,
   input  logic           begin_search,
@@ -55,6 +56,16 @@ module search_reader #(
   // Sequence
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      state       <= IDLE;
+      sample      <= '0;
+      block       <= '0;
+      bin_base    <= '0;
+      doppler     <= '0;
+      oldest_word <= '0;
+      block_word  <= '0;
+      last_block   <= 1'b0;
+      last_doppler <= 1'b0;
+    end else if (sync_reset) begin
       state       <= IDLE;
       sample      <= '0;
       block       <= '0;
@@ -118,6 +129,15 @@ module search_reader #(
   // Read port and sample flags, registered at the port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_enable        <= 1'b0;
+      read_word          <= '0;
+      sample_valid       <= 1'b0;
+      sample_byte        <= '0;
+      sample_last        <= 1'b0;
+      sample_load        <= 1'b0;
+      sample_doppler_end <= 1'b0;
+      pass_start         <= 1'b0;
+    end else if (sync_reset) begin
       read_enable        <= 1'b0;
       read_word          <= '0;
       sample_valid       <= 1'b0;

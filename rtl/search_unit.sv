@@ -11,6 +11,7 @@ module search_unit
 ) (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           sync_reset,
   input  logic           scan_en,
   input  code_config_t   code_config,
   input  search_config_t search_config,
@@ -54,6 +55,12 @@ module search_unit
       stop         <= 1'b0;
       frozen_seen  <= 1'b0;
       done         <= 1'b0;
+    end else if (sync_reset) begin
+      busy         <= 1'b0;
+      begin_search <= 1'b0;
+      stop         <= 1'b0;
+      frozen_seen  <= 1'b0;
+      done         <= 1'b0;
     end else begin
       begin_search <= start_request;
       stop         <= stop_request;
@@ -91,6 +98,7 @@ module search_unit
   ) u_reader (
     .clk                (clk),
     .rst_n              (rst_n),
+    .sync_reset         (sync_reset),
     .blocks_minus_one   (search_config.blocks_minus_one),
     .doppler_minus_one  (search_config.doppler_minus_one),
     .begin_search       (begin_search),
@@ -124,6 +132,7 @@ module search_unit
   search_wipeoff u_wipeoff (
     .clk                (clk),
     .rst_n              (rst_n),
+    .sync_reset         (sync_reset),
     .flush              (stop),
     .begin_search       (begin_search),
     .doppler_start      (search_config.doppler_start),
@@ -154,6 +163,7 @@ module search_unit
   ) u_broadcast (
     .clk         (clk),
     .rst_n       (rst_n),
+    .sync_reset  (sync_reset),
     .flush       (stop),
     .wiped_i     (wiped_i),
     .wiped_q     (wiped_q),
@@ -180,6 +190,7 @@ module search_unit
   ) u_shadow (
     .clk          (clk),
     .rst_n        (rst_n),
+    .sync_reset   (sync_reset),
     .code_config  (code_config),
     .g2_init      (search_config.g2_init),
     .start_chip   (search_config.start_chip),
@@ -274,6 +285,20 @@ module search_unit
       walk_search_end  <= 1'b0;
       walk_doppler     <= '0;
       walk_start       <= 1'b0;
+    end else if (sync_reset) begin
+      lane_bin_base    <= '0;
+      lane_first_block <= 1'b0;
+      lane_last_block  <= 1'b0;
+      lane_doppler_end <= 1'b0;
+      lane_search_end  <= 1'b0;
+      lane_doppler     <= '0;
+      walk_bin_base    <= '0;
+      walk_first_block <= 1'b0;
+      walk_last_block  <= 1'b0;
+      walk_doppler_end <= 1'b0;
+      walk_search_end  <= 1'b0;
+      walk_doppler     <= '0;
+      walk_start       <= 1'b0;
     end else begin
       walk_start <= pass_dump & busy & ~stop;
       if (stage_load) begin
@@ -307,6 +332,7 @@ module search_unit
   ) u_accumulate (
     .clk           (clk),
     .rst_n         (rst_n),
+    .sync_reset    (sync_reset),
     .clear         (begin_search | stop),
     .walk_start    (walk_start),
     .bin_base      (walk_bin_base),
@@ -342,6 +368,12 @@ module search_unit
       result_doppler <= '0;
       result_second  <= '0;
       result_sum     <= '0;
+    end else if (sync_reset) begin
+      result_peak    <= '0;
+      result_bin     <= '0;
+      result_doppler <= '0;
+      result_second  <= '0;
+      result_sum     <= '0;
     end else if (completed) begin
       result_peak    <= best_peak;
       result_bin     <= best_bin;
@@ -359,6 +391,11 @@ module search_unit
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      pass_cycles   <= '0;
+      search_cycles <= '0;
+      pass_interval <= '0;
+      pass_seen     <= 1'b0;
+    end else if (sync_reset) begin
       pass_cycles   <= '0;
       search_cycles <= '0;
       pass_interval <= '0;

@@ -5,6 +5,7 @@
 module search_wipeoff (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sync_reset,
   input  logic        flush,
   input  logic        begin_search,
   input  logic [31:0] doppler_start,
@@ -44,6 +45,28 @@ module search_wipeoff (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_valid         <= 1'b0;
+      read_byte          <= '0;
+      read_last          <= 1'b0;
+      read_load          <= 1'b0;
+      read_doppler_end   <= 1'b0;
+      data_valid         <= 1'b0;
+      data_byte          <= '0;
+      data_last          <= 1'b0;
+      data_load          <= 1'b0;
+      data_doppler_end   <= 1'b0;
+      unpack_valid       <= 1'b0;
+      unpack_byte        <= '0;
+      unpack_last        <= 1'b0;
+      unpack_load        <= 1'b0;
+      unpack_doppler_end <= 1'b0;
+      rotate_valid       <= 1'b0;
+      rotate_last        <= 1'b0;
+      rotate_load        <= 1'b0;
+      wiped_valid        <= 1'b0;
+      wiped_last         <= 1'b0;
+      wiped_load         <= 1'b0;
+    end else if (sync_reset) begin
       read_valid         <= 1'b0;
       read_byte          <= '0;
       read_last          <= 1'b0;
@@ -112,6 +135,9 @@ module search_wipeoff (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      theta        <= '0;
+      doppler_word <= '0;
+    end else if (sync_reset) begin
       theta        <= '0;
       doppler_word <= '0;
     end else begin

@@ -2,6 +2,7 @@
 module tracking_channel (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             sync_reset,
   input  logic             scan_en,
   input  logic             enable,
 
@@ -63,6 +64,8 @@ module tracking_channel (
 );
 
   // Clock gates
+  // A synchronous reset needs the clock, so each gate whose registers are
+  // reset also opens during sync_reset.
   logic rotation_clk;
   logic code_clk;
   logic dump_clk;
@@ -76,7 +79,7 @@ module tracking_channel (
 
   clock_gate u_rotation_gate (
     .clk         (clk),
-    .enable      (slot_write),
+    .enable      (slot_write | sync_reset),
     .test_enable (scan_en),
     .gated_clk   (rotation_clk)
   );
@@ -91,21 +94,21 @@ module tracking_channel (
 
   clock_gate u_dump_gate (
     .clk         (clk),
-    .enable      (dump_write),
+    .enable      (dump_write | sync_reset),
     .test_enable (scan_en),
     .gated_clk   (dump_clk)
   );
 
   clock_gate u_signal_gate (
     .clk         (clk),
-    .enable      (write_signal),
+    .enable      (write_signal | sync_reset),
     .test_enable (scan_en),
     .gated_clk   (signal_clk)
   );
 
   clock_gate u_noise_gate (
     .clk         (clk),
-    .enable      (write_noise),
+    .enable      (write_noise | sync_reset),
     .test_enable (scan_en),
     .gated_clk   (noise_clk)
   );
@@ -140,7 +143,7 @@ module tracking_channel (
 
   clock_gate u_estimate_gate (
     .clk         (clk),
-    .enable      (write_estimate),
+    .enable      (write_estimate | sync_reset),
     .test_enable (scan_en),
     .gated_clk   (estimate_clk)
   );
@@ -148,6 +151,9 @@ module tracking_channel (
   // Run state and the flag that a loop result exists since the start
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      running        <= 1'b0;
+      estimate_valid <= 1'b0;
+    end else if (sync_reset) begin
       running        <= 1'b0;
       estimate_valid <= 1'b0;
     end else begin
@@ -163,6 +169,9 @@ module tracking_channel (
   // Rotation state, whose rates are also status
   always_ff @(posedge rotation_clk or negedge rst_n) begin
     if (!rst_n) begin
+      carrier_rate <= 32'd0;
+      code_rate    <= 32'd0;
+    end else if (sync_reset) begin
       carrier_rate <= 32'd0;
       code_rate    <= 32'd0;
     end else begin
@@ -190,6 +199,9 @@ module tracking_channel (
     if (!rst_n) begin
       prompt_i <= 24'd0;
       prompt_q <= 24'd0;
+    end else if (sync_reset) begin
+      prompt_i <= 24'd0;
+      prompt_q <= 24'd0;
     end else begin
       prompt_i <= dump_prompt_i;
       prompt_q <= dump_prompt_q;
@@ -205,6 +217,8 @@ module tracking_channel (
   always_ff @(posedge signal_clk or negedge rst_n) begin
     if (!rst_n) begin
       signal_average <= 24'd0;
+    end else if (sync_reset) begin
+      signal_average <= 24'd0;
     end else begin
       signal_average <= write_data[23:0];
     end
@@ -212,6 +226,8 @@ module tracking_channel (
 
   always_ff @(posedge noise_clk or negedge rst_n) begin
     if (!rst_n) begin
+      noise_average <= 24'd0;
+    end else if (sync_reset) begin
       noise_average <= 24'd0;
     end else begin
       noise_average <= write_data[23:0];
@@ -236,6 +252,8 @@ module tracking_channel (
 
   always_ff @(posedge estimate_clk or negedge rst_n) begin
     if (!rst_n) begin
+      cn0 <= 16'd0;
+    end else if (sync_reset) begin
       cn0 <= 16'd0;
     end else begin
       cn0 <= write_data[15:0];

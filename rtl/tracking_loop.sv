@@ -10,6 +10,7 @@ module tracking_loop
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      sync_reset,
 
   // Settings
   input  logic [4:0]                carrier_kp,
@@ -92,6 +93,9 @@ module tracking_loop
     if (!rst_n) begin
       queue_write <= 4'd0;
       queue_read  <= 4'd0;
+    end else if (sync_reset) begin
+      queue_write <= 4'd0;
+      queue_read  <= 4'd0;
     end else begin
       if (dump_valid) begin
         queue_write <= queue_write + 4'd1;
@@ -127,6 +131,10 @@ module tracking_loop
       busy           <= 1'b0;
       step           <= 6'd0;
       channel_select <= '0;
+    end else if (sync_reset) begin
+      busy           <= 1'b0;
+      step           <= 6'd0;
+      channel_select <= '0;
     end else if (start) begin
       busy <= 1'b1;
       step <= STEP_FETCH;
@@ -143,6 +151,8 @@ module tracking_loop
   // still refers to the previous channel, which does not matter since no write is pending then.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      channel_slot <= 1'b0;
+    end else if (sync_reset) begin
       channel_slot <= 1'b0;
     end else begin
       channel_slot <= |(slot_next & channel_select);
@@ -445,6 +455,8 @@ module tracking_loop
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check <= 1'b0;
+    end else if (sync_reset) begin
+      check <= 1'b0;
     end else begin
       check <= busy & (step + 6'd1 == STEP_ESTIMATE_CHECK);
     end
@@ -478,6 +490,8 @@ module tracking_loop
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      write_pending <= 1'b0;
+    end else if (sync_reset) begin
       write_pending <= 1'b0;
     end else if (busy && write_step) begin
       write_pending <= 1'b1;
@@ -515,6 +529,8 @@ module tracking_loop
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      event_valid <= 1'b0;
+    end else if (sync_reset) begin
       event_valid <= 1'b0;
     end else begin
       event_valid <= write_estimate;

@@ -10,6 +10,7 @@ module tracking_unit
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          sync_reset,
   input  logic          scan_en,
   input  code_config_t  code_config,
   input  track_config_t config_in,
@@ -146,6 +147,9 @@ module tracking_unit
     if (!rst_n) begin
       idle  <= 1'b1;
       phase <= 5'd0;
+    end else if (sync_reset) begin
+      idle  <= 1'b1;
+      phase <= 5'd0;
     end else begin
       idle  <= idle_next;
       phase <= phase_next;
@@ -202,6 +206,8 @@ module tracking_unit
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
+        wipe_copy[copy] <= CHANNELS'(1);
+      end else if (sync_reset) begin
         wipe_copy[copy] <= CHANNELS'(1);
       end else begin
         wipe_copy[copy] <= {phase_next, idle_next};
@@ -293,6 +299,8 @@ module tracking_unit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= 1'b0;
+    end else if (sync_reset) begin
+      slot_valid <= 1'b0;
     end else begin
       slot_valid <= wipe_valid;
     end
@@ -313,6 +321,8 @@ module tracking_unit
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      slot_dump_enable <= 1'b0;
+    end else if (sync_reset) begin
       slot_dump_enable <= 1'b0;
     end else begin
       slot_dump_enable <= wipe_valid & wipe_process & ~start_now & (wipe_dump_count >= dump_last);
@@ -446,6 +456,10 @@ module tracking_unit
       code_slot  <= '0;
       code_moves <= 1'b0;
       code_start <= 1'b0;
+    end else if (sync_reset) begin
+      code_slot  <= '0;
+      code_moves <= 1'b0;
+      code_start <= 1'b0;
     end else begin
       code_slot  <= slot_write;
       code_moves <= code_carry | slot_start;
@@ -542,6 +556,8 @@ module tracking_unit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dump_valid <= 1'b0;
+    end else if (sync_reset) begin
+      dump_valid <= 1'b0;
     end else begin
       dump_valid <= slot_dump;
     end
@@ -579,6 +595,7 @@ module tracking_unit
   tracking_loop u_loop (
     .clk                      (clk),
     .rst_n                    (rst_n),
+    .sync_reset               (sync_reset),
     .carrier_kp               (config_in.carrier_kp),
     .carrier_ki               (config_in.carrier_ki),
     .code_kp                  (config_in.code_kp),
@@ -617,6 +634,7 @@ module tracking_unit
     tracking_channel u_channel (
       .clk                      (clk),
       .rst_n                    (rst_n),
+      .sync_reset               (sync_reset),
       .scan_en                  (scan_en),
       .enable                   (channel_enable[k]),
       .slot_write               (slot_write[k]),
@@ -681,6 +699,10 @@ module tracking_unit
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      head_age    <= 4'd0;
+      flight      <= 4'd0;
+      latency_max <= 4'd0;
+    end else if (sync_reset) begin
       head_age    <= 4'd0;
       flight      <= 4'd0;
       latency_max <= 4'd0;

@@ -11,16 +11,6 @@
 set limit $::env(CLOCK_SLEW_LIMIT_NS)
 set sizes {1 2 4 8 16}
 
-proc ::slew_loads { net } {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
 proc ::slew_pin { iterm } {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
@@ -32,7 +22,7 @@ proc ::slew_centre { iterm } {
 
 proc ::slew_worst { net } {
   set worst 0.0
-  foreach iterm [::slew_loads $net] {
+  foreach iterm [::clock_loads $net] {
     set pin [::slew_pin $iterm]
     set worst [expr { max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
   }
@@ -40,37 +30,7 @@ proc ::slew_worst { net } {
 }
 
 # Clock nets
-# Walked from the pads of the three clocks through buffers, inverters, clock
-# gates and the clock muxes.
-set block [ord::get_db_block]
-set nets {}
-foreach port {clk_core smp_clk spi_sck} {
-  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
-    if { [string match "PAD*" [[[$iterm getInst] getMaster] getType]] } {
-      lappend nets [[[$iterm getInst] findITerm p2c] getNet]
-    }
-  }
-}
-set clock_nets {}
-set seen [dict create]
-while { [llength $nets] > 0 } {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  if { $net == "NULL" || [dict exists $seen [$net getName]] } {
-    continue
-  }
-  dict set seen [$net getName] 1
-  lappend clock_nets $net
-  foreach iterm [::slew_loads $net] {
-    set inst [$iterm getInst]
-    set master_name [[$inst getMaster] getName]
-    foreach {pattern output} {sg13g2_buf_* X sg13g2_inv_* Y sg13g2_*lgcp_* GCLK sg13g2_mux2_* X} {
-      if { [string match $pattern $master_name] } {
-        lappend nets [[$inst findITerm $output] getNet]
-      }
-    }
-  }
-}
+source [file join [file dirname [info script]] clock_nets.tcl]
 
 # Repair
 # Buffer names count on from an earlier pass.
@@ -120,7 +80,7 @@ foreach net $clock_nets {
   set routed [expr { [info exists ::env(CLOCK_SLEW_ROUTED)] && $::env(CLOCK_SLEW_ROUTED) }]
   lassign [::slew_centre [$net getFirstOutput]] driver_x driver_y
   set near {}
-  foreach iterm [::slew_loads $net] {
+  foreach iterm [::clock_loads $net] {
     set pin [::slew_pin $iterm]
     if { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $limit } {
       continue
@@ -143,7 +103,7 @@ foreach net $clock_nets {
 
   # Weak driver with near loads
   if { [llength $near] > 0 && ![string match "sg13g2_buf_*" $master_name] && ![string match "sg13g2_inv_*" $master_name] } {
-    ::slew_buffer $net [::slew_loads $net] $driver_x $driver_y
+    ::slew_buffer $net [::clock_loads $net] $driver_x $driver_y
     incr inserted
   }
 }

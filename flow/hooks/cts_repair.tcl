@@ -9,7 +9,9 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Clock slew, skew, SRAM read clocks, and the slew of the padding buffers
+# Clock fanout and slew, skew, SRAM read clocks, and the slew of the padding
+# buffers
+source [file join [file dirname [info script]] clock_fanout.tcl]
 source [file join [file dirname [info script]] clock_slew.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 if { [info exists ::env(CLOCK_SRAM_PINS)] } {
