@@ -213,10 +213,13 @@ CONTROL              search, tracking, frame and beam,         registers, captur
                      command decode, ``spi_miso``              held for the SPI side
 ===================  ========================================  ============================================
 
-- ``capture_reset`` asserts at once, even with ``smp_clk`` stopped, and is released through the
-  sample domain's reset synchronizer two ``smp_clk`` edges after the bit is cleared. Sample
-  numbers start again from 0. A search in progress stops as if aborted, since ``frozen`` falls.
-- ``datapath_reset`` holds the units in reset while the bit is set. Results and channel
+- ``capture_reset`` asserts at once in the sample domain, even with ``smp_clk`` stopped, and is
+  released through the sample domain's reset synchronizer two ``smp_clk`` edges after the bit
+  is cleared. The FIFO's read side and the capture ring's core side are reset at ``clk_core``
+  edges, from the second edge after the bit is set to the first edge after it is cleared.
+  Sample numbers start again from 0. A search in progress stops as if aborted, since ``frozen`` falls.
+- ``datapath_reset`` holds the units in reset at every ``clk_core`` edge from the second edge
+  after the bit is set to the first edge after it is cleared. Results and channel
   status read as their reset values meanwhile. The search results stay 0 until a search
   completes, and a ``search_start`` while the bit is set is ignored. Channels must be
   re-armed afterwards (their ``CH_CONTROL`` bits are kept, so a channel with ``enable`` set

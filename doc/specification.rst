@@ -393,11 +393,13 @@ sample to core         FIFO pointer     Gray code, two-flop synchronizer
 sample to core         frozen           level, two-flop synchronizer; qualifies the held
                                         oldest-word address and ``FREEZE_COUNT``
 core to sample         freeze request   level, two-flop synchronizer
-core to sample, core   capture reset    asserted at once on both sides by clearing a reset
-                                        synchronizer on each clock, even with ``smp_clk`` stopped,
-                                        and released two edges of that side's clock after the bit
-                                        is cleared. The core side holds the FIFO's read side and
-                                        the capture buffer's core-side state
+core to sample         capture reset    sample side asserted at once by clearing the sample
+                                        reset synchronizer, even with ``smp_clk`` stopped, and
+                                        released two ``smp_clk`` edges after the bit is cleared
+core                   capture reset    core side (the FIFO's read side and the capture buffer's
+                                        core-side state) a synchronous ``clk_core`` reset from
+                                        the second edge after the bit is set to the first edge
+                                        after it is cleared
 core to sample         FIFO pointer     Gray code, two-flop synchronizer
 core to sample         irq level        two-flop synchronizer
 core to sample         frame toggle     two-flop synchronizer and edge detect
@@ -414,13 +416,17 @@ core to SPI            read-valid       two-flop synchronizer on ``spi_sck``; qu
 Toggles that cross between domains, and their receiving flops, are reset by ``rst_n`` only, so
 a reset of one domain never shows as an event on the other side.
 
-``datapath_reset`` is asserted by a ``clk_core`` register (``datapath_run``) that clears the
-search, tracking and frame units directly, and released at a ``clk_core`` edge. Both resets
-reach registers that they leave alone through clear-to-output arcs, which static timing
-follows only when preset and clear arcs are enabled. The paths from ``CONTROL.capture_reset``
-and from ``datapath_run`` through those clears to every ``clk_core`` register are therefore
-timed by ``scripts/clear_paths.tcl`` (``make clear-paths``) in every mode at the slow and fast
-corners on the extracted final database, and the run records give their slack.
+``datapath_reset`` is a synchronous ``clk_core`` reset of the search, tracking and frame
+units, taken from a register (``datapath_run``) that follows the bit and BIST. ``rst_n``
+still clears these units at once. Because both the datapath and the core side of the capture
+reset are synchronous, every path from them into the rest of ``clk_core`` is an ordinary data
+path. The only reset that the host can assert at once is the sample side of the capture
+reset, and its paths from ``CONTROL.capture_reset`` through the cleared sample registers into
+``clk_core`` registers (the first stages of the FIFO pointer and frozen synchronizers) run
+through clear-to-output arcs, which static timing follows only when preset and clear arcs
+are enabled. They are timed by ``scripts/clear_paths.tcl`` (``make clear-paths``) in every
+mode at the slow and fast corners on the extracted final database, which also reports that
+``datapath_run`` reaches no clear pin. The run records give the slack.
 
 Memories
 --------

@@ -36,8 +36,8 @@ module capture_path_tb;
   logic           clk_sample;
   logic           clk_spi;
   logic           rst_core_n;
-  logic           rst_datapath_n;
-  logic           rst_capture_n;
+  logic           datapath_sync_reset;
+  logic           capture_sync_reset;
   logic           rst_sample_n;
   logic           rst_sample_por_n;
   logic           rst_spi_n;
@@ -52,26 +52,27 @@ module capture_path_tb;
   logic [7:0]     head_sample;
   logic [31:0]    head_number;
   mbist_command_t mbist_command;
+  logic           capture_core_running;
 
   assign mbist_command = '{reset_n: rst_core_n, default: '0};
 
   clock_reset u_clocks (
-    .clk_core         (clk_core),
-    .smp_clk          (smp_clk),
-    .spi_sck          (1'b0),
-    .rst_n            (rst_n),
-    .test_mode        (1'b0),
-    .mbist_en         (1'b0),
-    .datapath_reset   (1'b0),
-    .capture_reset    (capture_reset),
-    .clk_sample       (clk_sample),
-    .clk_spi          (clk_spi),
-    .rst_core_n       (rst_core_n),
-    .rst_datapath_n   (rst_datapath_n),
-    .rst_capture_n    (rst_capture_n),
-    .rst_sample_n     (rst_sample_n),
-    .rst_sample_por_n (rst_sample_por_n),
-    .rst_spi_n        (rst_spi_n)
+    .clk_core            (clk_core),
+    .smp_clk             (smp_clk),
+    .spi_sck             (1'b0),
+    .rst_n               (rst_n),
+    .test_mode           (1'b0),
+    .mbist_en            (1'b0),
+    .datapath_reset      (1'b0),
+    .capture_reset       (capture_reset),
+    .clk_sample          (clk_sample),
+    .clk_spi             (clk_spi),
+    .rst_core_n          (rst_core_n),
+    .datapath_sync_reset (datapath_sync_reset),
+    .capture_sync_reset  (capture_sync_reset),
+    .rst_sample_n        (rst_sample_n),
+    .rst_sample_por_n    (rst_sample_por_n),
+    .rst_spi_n           (rst_spi_n)
   );
 
   sample_input u_sample_input (
@@ -87,7 +88,8 @@ module capture_path_tb;
     .clk_sample         (clk_sample),
     .rst_sample_n       (rst_sample_n),
     .clk_core           (clk_core),
-    .rst_core_n         (rst_capture_n),
+    .rst_core_n         (rst_core_n),
+    .core_sync_reset    (capture_sync_reset),
     .sample             (sample),
     .sample_strobe      (sample_strobe),
     .freeze_request     (freeze_request),
@@ -102,17 +104,22 @@ module capture_path_tb;
   );
 
   sample_fifo u_fifo (
-    .clk_sample    (clk_sample),
-    .rst_sample_n  (rst_sample_n),
-    .clk_core      (clk_core),
-    .rst_core_n    (rst_capture_n),
-    .sample        (sample),
-    .sample_strobe (sample_strobe),
-    .head_valid    (head_valid),
-    .head_sample   (head_sample),
-    .head_number   (head_number),
-    .head_ready    (head_ready)
+    .clk_sample      (clk_sample),
+    .rst_sample_n    (rst_sample_n),
+    .clk_core        (clk_core),
+    .rst_core_n      (rst_core_n),
+    .core_sync_reset (capture_sync_reset),
+    .sample          (sample),
+    .sample_strobe   (sample_strobe),
+    .head_valid      (head_valid),
+    .head_sample     (head_sample),
+    .head_number     (head_number),
+    .head_ready      (head_ready)
   );
+
+  // The core side of the FIFO and the ring runs at every clk_core edge that
+  // samples capture_sync_reset low, so the level before the edge is what counts.
+  assign capture_core_running = rst_core_n & ~capture_sync_reset;
 
   // Results
   int errors = 0;
@@ -183,7 +190,7 @@ module capture_path_tb;
   int unsigned pops       = 0;
 
   always @(posedge clk_core) begin
-    if (!rst_capture_n) begin
+    if (!capture_core_running) begin
       fifo_next = 0;
     end else if (head_valid && head_ready) begin
       if (head_number != fifo_next) begin
@@ -366,7 +373,7 @@ module capture_path_tb;
 
     // Numbering and the first freeze, asked for at once
     begin_test();
-    @(posedge clk_core iff rst_capture_n);
+    @(posedge clk_core iff capture_core_running);
     freeze_request <= 1'b1;
     wait (pops > 0);
     if (samples_seen() > 8) begin
@@ -425,7 +432,7 @@ module capture_path_tb;
     end
     repeat (20) @(posedge clk_core);
     set_capture_reset(1'b0);
-    @(posedge clk_core iff rst_capture_n);
+    @(posedge clk_core iff capture_core_running);
     // The ring keeps its words, and the read port works in the first cycle.
     read_ring_word(5, kept_word);
     idle_reader(40);

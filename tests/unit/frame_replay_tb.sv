@@ -9,6 +9,7 @@ module frame_replay_tb;
 
   logic            clk = 1'b0;
   logic            rst_n = 1'b1;
+  logic            sync_reset = 1'b0;
   frame_config_t   config_in = '0;
   track_status_t   track_status = '0;
   dump_event_t     dump_event = '0;
@@ -30,6 +31,7 @@ module frame_replay_tb;
   frame_unit dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .sync_reset    (sync_reset),
     .scan_en       (1'b0),
     .config_in     (config_in),
     .track_status  (track_status),

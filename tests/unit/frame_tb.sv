@@ -11,6 +11,7 @@ module frame_tb;
 
   logic            clk = 1'b0;
   logic            rst_n = 1'b1;
+  logic            sync_reset = 1'b0;
   frame_config_t   config_in = '0;
   track_status_t   track_status = '0;
   dump_event_t     dump_event = '0;
@@ -32,6 +33,7 @@ module frame_tb;
   frame_unit dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .sync_reset    (sync_reset),
     .scan_en       (1'b0),
     .config_in     (config_in),
     .track_status  (track_status),
@@ -243,11 +245,12 @@ module frame_tb;
     end
   end
 
+  // Each test starts from the datapath reset, as the host restarts the unit
   task automatic reset_unit();
     @(negedge clk);
-    rst_n = 1'b0;
+    sync_reset = 1'b1;
     repeat (3) @(negedge clk);
-    rst_n = 1'b1;
+    sync_reset = 1'b0;
     track_status = '0;
     frames_seen  = 0;
     last_beam    = -1;
@@ -428,6 +431,10 @@ module frame_tb;
 
   initial begin
     #100;
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+
     test_upright();
     test_overrun();
     test_inverted();

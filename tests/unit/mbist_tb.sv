@@ -24,8 +24,8 @@ module mbist_tb;
   logic           clk_sample;
   logic           clk_spi;
   logic           rst_core_n;
-  logic           rst_datapath_n;
-  logic           rst_capture_n;
+  logic           datapath_sync_reset;
+  logic           capture_sync_reset;
   logic           rst_sample_n;
   logic           rst_sample_por_n;
   logic           rst_spi_n;
@@ -35,22 +35,22 @@ module mbist_tb;
   logic           mbist_fail;
 
   clock_reset u_clocks (
-    .clk_core         (clk_core),
-    .smp_clk          (smp_clk),
-    .spi_sck          (1'b0),
-    .rst_n            (rst_n),
-    .test_mode        (test_mode),
-    .mbist_en         (mbist_en),
-    .datapath_reset   (1'b0),
-    .capture_reset    (1'b0),
-    .clk_sample       (clk_sample),
-    .clk_spi          (clk_spi),
-    .rst_core_n       (rst_core_n),
-    .rst_datapath_n   (rst_datapath_n),
-    .rst_capture_n    (rst_capture_n),
-    .rst_sample_n     (rst_sample_n),
-    .rst_sample_por_n (rst_sample_por_n),
-    .rst_spi_n        (rst_spi_n)
+    .clk_core            (clk_core),
+    .smp_clk             (smp_clk),
+    .spi_sck             (1'b0),
+    .rst_n               (rst_n),
+    .test_mode           (test_mode),
+    .mbist_en            (mbist_en),
+    .datapath_reset      (1'b0),
+    .capture_reset       (1'b0),
+    .clk_sample          (clk_sample),
+    .clk_spi             (clk_spi),
+    .rst_core_n          (rst_core_n),
+    .datapath_sync_reset (datapath_sync_reset),
+    .capture_sync_reset  (capture_sync_reset),
+    .rst_sample_n        (rst_sample_n),
+    .rst_sample_por_n    (rst_sample_por_n),
+    .rst_spi_n           (rst_spi_n)
   );
 
   mbist_controller u_mbist (
@@ -89,7 +89,7 @@ module mbist_tb;
     .address_a     (ring_write_address),
     .write_data_a  (ring_write_data),
     .clk_b         (clk_core),
-    .rst_b_n       (rst_capture_n),
+    .rst_b_n       (rst_core_n),
     .read_b        (ring_read),
     .address_b     (ring_read_address),
     .read_data_b   (ring_read_data),
@@ -99,7 +99,7 @@ module mbist_tb;
 
   sram_1p_512x32 u_bins (
     .clk           (clk_core),
-    .rst_n         (rst_datapath_n),
+    .rst_n         (rst_core_n),
     .enable        (bins_enable),
     .write         (bins_write),
     .address       (bins_address),
@@ -111,7 +111,7 @@ module mbist_tb;
 
   sram_1p_256x32 u_frame (
     .clk           (clk_core),
-    .rst_n         (rst_datapath_n),
+    .rst_n         (rst_core_n),
     .enable        (frame_enable),
     .write         (frame_write),
     .address       (frame_address),
@@ -395,7 +395,7 @@ module mbist_tb;
     if (!mbist_done) begin
       fail_check("mbist_done did not rise");
     end
-    if (rst_datapath_n || rst_capture_n || rst_sample_n || !rst_core_n) begin
+    if (!datapath_sync_reset || !capture_sync_reset || rst_sample_n || !rst_core_n) begin
       fail_check("functional side not held in reset during BIST");
     end
     repeat (50) @(posedge clk_core);
@@ -462,7 +462,8 @@ module mbist_tb;
     end
     end_test("functional writes and reads after BIST");
 
-    // Test mode: clock roots on clk_core and every reset straight from rst_n
+    // Test mode: clock roots on clk_core, every asynchronous reset straight
+    // from rst_n, and the synchronous resets held off
     begin_test();
     test_mode = 1'b1;
     repeat (3) @(posedge clk_core);
@@ -472,14 +473,20 @@ module mbist_tb;
     end
     rst_n = 1'b0;
     #1ns;
-    if ({rst_core_n, rst_datapath_n, rst_capture_n, rst_sample_n, rst_sample_por_n, rst_spi_n} != 6'b0) begin
+    if ({rst_core_n, rst_sample_n, rst_sample_por_n, rst_spi_n} != 4'b0) begin
       fail_check("test mode resets did not follow rst_n low");
+    end
+    if (datapath_sync_reset || capture_sync_reset) begin
+      fail_check("synchronous resets asserted in test mode with rst_n low");
     end
     #10ns;
     rst_n = 1'b1;
     #1ns;
-    if ({rst_core_n, rst_datapath_n, rst_capture_n, rst_sample_n, rst_sample_por_n, rst_spi_n} != 6'h3f) begin
+    if ({rst_core_n, rst_sample_n, rst_sample_por_n, rst_spi_n} != 4'hf) begin
       fail_check("test mode resets did not follow rst_n high");
+    end
+    if (datapath_sync_reset || capture_sync_reset) begin
+      fail_check("synchronous resets asserted in test mode with rst_n high");
     end
     test_mode = 1'b0;
     chip_reset();

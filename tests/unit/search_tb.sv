@@ -31,6 +31,7 @@ module search_tb;
 
   logic           clk;
   logic           rst_n;
+  logic           sync_reset;
   logic           scan_en;
   code_config_t   code_config;
   search_config_t search_config;
@@ -52,6 +53,7 @@ module search_tb;
   ) dut (
     .clk                (clk),
     .rst_n              (rst_n),
+    .sync_reset         (sync_reset),
     .scan_en            (scan_en),
     .code_config        (code_config),
     .search_config      (search_config),
@@ -267,7 +269,7 @@ module search_tb;
       allow_freeze = 1'b0;
     end
     if (at_release) begin
-      rst_n = 1'b1;
+      sync_reset = 1'b0;
       start = 1'b1;
       @(negedge clk);
       start = 1'b0;
@@ -364,6 +366,7 @@ module search_tb;
     allow_freeze    = 1'b0;
     host_freeze     = 1'b0;
     rst_n           = 1'b0;
+    sync_reset      = 1'b0;
     scan_en         = 1'b0;
     start           = 1'b0;
     abort           = 1'b0;
@@ -419,7 +422,7 @@ module search_tb;
     pulse_start(1'b0);
     cycles(4000);
     @(negedge clk);
-    rst_n = 1'b0;
+    sync_reset = 1'b1;
     cycles(3);
     @(negedge clk);
     if (status.peak !== '0 || status.busy || hold_freeze) begin

@@ -23,6 +23,7 @@ module tracking_tb;
   // Clock and ports
   logic          clk = 1'b0;
   logic          rst_n = 1'b1;
+  logic          sync_reset = 1'b0;
   code_config_t  code_config;
   track_config_t config_in;
   logic          head_valid = 1'b0;
@@ -34,9 +35,17 @@ module tracking_tb;
 
   always #4.1665 clk = ~clk;
 
+  // Out of both resets
+  // sync_reset changes at a falling edge and acts at the next rising edge, so
+  // the monitors, which look at falling edges, treat it like rst_n.
+  logic unit_running;
+
+  assign unit_running = rst_n & ~sync_reset;
+
   tracking_unit dut (
     .clk         (clk),
     .rst_n       (rst_n),
+    .sync_reset  (sync_reset),
     .scan_en     (1'b0),
     .code_config (code_config),
     .config_in   (config_in),
@@ -112,7 +121,7 @@ module tracking_tb;
   int longest_loop = 0;
 
   always @(negedge clk) begin
-    if (rst_n && dut.dump_valid) begin
+    if (unit_running && dut.dump_valid) begin
       int          channel;
       int          slot;
       logic [31:0] number;
@@ -151,7 +160,7 @@ module tracking_tb;
   int event_index = 0;
 
   always @(negedge clk) begin
-    if (rst_n && dump_event.valid) begin
+    if (unit_running && dump_event.valid) begin
       int channel;
       channel = int'(dump_event.channel);
       if (event_index >= dump_count) begin
@@ -205,7 +214,7 @@ module tracking_tb;
     strobes = {dut.loop_estimate, dut.loop_code_pending, dut.loop_code_integrator, dut.loop_carrier_pending,
                dut.loop_carrier_integrator, dut.loop_noise, dut.loop_signal};
     for (int field = 0; field < LOOP_RESULTS; field++) begin
-      if (!rst_n) begin
+      if (!unit_running) begin
         result_writes[field] = 0;
       end else begin
         if (dump_event.valid) begin
@@ -224,7 +233,7 @@ module tracking_tb;
   int slot_writes_avoided = 0;
 
   always @(negedge clk) begin
-    if (rst_n) begin
+    if (unit_running) begin
       logic writes;
       writes = dut.loop_signal | dut.loop_noise | dut.loop_carrier_integrator | dut.loop_carrier_pending
              | dut.loop_code_integrator | dut.loop_code_pending | dut.loop_estimate;
@@ -250,7 +259,7 @@ module tracking_tb;
   task automatic present_cycle(input logic release_reset = 1'b0);
     @(negedge clk);
     if (release_reset) begin
-      rst_n = 1'b1;
+      sync_reset = 1'b0;
     end
     if (take) begin
       head_valid = 1'b0;
@@ -270,10 +279,10 @@ module tracking_tb;
     end
 
     // In the core the live stream keeps moving while tracking is held in reset.
-    take = head_valid & (head_ready | ~rst_n);
-    taken_valid[cycle % 64]  = take & rst_n;
+    take = head_valid & (head_ready | ~unit_running);
+    taken_valid[cycle % 64]  = take & unit_running;
     taken_number[cycle % 64] = head_number;
-    if (take && rst_n && cycle - head_first_cycle > longest_wait) begin
+    if (take && unit_running && cycle - head_first_cycle > longest_wait) begin
       longest_wait = cycle - head_first_cycle;
     end
   endtask
@@ -330,15 +339,16 @@ module tracking_tb;
     end
   endtask
 
-  // Reset in mid-traffic: the samples in flight and the loop unit's queue are lost, the samples
-  // that arrive meanwhile are discarded, and the next one is at the head in the first cycle after.
+  // Datapath reset in mid-traffic: the samples in flight and the loop unit's queue are lost, the
+  // samples that arrive meanwhile are discarded, and the next one is at the head in the first cycle
+  // after.
   task automatic reset_in_traffic(input int skipped);
     int next_sample;
     next_sample = head_index + skipped + 1;
     repeat (3) begin
       present_cycle();
     end
-    rst_n        = 1'b0;
+    sync_reset   = 1'b1;
     longest_wait = 0;
     stop_before  = next_sample;
     if (arrived <= next_sample) begin
