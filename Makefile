@@ -97,8 +97,9 @@ signoff: gds
 
 # Paths through the clear pins of the capture and datapath resets, in every
 # mode on the final database, from one extraction. The case times the placed
-# database, whose reset nets are not yet buffered, at a period long enough for
-# them and at one far too short, where the script must report the misses.
+# database at the core period, where it must pass and find no clear pin behind
+# datapath_run, and at a period far too short, where it must report the capture
+# reset's miss.
 .PHONY: clear-paths clear-paths-case
 
 CLEAR_PATHS_SPEF = $(FLOW_WORK)/clear_paths.spef
@@ -115,10 +116,10 @@ clear-paths:
 
 clear-paths-case: place
 	mkdir -p build/clear-paths-case
-	MODE=func CORE_PERIOD_NS=200 ODB=$(PLACED_ODB) openroad -exit -no_init scripts/clear_paths.tcl > build/clear-paths-case/long.log 2>&1
+	MODE=func ODB=$(PLACED_ODB) openroad -exit -no_init scripts/clear_paths.tcl > build/clear-paths-case/period.log 2>&1
+	grep -q '^datapath_reset  none: reaches no clear pin' build/clear-paths-case/period.log
 	! MODE=func CORE_PERIOD_NS=1.0 ODB=$(PLACED_ODB) openroad -exit -no_init scripts/clear_paths.tcl > build/clear-paths-case/short.log 2>&1
 	grep -q '^FAIL capture_reset: setup slack' build/clear-paths-case/short.log
-	grep -q '^FAIL datapath_reset: setup slack' build/clear-paths-case/short.log
 
 # Archive of the grade's final database, the start of any later metal-only
 # change of its masks: the final DEF, compressed, and its base-layer digest.

@@ -10,6 +10,7 @@ module capture_buffer
 (
   input  logic           clk_sample,
   input  logic           rst_sample_n,
+  input  logic           rst_sample_por_n,
   input  logic           clk_core,
   input  logic           rst_core_n,
   input  logic           core_sync_reset,
@@ -89,7 +90,6 @@ module capture_buffer
       stopping      <= 1'b0;
       frozen_sample <= 1'b0;
       words         <= 11'd0;
-      held_count    <= 32'd0;
     end else begin
       stopping <= 1'b0;
       if (frozen_sample) begin
@@ -108,11 +108,22 @@ module capture_buffer
           words <= words + 11'd1;
         end
         if (request_sample && ring_full) begin
-          writing    <= 1'b0;
-          stopping   <= 1'b1;
-          held_count <= number;
+          writing  <= 1'b0;
+          stopping <= 1'b1;
         end
       end
+    end
+  end
+
+  // Count at the freeze
+  // The core reads it only while frozen_sample is high, so only rst_n clears
+  // it. A capture reset would reach FREEZE_COUNT's registers through a clear
+  // pin in the cycle it asserts, on a path that static timing does not follow.
+  always_ff @(posedge clk_sample or negedge rst_sample_por_n) begin
+    if (!rst_sample_por_n) begin
+      held_count <= 32'd0;
+    end else if (writing && sample_strobe && word_end && request_sample && ring_full) begin
+      held_count <= number;
     end
   end
 

@@ -1,9 +1,9 @@
 # Timing through the clear pins of CONTROL.capture_reset and datapath_reset.
-# Both assert by clearing registers at once, and those registers feed clk_core
-# registers that the reset leaves alone. Static timing follows a clear pin to
-# the register's output only with preset and clear arcs enabled, which the
-# sign-off command does not do, so the paths are timed here in one mode at the
-# slow and fast corners.
+# A reset that clears registers at once can feed clk_core registers that it
+# leaves alone. Static timing follows a clear pin to the register's output
+# only with preset and clear arcs enabled, which the sign-off command does not
+# do, so the paths are timed here in one mode at the slow and fast corners. A
+# reset that reaches no clear pin has no such path, which is reported as such.
 # openroad -exit -no_init scripts/clear_paths.tcl, with ODB, MODE (func, shift
 # or mbist) and CORE_PERIOD_NS in the environment, and optionally SPEF: a
 # nominal extraction to read, or to write if it does not exist yet.
@@ -63,8 +63,8 @@ if { $tap != "NULL" && [$tap getWire] != "NULL" } {
 }
 
 # Start registers
-# The capture reset bit clears the two reset synchronizers through an AND
-# gate, and datapath_run clears the search, tracking and frame units directly.
+# The capture reset bit clears the sample reset synchronizer through an AND
+# gate. datapath_run drives synchronous resets only.
 proc start_register { pattern } {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -168,6 +168,14 @@ proc data_ends { start clears cleared delay scene } {
     if { ![$pin is_top_level_port] && [dict exists $cleared [[sta::sta_to_db_inst [$pin instance]] getName]] } {
       continue
     }
+
+    # Both starts are clk_core registers. A clear that lands in smp_clk
+    # registers (the FIFO entries and the ring's write port) asserts at any
+    # phase of that clock by design, so only clk_core checks are counted.
+    set clock [$path target_clk]
+    if { $clock == "NULL" || [get_name $clock] != "clk_core" } {
+      continue
+    }
     lappend ends $path
   }
   return $ends
@@ -180,8 +188,7 @@ dict for {reset start} $starts {
   lassign [cleared_registers $start] cleared entry
   set names [dict values $cleared]
   if { [llength $names] == 0 } {
-    puts "FAIL $reset reaches no clear pin"
-    incr failures
+    puts [format "%-15s %s" $reset "none: reaches no clear pin, so every path from it is a data path"]
     continue
   }
   set clears {}

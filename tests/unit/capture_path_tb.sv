@@ -87,6 +87,7 @@ module capture_path_tb;
   capture_buffer u_capture (
     .clk_sample         (clk_sample),
     .rst_sample_n       (rst_sample_n),
+    .rst_sample_por_n   (rst_sample_por_n),
     .clk_core           (clk_core),
     .rst_core_n         (rst_core_n),
     .core_sync_reset    (capture_sync_reset),
