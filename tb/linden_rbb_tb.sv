@@ -348,6 +348,11 @@ module linden_rbb_tb;
   task automatic reg_read(logic [6:0] address, output logic [31:0] data, input bit early_end = 1'b0);
     spi_transfer({1'b1, address}, 1, -1, early_end);
     data = spi_rx[0];
+
+    // With one dump per bit there is no bit edge to find
+    if (address == REG_STATUS && shadow[REG_FRAME_CONFIG][11:8] == 4'd0 && (data & STATUS_BEAM_VALID) != 0)
+      check_quietly((data & STATUS_BIT_LOCKED) != 0,
+                    $sformatf("STATUS %04h: a beam is selected with one dump per bit, but bit_locked is low", data[15:0]));
   endtask
 
   // Words land in spi_rx
@@ -1167,6 +1172,7 @@ module linden_rbb_tb;
     check((value & STATUS_FROZEN) != 0 && (value & STATUS_SEARCH_BUSY) != 0 && value[13:8] == enabled_channels(),
           $sformatf("STATUS %04h before rst_n: ring frozen, search busy, channels running", value[15:0]));
     for (int word = 0; word < 3; word++) spi_tx[word] = 32'h1212_1212;
+    quiet = 1'b1;
     pulse_reset_at_edge(20);
     spi_transfer({1'b0, REG_DOPPLER_START}, 3);
     reg_read(REG_ID, value);
@@ -1190,6 +1196,7 @@ module linden_rbb_tb;
     check_value("DOPPLER_STEP written by the next transfer", value, 32'hA5C3_0F96);
 
     // The case again from sample 0
+    quiet = 1'b0;
     configure_case();
     check_configured_in_time();
     reg_write(REG_CONTROL, CONTROL_FRAME_ENABLE);
