@@ -465,3 +465,30 @@ of the grade's work was done.
      - ``scripts/clock_report.tcl`` after the tree (run 24: 0.421 ns on placement
        estimates) and on the grade's final database (run 24: 0.679 ns, run 25: 0.802 ns,
        open, see ``signoff/pending``)
+
+Reset assertion review
+----------------------
+
+The change that makes the datapath reset and the core side of the capture reset synchronous
+``clk_core`` resets was read once against the requirements, the specification and the RTL,
+apart from its writing. Each case was worked edge by edge and one was simulated. No fault
+could be shown, and one caution is kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - id
+     - case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R23
+     - At MBIST entry the sample side clears at once from the pad, while the core side is
+       reset from the fourth ``clk_core`` edge after ``mbist_en`` rises. At the third edge
+       the FIFO's read side can still see the old write pointer and load an entry eight
+       samples old.
+     - caution
+     - None needed. The datapath reset takes the same synchronized ``mbist_en`` and acts on
+       the same edge, so tracking is in reset before it could take that sample.
+     - bench run ``mbist``, and the MBIST simulation on the final netlist
