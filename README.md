@@ -15,27 +15,23 @@ implemented flat as the single level `linden_rbb`. A 130 MHz grade of the same d
 Releases are named by commit, since the repository keeps no tags. `signoff` is the project's
 sign-off command, and only SIGNOFF PASS is signed off.
 
-**The 120 MHz part after the frame and search mends is not signed off.** Release 1.1 carries
-three RTL faults (a frame that swaps in during a FRAME_DATA read loses its word 0; a write of
-`FRAME_CONFIG.words` changes the frame being filled and the frame the host owns; a search
-rewritten in its last pass swallows the next start) and leaves the assertion paths of
-`capture_reset` and `datapath_reset` untimed. The RTL is mended (`7fb8b4f`), the chip bench
-checks each fault (failing on `7f8855d`, passing after), and `scripts/clear_paths.tcl` (`make
-clear-paths`) times the paths through the clear pins. Since the mends add registers, `make
-signoff` now lays `linden_rbb` out from synthesis like the grade; the patch stage of release
-1.1 (`flow/patch.mk`, `flow/patch/`, `flow/hooks/patch_route.tcl`, `scripts/compare_wires.py`,
-`make release-1.0-gds`) stays in the tree outside the build and CI and runs at `7f8855d`.
-Run 28 (`runs/28-release-1.2.rst`, build from a clean clone of `12e8b35` in 3 h 48 min at 8
-threads, sign-off at `3edc461`) gave SIGNOFF FAIL with 28 groups passed: setup +0.090 ns, hold
-+0.090 ns, power 70.9 mW, drop 0.74% and 0.60%, DRC, LVS, equivalence, bench, mutants and
-coverage pass, and `electrical` fails on one pin (fanout 16 against 8 at the SPI clock tree's
-root, where `clock_slew.tcl` adds its buffers to the root net). Own checks pass (clock tree
-3.135 ns and 0.452 ns slow, spares 222.4 um, chains 2,327 each, scan, reset and MBIST) except
-`clear_paths`: the capture and datapath reset assertion paths miss setup by 3.439 and 3.676 ns
-at the slow corner, because after the clear they cross up to 5.9 ns of FIFO head and tracking
-logic. Timing them therefore cannot close, and the mend that remains is a synchronous clear of
-the core side. Both misses are in `signoff/pending`. The figures in the table below are
-release 1.1's (run 20); run 28's are in its record and in `runs/signoff.csv`, which it wrote.
+**The 120 MHz part after the frame, search and reset mends is not signed off yet.** Release
+1.1 carries three RTL faults (a frame that swaps in during a FRAME_DATA read loses its word 0;
+a write of `FRAME_CONFIG.words` changes the frame being filled and the frame the host owns; a
+search rewritten in its last pass swallows the next start) and leaves the assertion paths of
+`capture_reset` and `datapath_reset` untimed. The frame and search faults are mended in the
+RTL (`7fb8b4f`), and the chip bench checks each (failing on `7f8855d`, passing after). Run 28
+(`runs/28-release-1.2.rst`) laid that RTL out and gave SIGNOFF FAIL on one fanout pin of the
+SPI clock root, and `scripts/clear_paths.tcl` found the reset assertion paths 3.4 to 3.7 ns
+short. Since then the datapath reset and the core side of the capture reset are synchronous
+`clk_core` resets (`0b80736`, `01ad374`), so only the sample side of the capture reset still
+clears registers at once, and `flow/hooks/clock_fanout.tcl` keeps every clock driver within
+the fanout limit. Run 29 lays this RTL out from a clean clone of `01ad374`; its record will be
+`runs/29-release-1.2.rst`. Since the mends add registers, `make signoff` lays `linden_rbb` out
+from synthesis like the grade; the patch stage of release 1.1 (`flow/patch.mk`, `flow/patch/`,
+`flow/hooks/patch_route.tcl`, `scripts/compare_wires.py`, `make release-1.0-gds`) stays in the
+tree outside the build and CI and runs at `7f8855d`. The figures in the table below are
+release 1.1's (run 20).
 
 **Release 1.1** is commit `146823e`. Later commits add the 130 MHz grade below, with the core
 period moved into one variable per level, and keep release 1.1's build: run 23
@@ -199,18 +195,22 @@ to the GDS and its sign-off 51 min, so one command for the grade stays over the 
 R21 until the ECO (2 h 27 min in three rounds) or detailed routing (1 h 41 min) gets faster.
 
 Open items and known weaknesses:
-- five mutants survive while both bars pass, none of them in the new logic. Each was worked
-  through from the RTL, and four were also run on a mutated copy: `walk_search_end` inverted
-  (`rtl/search_unit.sv`) toggles an even number of times before it is read; bit 11 of
-  `pass_interval` stuck at 0 cannot matter, since pass starts are always 512 cycles apart;
-  `write_now` inverted (`rtl/tracking_loop.sv`) writes the same signal average, and only that
-  field, one to three cycles late; the unreset FIFO synchronizer stage (`rtl/sync_bit.sv`) is
-  flushed before the read side leaves reset; and `bist_read` inverted in a port-A collar
-  (`rtl/mbist_collar.sv`) shows only with a memory fault on port A's read path alone, which
-  the chip bench cannot plant from the pins. Two of them are killed by unit tests that the
-  mutant check does not run: `make unit-infra` plants a port-A-only read fault (`+fault=4`),
-  and `make unit-tracking` checks that each dump's loop results are written exactly once.
-  None of the five changes what the pins show in a specified use;
+- six mutants survive while both bars pass (86.7% and 90% at `2877709`), none of them in
+  the frame, search or reset mends. Each was worked through from the RTL, and four were also
+  run on a mutated copy: `walk_search_end` inverted (`rtl/search_unit.sv`) toggles an even
+  number of times before it is read; bit 11 of `pass_interval` stuck at 0 cannot matter,
+  since pass starts are always 512 cycles apart; `write_now` inverted
+  (`rtl/tracking_loop.sv`) writes the same signal average, and only that field, one to three
+  cycles late; the unreset FIFO synchronizer stage (`rtl/sync_bit.sv`) is flushed before the
+  read side leaves reset; `bist_read` inverted in a port-A collar (`rtl/mbist_collar.sv`)
+  shows only with a memory fault on port A's read path alone, which the chip bench cannot
+  plant from the pins; and the capture reset left unblocked in test mode
+  (`rtl/clock_reset.sv`) changes only the sample reset synchronizer's own flops while test
+  mode routes `rst_n` past it, so it shows only in scan shift, which runs on the final
+  netlist and not on the RTL. Two of them are killed by unit tests that the mutant check does
+  not run: `make unit-infra` plants a port-A-only read fault (`+fault=4`), and `make
+  unit-tracking` checks that each dump's loop results are written exactly once. None of the
+  six changes what the pins show in a specified use;
 - rebuilds of release 1.0 at 8 threads are not always identical after the first detailed
   route: runs 14, 16, 17 and 18 repaired 18 nets for antennas and run 15 and a rebuild on an
   idle 15-core machine repaired none, with equal final figures. Runs 17 and 18, on one
