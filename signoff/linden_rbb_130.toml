@@ -106,7 +106,7 @@ reason = "levels, toggles and Gray pointers that cross through two-flop synchron
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core.u_clocks.u_capture_reset.stage", "u_core.u_clocks.u_core_reset.stage", "u_core.u_clocks.u_sample_por_reset.stage",
+to = ["u_core.u_clocks.u_core_reset.stage", "u_core.u_clocks.u_sample_por_reset.stage",
       "u_core.u_clocks.u_sample_reset.stage", "u_core.u_clocks.u_spi_reset.stage"]
 reason = "rst_n asserts at once and is released through a reset synchronizer in each domain"
 
