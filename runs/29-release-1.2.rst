@@ -73,9 +73,9 @@ Layout
 ``make gds`` ran in a clean clone of ``01ad374`` at the flow's pinned 8 threads, on a 15-core
 AMD EPYC machine, beside the bench, mutant and CI runs above. It started at 15:18 and ended
 with exit status 0 after 3 h 48 min. Sign-off and the project's own checks then ran at
-``4c98cf7`` on the same database; the commits between add bench checks, documents and the
-README, and ``git diff 01ad374 4c98cf7 -- rtl flow constraints design.json
-signoff/linden_rbb.toml`` is empty.
+``47b38a5`` on the same database. The commits between add bench checks, documents, the
+README, the pending list and one sign-off configuration entry (below), and ``git diff 01ad374
+47b38a5 -- rtl flow constraints design.json`` is empty.
 
 ===================================  ==========  ==============================================
 stage                                wall time   result
@@ -96,3 +96,57 @@ ECO, two rounds                      74 min      round 1 from setup +0.580 ns an
                                                  +0.100 ns, no slew or capacitance pin over
 report, GDS, seal ring and fill      19 min
 ===================================  ==========  ==============================================
+
+Sign-off and own checks
+-----------------------
+
+The first two sign-off starts on this database were stopped: one had the stale pending row
+of run 28's fanout miss, which the command reports once nothing fails under it, and the
+next failed ``crossings`` on a ``[[crossing]]`` entry that still named the core-side capture
+reset synchronizer, which the synchronous reset removed (``4f992d4`` and ``47b38a5`` mend
+the two files). ``make -o gds signoff SIGNOFF_FLAGS="--record -j 12"`` at ``47b38a5`` then
+started at 19:21 on run 29's database, beside the strict antenna check and a CI run.
+
+.. code-block:: text
+
+   PASS  slack        57 of 57 items passed, 217 s
+   PASS  electrical   28 of 28 items passed, 202 s
+   PASS  crossings    18 of 18 items passed, 237 s
+   PASS  lvs          27 of 27 items passed, 2539 s
+   PASS  drc          3 of 3 items passed, 3006 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=48308 ... power_mw=69.126 period_ns=8.333 setup_slack_ns=0.57822 hold_slack_ns=0.099671 ...
+   SIGNOFF PASS linden_rbb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Static drop was 0.760% on VDD and 0.591% on VSS at 69.13 mW of the workload (1.6% allowed),
+and the clock slew at the typical corner at most 89.7 ps.
+
+==================================  ==================================================
+own check                           result
+==================================  ==================================================
+floorplan                           pass: 51.7% planned, 56.5% placed
+chains                              pass: 2,327, 2,327, 2,327 and 2,326 flops, 128
+                                    unused spare flops left out
+clock tree (``clock_report.tcl``)   pass: insertion 3.008 ns, skew 0.574 ns slow;
+                                    1.348 ns, 0.273 ns fast
+clear paths (``make clear-paths``)  pass in ``func``, ``shift`` and ``mbist``
+spare distance                      pass: 220.7 um
+scan shift, four-state reset        pass
+==================================  ==================================================
+
+.. code-block:: text
+
+   capture_reset   slow   setup         5      0.302  u_core.u_capture.u_frozen_sync.stage[0]$_DFF_PN0_/D
+   capture_reset   fast   hold          5      1.852  u_core.u_fifo.g_pointer_sync[0].u_write_sync.stage[0]$_DFF_PN0_/D
+   datapath_reset  none: reaches no clear pin, so every path from it is a data path
+   PASS clear paths in func
+
+The capture reset's setup margin into the frozen synchronizer is 0.302 ns on the extraction,
+against 1.958 ns on the placement estimate; the clock and reset trees take the difference.
+In ``shift`` and ``mbist`` the capture reset is held constant.
+
+Not run or not finished when this record was written: the MBIST simulation on the final
+netlist was still running (it is the last of ``make signoff``'s own checks), and the strict
+antenna check on the GDS (``make antenna-strict``, started at 19:21) had not ended. The
+kit's extra DRC rules, the archive of this database and a rebuild were not run. The
+hand-off views were written with ``make -o gds views`` (exit status 0).

@@ -44,6 +44,7 @@ run  stage reached             commit      WNS        TNS       hold     overflo
 26   grade release run         59b542b     -0.018     -0.047    +0.099   0         0      n/a         ``26-release-2.0.rst``
 27   1.1 at grade's commit     59b542b     +0.383     0.00      +0.098   0         0      2.03 (64%)  ``27-release-1.1-at-59b542b.rst``
 28   120 MHz part laid again   12e8b35     +0.090     0.00      +0.090   0         0      n/a         ``28-release-1.2.rst``
+29   1.2 with sync resets      01ad374     +0.578     0.00      +0.100   0         0      1.17        ``29-release-1.2.rst``
 ===  ========================  ==========  =========  ========  =======  ========  =====  ==========  ===============================
 
 Run 11's slack is the flow's, on its own extraction after the first ECO round; run 12's is
@@ -93,3 +94,9 @@ Run 28 laid the 120 MHz part out again from synthesis with the frame and search 
 ``3edc461`` on the same database: SIGNOFF FAIL with 28 groups passed, one fanout miss on the
 SPI clock root, and the project's clear-path timing failing by 3.4 to 3.7 ns
 (``28-release-1.2.rst``).
+
+Run 29 laid the 120 MHz part out again with the datapath reset and the core side of the
+capture reset made synchronous and the clock fanout kept within 8 (``make gds`` in a clean
+clone of ``01ad374``, 3 h 48 min at 8 threads). Its sign-off at ``47b38a5`` gave SIGNOFF PASS
+(29 passed), and the project's clear-path timing passes in every mode
+(``29-release-1.2.rst``).

@@ -8,30 +8,39 @@ one chip in IHP SG13G2 at 120 MHz with 49 pads, eight SRAMs and about 37,400 log
 implemented flat as the single level `linden_rbb`. A 130 MHz grade of the same design,
 `linden_rbb_130`, is on its way to release 2.0.
 
-![final routed chip of release 1.1 (run 20), drawn by scripts/layout_image.py](runs/final.png)
+![final routed chip of release 1.2 (run 29), drawn by scripts/layout_image.py](runs/release_1.2.png)
 
 ## Releases
 
 Releases are named by commit, since the repository keeps no tags. `signoff` is the project's
 sign-off command, and only SIGNOFF PASS is signed off.
 
-**The 120 MHz part after the frame, search and reset mends is not signed off yet.** Release
-1.1 carries three RTL faults (a frame that swaps in during a FRAME_DATA read loses its word 0;
-a write of `FRAME_CONFIG.words` changes the frame being filled and the frame the host owns; a
-search rewritten in its last pass swallows the next start) and leaves the assertion paths of
-`capture_reset` and `datapath_reset` untimed. The frame and search faults are mended in the
-RTL (`7fb8b4f`), and the chip bench checks each (failing on `7f8855d`, passing after). Run 28
-(`runs/28-release-1.2.rst`) laid that RTL out and gave SIGNOFF FAIL on one fanout pin of the
-SPI clock root, and `scripts/clear_paths.tcl` found the reset assertion paths 3.4 to 3.7 ns
-short. Since then the datapath reset and the core side of the capture reset are synchronous
-`clk_core` resets (`0b80736`, `01ad374`), so only the sample side of the capture reset still
-clears registers at once, and `flow/hooks/clock_fanout.tcl` keeps every clock driver within
-the fanout limit. Run 29 lays this RTL out from a clean clone of `01ad374`; its record will be
-`runs/29-release-1.2.rst`. Since the mends add registers, `make signoff` lays `linden_rbb` out
-from synthesis like the grade; the patch stage of release 1.1 (`flow/patch.mk`, `flow/patch/`,
-`flow/hooks/patch_route.tcl`, `scripts/compare_wires.py`, `make release-1.0-gds`) stays in the
-tree outside the build and CI and runs at `7f8855d`. The figures in the table below are
-release 1.1's (run 20).
+**Release 1.2** is commit `47b38a5`, the 120 MHz part laid out again from synthesis. It mends
+three RTL faults of release 1.1 (a frame that swaps in during a FRAME_DATA read lost its word
+0; a write of `FRAME_CONFIG.words` changed the frame being filled and the frame the host owns;
+a search rewritten in its last pass swallowed the next start), each checked by the chip bench
+(failing on `7f8855d`, passing after). The datapath reset and the core side of the capture
+reset are now synchronous `clk_core` resets, so only the sample side of the capture reset
+clears registers at once, and `scripts/clear_paths.tcl` (`make clear-paths`, part of `make
+signoff`) times what that clear reaches in every mode and corner. `flow/hooks/clock_fanout.tcl`
+keeps every clock driver within the fanout limit. Run 29 (`runs/29-release-1.2.rst`) built it
+with `make gds` in a clean clone of `01ad374` (3 h 48 min at 8 threads, ECO clean in its
+second round), and `make -o gds signoff SIGNOFF_FLAGS="--record"` at `47b38a5` on that
+database gave SIGNOFF PASS (29 passed): setup +0.578 ns, hold +0.100 ns, power 69.1 mW, drop
+0.760% and 0.591%, DRC, LVS, equivalence, crossings, bench, gate simulation, mutants and
+coverage. Its own checks pass: floorplan, chains (2,327, 2,327, 2,327 and 2,326), clock tree
+(3.008 ns insertion, 0.574 ns skew slow), clear paths (capture reset +0.302 ns setup at the
+slow corner, no clear pin behind the datapath reset), spares within 220.7 um, and the scan
+shift and four-state reset simulations. The MBIST simulation on its netlist and the strict
+antenna check on its GDS had not finished when this was written. Since the mends add
+registers, `make signoff` lays `linden_rbb` out from synthesis like the grade; the patch stage
+of release 1.1 (`flow/patch.mk`, `flow/patch/`, `flow/hooks/patch_route.tcl`,
+`scripts/compare_wires.py`, `make release-1.0-gds`) stays in the tree outside the build and CI
+and runs at `7f8855d`. Run 28 (`runs/28-release-1.2.rst`), the first layout of the frame and
+search mends, failed on one fanout pin and on the reset assertion paths. The targets table
+below is still release 1.1's (run 20); release 1.2's figures are in its record and in
+`runs/signoff.csv`, which its sign-off wrote. CI (`.ci/run` in a clean clone, empty HOME)
+passed on `47b38a5` in 20 min 48 s, beside the sign-off.
 
 **Release 1.1** is commit `146823e`. Later commits add the 130 MHz grade below, with the core
 period moved into one variable per level, and keep release 1.1's build: run 23
@@ -154,6 +163,13 @@ the archive of release 1.0 with its base-layer digest; release 1.1 as a metal-on
 from that archive, signed off with `frozen` and `equiv` (run 20); the project's clock, spare,
 chain and netlist checks on the patched database; the hand-off views and the integration
 notes.
+
+Closed for release 1.2 (run 29 at `47b38a5`): the frame, search and reset mends in the RTL
+with their bench checks, the new layout from synthesis, SIGNOFF PASS with `--record`, and the
+own checks named above. Open for release 1.2: the MBIST simulation on its final netlist and the
+strict antenna check on its GDS, both still running when this was committed; the kit's extra
+DRC rules and an archive of its database were not run; the integration notes still give
+release 1.1's figures (run 20).
 
 Closed for the 130 MHz grade (release 2.0, not released): the grade's level with the core
 period in one variable per level, its design file, flow settings, variants and sign-off
