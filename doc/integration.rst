@@ -5,13 +5,14 @@ Linden-RBB is delivered as a complete chip: one flat level, ``linden_rbb``, with
 seal ring and metal fill. These notes are for the board and the host software, the tester,
 and whoever takes the hand-off views into a package or a larger assembly.
 
-These notes describe release 1.1, which adds the beam change interrupt to release 1.0 with
-spare cells and new metal only, so that every placed cell, the pads, pins, outline and clock
-tree stay as they were. Figures measured on the chip come from run 20, the release run of
-release 1.1 (``runs/20-release-1.1.rst``), and its sign-off, unless another run is named.
-Release 1.0's figures are in run 16's record (``runs/16-release.rst``), and run 17, the
-rebuild of release 1.0 that is archived as its masks, gave them again. The last section is
-about the 130 MHz grade, which is not released yet.
+These notes describe release 1.2, in which the 120 MHz part is laid out again from synthesis
+with the RTL mends made since release 1.1 to the frame buffer, the search bounds and the
+datapath and capture resets. Unlike release 1.1, it is not a metal-only change on release
+1.0's masks, but the registers, pads and pinout stay as they were. Figures measured on the
+chip come from run 29, built from a clean clone of commit ``01ad374``, and from its sign-off
+at ``47b38a5``, unless another run is named. Release 1.1's figures are in the record of run
+20 (``runs/20-release-1.1.rst``). The last section is about the 130 MHz grade,
+which is not released yet.
 
 Pad ring
 --------
@@ -124,7 +125,7 @@ pin                                at power-up and while ``rst_n`` is low
 In return the chip drives ``irq``, ``frame_pulse``, ``mbist_done`` and ``mbist_fail`` low,
 releases ``spi_miso`` while ``spi_cs_n`` is high, and shows on each ``scan_out`` pin the last
 flop of its chain, which is known from reset on. The four-state reset simulation on the
-final netlist of run 20 (``make reset-sim``) checked these outputs over 466 cycles from four
+final netlist of run 29 (``make reset-sim``) checked these outputs over 466 cycles from four
 cycles into reset and found none unknown.
 
 Reset
@@ -156,15 +157,20 @@ reset                         while it is applied                               
 ============================  ================================================  ================================================
 ``rst_n``                     the whole chip is in reset                        sample 0 is the value at the third rising edge
                                                                                 of ``smp_clk``, and the SPI port waits as in step 2
-``CONTROL.capture_reset``     acts at once, even with ``smp_clk`` stopped.      released two ``smp_clk`` edges after the bit is
-                              ``frozen`` falls and a running search stops as    cleared. Sample numbers and ``LIVE_COUNT`` start
-                              if aborted, with no interrupt. Registers,         again from 0, and a freeze completes only once
-                              tracking, frames, ``irq`` and ``frame_pulse``     8,192 new samples are in
-                              are left alone
-``CONTROL.datapath_reset``    search, tracking and frame units are held.        channels whose ``CH_CONTROL.enable`` is set
-                              Results and channel status read as their reset    re-arm at once and start by their ``CH_START``
-                              values, and the host's frame is lost. The FIFO    rule. A new search must be started
-                              keeps delivering and ``LIVE_COUNT`` counts on
+``CONTROL.capture_reset``     resets the sample side at once, even with         the core side is held through the first
+                              ``smp_clk`` stopped, and the core side (the       ``clk_core`` edge after the bit is cleared, and
+                              FIFO's read side and the ring's core-side state)  the sample side is released two ``smp_clk`` edges
+                              at every ``clk_core`` edge from the second after  after it is cleared. Sample numbers and
+                              the bit is set. ``frozen`` falls and a running    ``LIVE_COUNT`` start again from 0, and a freeze
+                              search stops as if aborted, with no interrupt.    completes only once 8,192 new samples are in
+                              Registers, tracking, frames, ``irq`` and
+                              ``frame_pulse`` are left alone
+``CONTROL.datapath_reset``    search, tracking and frame units are held in      the units are held through the first ``clk_core``
+                              reset at every ``clk_core`` edge from the second  edge after the bit is cleared. Channels whose
+                              after the bit is set. Results and channel status  ``CH_CONTROL.enable`` is set then re-arm at once
+                              read as their reset values, and the host's frame  and start by their ``CH_START`` rule. A new
+                              is lost. The FIFO keeps delivering and            search must be started
+                              ``LIVE_COUNT`` counts on
 ``spi_cs_n`` high             the SPI bit counter, shift register and command   the next transfer starts at the fall of
                               decode are held and ``spi_miso`` is released.     ``spi_cs_n``. A partial word of a write is
                               Requests on their way to the core are kept        discarded
@@ -178,8 +184,8 @@ Timing at the pins
 
 The budgets are those of the interface specification and of the shift test program in the
 specification. The slack is the worst over the three corners, with extracted parasitics and
-5% OCV, as run 20's sign-off reported it (``scripts/pin_timing.py`` on its timing tables).
-Release 1.0 (run 16) had the same figures but 1 ps more on ``irq`` and ``frame_pulse``.
+5% OCV, as run 29's sign-off at ``47b38a5`` reported it (``scripts/pin_timing.py`` on its
+timing tables).
 Setup includes recovery at asynchronous resets, and hold includes removal.
 
 Functional mode (``func``):
@@ -187,29 +193,29 @@ Functional mode (``func``):
 ==================================  ==============================================  =========  =========
 pins                                budget at the pin                               setup      hold
 ==================================  ==============================================  =========  =========
-``smp_i``, ``smp_q``                valid 0 to 25 ns after ``smp_clk`` rises        +33.061    +0.111
-``spi_mosi``                        changes 0 to 20 ns after ``spi_sck`` rises      +26.987    +0.194
-``spi_cs_n``                        changes 0 to 20 ns after ``spi_sck`` rises      +4.443     +0.693
-``spi_miso``                        settles within the half cycle from the falling  +6.945     +0.895
+``smp_i``, ``smp_q``                valid 0 to 25 ns after ``smp_clk`` rises        +32.784    +0.241
+``spi_mosi``                        changes 0 to 20 ns after ``spi_sck`` rises      +27.169    +0.151
+``spi_cs_n``                        changes 0 to 20 ns after ``spi_sck`` rises      +4.813     +0.723
+``spi_miso``                        settles within the half cycle from the falling  +6.922     +0.889
                                     edge of ``spi_sck``, less 10 ns
-``irq``, ``frame_pulse``            settle within the ``smp_clk`` cycle less 30 ns  +22.291    +2.565
-``scan_in[3:0]``                    changes 5 to 10 ns after ``clk_core`` rises     +17.748    +2.548
-``rst_n``                           asynchronous (bounded at one core period)       +4.765     none
-``scan_out``, ``mbist_done``,       static levels (bounded at one sample period)    +51.517    none
+``irq``, ``frame_pulse``            settle within the ``smp_clk`` cycle less 30 ns  +23.217    +2.462
+``scan_in[3:0]``                    changes 5 to 10 ns after ``clk_core`` rises     +17.764    +2.503
+``rst_n``                           asynchronous (bounded at one core period)       +6.059     none
+``scan_out``, ``mbist_done``,       static levels (bounded at one sample period)    +51.513    none
 ``mbist_fail``
 ==================================  ==============================================  =========  =========
 
 MBIST mode (``mbist``) keeps the SPI, ``scan_in`` and test output budgets of the functional
-mode, with the same slack except ``rst_n`` (+5.750 ns). The sample domain is held in reset
+mode, with the same slack except ``rst_n`` (+5.876 ns). The sample domain is held in reset
 and runs on ``clk_core``, so the sample bus and the event outputs are bounded by one sample
 period instead of their budgets:
 
 ==================================  ==============================================  =========  =========
 pins                                budget at the pin                               setup      hold
 ==================================  ==============================================  =========  =========
-``smp_i``, ``smp_q``                within one sample period, into registers held   +31.213    none
+``smp_i``, ``smp_q``                within one sample period, into registers held   +31.223    none
                                     in reset
-``irq``, ``frame_pulse``            within one sample period                        +24.735    none
+``irq``, ``frame_pulse``            within one sample period                        +25.521    none
 ==================================  ==============================================  =========  =========
 
 Scan shift mode (``shift``) times only the pins that the tester drives and strobes:
@@ -217,23 +223,23 @@ Scan shift mode (``shift``) times only the pins that the tester drives and strob
 ==================================  ==============================================  =========  =========
 pins                                budget at the pin                               setup      hold
 ==================================  ==============================================  =========  =========
-``scan_in[3:0]``                    changes 5 to 10 ns after ``clk_core`` rises     +10.227    +2.548
-``scan_out[3:0]``                   settles 10 ns before the next rising edge       +20.522    +2.895
+``scan_in[3:0]``                    changes 5 to 10 ns after ``clk_core`` rises     +10.282    +2.503
+``scan_out[3:0]``                   settles 10 ns before the next rising edge       +20.773    +2.864
 ==================================  ==============================================  =========  =========
 
 The port registers of each clock arrive within the skew that sign-off allows them. In shift,
-where all four chains run on ``clk_core``, they spread by 0.641 ns at the slow corner against
-1.2 ns.
+where all four chains run on ``clk_core``, they spread by 0.820 ns at the slow corner against
+1.2 ns (run 29's sign-off).
 
 Test program
 ------------
 
 **Scan.** Every flop is on one of four chains, from ``scan_in[3:0]`` to ``scan_out[3:0]``,
-with 2,322, 2,322, 2,322 and 2,323 flops (run 20, as traced from the final netlist). Release
-1.0 had 2,321 on chain 3, which took the two new flops of release 1.1. The
-tester shifts at 25 MHz on ``clk_core``, so one load of the chains takes 2,323 cycles
-(93 us). The full test program is given in the specification, under Scan. In short, the
-tester holds these pins static for the whole shift:
+with 2,327, 2,327, 2,327 and 2,326 flops (run 29, as traced from the final netlist).
+Release 1.1 had 2,322, 2,322, 2,322 and 2,323 (run 20). The tester shifts at 25 MHz on
+``clk_core``, so one load of the chains takes 2,327 cycles (93 us). The full test program is
+given in the specification, under Scan. In short, the tester holds these pins static for the
+whole shift:
 
 ======================================================  =====
 pin                                                     level
@@ -251,24 +257,24 @@ It drives ``scan_in[3:0]`` in every cycle, changing 5 to 10 ns after each rising
 chip, then drives ``scan_in`` 8 ns after each rising edge and samples ``scan_out`` 10 ns
 before the next one, with the other pins held as above. It shifts 512 bits through each
 chain (walking one, walking zero and random bits) and compares every bit. On the final
-netlist of run 20 it printed:
+netlist of run 29 it printed:
 
 .. code-block:: text
 
-   SCAN PASS 6_final: chains of 2322, 2322, 2322, 2323 flops shift 512 bits each in 2321, 2322, 2322, 2323 cycles
+   SCAN PASS 6_final: chains of 2327, 2327, 2327, 2326 flops shift 512 bits each in 2326, 2327, 2327, 2326 cycles
 
 **Memory BIST.** After a reset with ``rst_n``, the tester keeps ``test_mode`` and ``scan_en``
 low and ``clk_core`` at 120 MHz, and raises ``mbist_en``. ``smp_clk`` and ``spi_sck`` may run
 meanwhile. The sequencer runs a March C- test over every SRAM port, as the specification
 describes. ``mbist_done`` rises when the test ends, and ``mbist_fail`` rises with it if any
-read differed. Both stay until ``mbist_en`` falls. On the final netlist of run 20 the test
+read differed. Both stay until ``mbist_en`` falls. On the final netlist of run 29 the test
 took 20,502 cycles from ``mbist_en`` to ``mbist_done``, about 171 us. The tester then drops
 ``mbist_en`` and pulses ``rst_n`` before functional use.
 
 ``make mbist-sim`` runs the test twice on a netlist with ``smp_clk`` running, once without a
 fault and once with bit 21 of port B's data output of capture SRAM 2 stuck at 1. It checks
 that ``mbist_done`` and ``mbist_fail`` stay low until the end and then hold their levels. On
-the final netlist of run 20:
+the final netlist of run 29:
 
 .. code-block:: text
 
@@ -294,31 +300,31 @@ difference, so a start number up to 2^31 samples in the past starts the channel 
 cycle in which channel 5's accumulators hold it, 7 cycles (58.3 ns) pass when the sample finds
 the rotation free, and at most 12 cycles (100 ns) when it waits behind the previous sample.
 The host calibrates this latency out of its ranging. ``TRACK_LATENCY`` reports the longest
-latency seen since reset. The chip bench's workload run measured 7 cycles (run 20's sign-off), so no
-sample in that run waited behind another.
+latency seen since reset. The chip bench's workload run measured 7 cycles (run 29's
+sign-off), so no sample in that run waited behind another.
 
 Power
 -----
 
 On the peak workload (a full search with all six channels tracking and frames streaming out
-over SPI, with the activity of the chip bench's workload run) the chip takes 70.17 mW
-(run 20's sign-off, typical corner), 39.6 mW of it in the clock network. The specification
+over SPI, with the activity of the chip bench's workload run) the chip takes 69.13 mW
+(run 29's sign-off, typical corner), 38.4 mW of it in the clock network. The specification
 allows a static drop of 2% per rail at 1.25 times that power, which is 1.6% at the workload's
-own power. The static IR drop at 70.17 mW, fed from the five pads of each rail, was:
+own power. The static IR drop at 69.13 mW, fed from the five pads of each rail, was:
 
 ====  ===========  =======
 rail  static drop  limit
 ====  ===========  =======
-VDD   0.708%       1.6%
-VSS   0.556%       1.6%
+VDD   0.760%       1.6%
+VSS   0.591%       1.6%
 ====  ===========  =======
 
 Hand-off views
 --------------
 
 ``make views`` writes the hand-off views of the final database into
-``build/linden_rbb/views``. ``make views -o patch-gds`` wrote all thirteen of them from run
-20's final database, the one that was signed off as release 1.1, in 2 min 26 s.
+``build/linden_rbb/views``. ``make views`` at ``47b38a5`` wrote all thirteen of them from run
+29's final database, the one that its sign-off reads, in 3 min 30 s.
 
 =========================  ============================================================
 file                       contents
@@ -380,8 +386,8 @@ out of its ranging where the grade gives at most 92.3 ns, about 2.3 m of range.
 below is the worst over the three corners in run 26's sign-off of the grade
 (``scripts/pin_timing.py``). That run is not signed off: four internal read registers of a
 capture SRAM miss setup by 0.018 ns, and no pin is involved. ``spi_cs_n`` has 1.16 ns less
-than in the 120 MHz part (+4.443 ns), 0.641 ns of it because its bound is 20 ns plus one core
-period.
+than in release 1.1 of the 120 MHz part (+4.443 ns in run 20), 0.641 ns of it because its
+bound is 20 ns plus one core period.
 
 ==================================  =================  =================  =================
 pins                                ``func`` setup     ``func`` hold      ``mbist`` setup

@@ -131,7 +131,8 @@ clock tree (``clock_report.tcl``)   pass: insertion 3.008 ns, skew 0.574 ns slow
                                     1.348 ns, 0.273 ns fast
 clear paths (``make clear-paths``)  pass in ``func``, ``shift`` and ``mbist``
 spare distance                      pass: 220.7 um
-scan shift, four-state reset        pass
+scan shift, four-state reset, MBIST pass; MBIST done after 20,502 cycles, and the planted
+                                    ``B_DOUT[21]`` fault found
 ==================================  ==================================================
 
 .. code-block:: text
@@ -145,8 +146,7 @@ The capture reset's setup margin into the frozen synchronizer is 0.302 ns on the
 against 1.958 ns on the placement estimate; the clock and reset trees take the difference.
 In ``shift`` and ``mbist`` the capture reset is held constant.
 
-Not run or not finished when this record was written: the MBIST simulation on the final
-netlist was still running (it is the last of ``make signoff``'s own checks), and the strict
-antenna check on the GDS (``make antenna-strict``, started at 19:21) had not ended. The
+``make signoff`` ended at 20:45 with exit status 0. Not finished when this record was
+written: the strict antenna check on the GDS (``make antenna-strict``, started at 19:21). The
 kit's extra DRC rules, the archive of this database and a rebuild were not run. The
 hand-off views were written with ``make -o gds views`` (exit status 0).

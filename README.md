@@ -31,7 +31,8 @@ database gave SIGNOFF PASS (29 passed): setup +0.578 ns, hold +0.100 ns, power 6
 coverage. Its own checks pass: floorplan, chains (2,327, 2,327, 2,327 and 2,326), clock tree
 (3.008 ns insertion, 0.574 ns skew slow), clear paths (capture reset +0.302 ns setup at the
 slow corner, no clear pin behind the datapath reset), spares within 220.7 um, and the scan
-shift and four-state reset simulations. The MBIST simulation on its netlist and the strict
+shift, four-state reset and MBIST simulations on its netlist (MBIST done after 20,502 cycles,
+and the planted `B_DOUT[21]` fault found); `make signoff` ended with exit status 0. The strict
 antenna check on its GDS had not finished when this was written. Since the mends add
 registers, `make signoff` lays `linden_rbb` out from synthesis like the grade; the patch stage
 of release 1.1 (`flow/patch.mk`, `flow/patch/`, `flow/hooks/patch_route.tcl`,
@@ -166,10 +167,9 @@ notes.
 
 Closed for release 1.2 (run 29 at `47b38a5`): the frame, search and reset mends in the RTL
 with their bench checks, the new layout from synthesis, SIGNOFF PASS with `--record`, and the
-own checks named above. Open for release 1.2: the MBIST simulation on its final netlist and the
-strict antenna check on its GDS, both still running when this was committed; the kit's extra
-DRC rules and an archive of its database were not run; the integration notes still give
-release 1.1's figures (run 20).
+own checks named above; the integration notes with its figures. Open for release 1.2: the
+strict antenna check on its GDS, still running when this was committed; the kit's extra DRC
+rules and an archive of its database were not run.
 
 Closed for the 130 MHz grade (release 2.0, not released): the grade's level with the core
 period in one variable per level, its design file, flow settings, variants and sign-off
