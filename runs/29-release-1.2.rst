@@ -146,7 +146,20 @@ The capture reset's setup margin into the frozen synchronizer is 0.302 ns on the
 against 1.958 ns on the placement estimate; the clock and reset trees take the difference.
 In ``shift`` and ``mbist`` the capture reset is held constant.
 
-``make signoff`` ended at 20:45 with exit status 0. Not finished when this record was
-written: the strict antenna check on the GDS (``make antenna-strict``, started at 19:21). The
+``make signoff`` ended at 20:45 with exit status 0. The strict antenna check on the GDS
+(``make antenna-strict``, started at 19:21, ended at 20:44) failed:
+
+.. code-block:: text
+
+      2 'Ant.b_Metal4'
+      2 'Ant.b_Metal5'
+      2 'Ant.b_TopMetal1'
+      2 'Ant.b_TopMetal2'
+   ANTENNA FAIL: 8 markers in .../eco/6_final.gds
+
+All eight markers are two gates of one net at x = 1573.02 um, y = 1720.5 and 1722.37 um,
+whose cumulative ratio is 200.4 on Metal4 against 200 (Metal1 to Metal3 add 4.5), counted
+without diode credit. Sign-off's antenna group passes on the same database. The net was not
+traced further or mended, and the miss is listed in ``signoff/pending``. The
 kit's extra DRC rules, the archive of this database and a rebuild were not run. The
 hand-off views were written with ``make -o gds views`` (exit status 0).

@@ -33,7 +33,10 @@ coverage. Its own checks pass: floorplan, chains (2,327, 2,327, 2,327 and 2,326)
 slow corner, no clear pin behind the datapath reset), spares within 220.7 um, and the scan
 shift, four-state reset and MBIST simulations on its netlist (MBIST done after 20,502 cycles,
 and the planted `B_DOUT[21]` fault found); `make signoff` ended with exit status 0. The strict
-antenna check on its GDS had not finished when this was written. Since the mends add
+antenna check on its GDS (`make antenna-strict`, outside `make signoff`) fails: two gates of
+one net near (1573, 1721) um reach a cumulative ratio of 200.4 against 200 without diode
+credit, on Metal4 and every layer above it (8 markers), while sign-off's antenna group passes.
+It is listed in `signoff/pending`. Since the mends add
 registers, `make signoff` lays `linden_rbb` out from synthesis like the grade; the patch stage
 of release 1.1 (`flow/patch.mk`, `flow/patch/`, `flow/hooks/patch_route.tcl`,
 `scripts/compare_wires.py`, `make release-1.0-gds`) stays in the tree outside the build and CI
@@ -168,8 +171,8 @@ notes.
 Closed for release 1.2 (run 29 at `47b38a5`): the frame, search and reset mends in the RTL
 with their bench checks, the new layout from synthesis, SIGNOFF PASS with `--record`, and the
 own checks named above; the integration notes with its figures. Open for release 1.2: the
-strict antenna check on its GDS, still running when this was committed; the kit's extra DRC
-rules and an archive of its database were not run.
+strict antenna check on its GDS fails by a ratio of 200.4 against 200 at one net (listed in
+`signoff/pending`); the kit's extra DRC rules and an archive of its database were not run.
 
 Closed for the 130 MHz grade (release 2.0, not released): the grade's level with the core
 period in one variable per level, its design file, flow settings, variants and sign-off
