@@ -44,7 +44,8 @@ and runs at `7f8855d`. Run 28 (`runs/28-release-1.2.rst`), the first layout of t
 search mends, failed on one fanout pin and on the reset assertion paths. The targets table
 below is still release 1.1's (run 20); release 1.2's figures are in its record and in
 `runs/signoff.csv`, which its sign-off wrote. CI (`.ci/run` in a clean clone, empty HOME)
-passed on `47b38a5` in 20 min 48 s, beside the sign-off.
+passed on `47b38a5` in 20 min 48 s, beside the sign-off, and on `9b4fe86`, the commit of
+these records, in 16 min 6 s; later commits change only this README.
 
 **Release 1.1** is commit `146823e`. Later commits add the 130 MHz grade below, with the core
 period moved into one variable per level, and keep release 1.1's build: run 23
