@@ -78,13 +78,15 @@ ci: model-check unit antenna-cases digest-cases mask-cases ci-bench ci-grade ci-
 
 # Full sign-off from a clean checkout: the whole flow from synthesis, then the
 # project's own checks on the same database. Every check runs even when an
-# earlier one fails, and the target fails if any did. The chain check leaves
+# earlier one fails, and the target fails if any did. The strict antenna check
+# takes about 1.5 hours on one core, so it runs beside the others. The chain check leaves
 # out the spare flops, whose inputs stay on tie cells.
 FINAL_ODB = $(ECO_RESULTS)/6_final.odb
 FINAL_GDS = $(ECO_GDS)
 
 signoff: gds
 	status=0; \
+	$(MAKE) antenna-strict > $(FLOW_WORK)/antenna_strict.log 2>&1 & strict=$$!; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	openroad -python -no_init scripts/check_floorplan.py $(FLOW_CONFIG) $(PLACED_ODB) || status=1; \
 	: > $(FLOW_WORK)/used_spare_flops.txt; \
@@ -93,6 +95,8 @@ signoff: gds
 	$(MAKE) -k clear-paths || status=1; \
 	openroad -python -no_init scripts/spare_distance.py $(FINAL_ODB) || status=1; \
 	$(MAKE) -k scan-sim reset-sim mbist-sim NETLIST=$(FINAL_ODB) || status=1; \
+	wait $$strict || status=1; \
+	cat $(FLOW_WORK)/antenna_strict.log; \
 	exit $$status
 
 # Paths through the clear pins of the capture and datapath resets, in every

@@ -630,6 +630,14 @@ of each gives way; without that, run 13's legalizer put delay cells up to 950 um
 loads. Long rerouted nets get a diode at each standard-cell input, and the SRAM inputs keep
 the diodes placed before global routing.
 
+A last antenna pass (``flow/hooks/antenna_final.tcl``) follows the rounds. OpenROAD's antenna
+check leaves out the Metal1 of a gate's own pin, which the kit's deck counts, and the largest
+input pin of the library adds 5.3 to the cumulative ratio of 200. The pass therefore puts a
+diode beside every gate whose ratio in the flow's check is above 190 (5% under the limit),
+clears the decap within 15 um of it, and routes only those nets again. It repeats this up to
+three times while such a gate remains. On run 29's routed chip one buffer input stood at 199.67
+in the flow and at 200.39 in the kit's deck without diode credit.
+
 Speed grade
 -----------
 

@@ -16,7 +16,7 @@ mkdir -p "$results" "$logs"
 # the hold target. A round gains when its margin rises by 5 ps or its
 # electrical misses fall. The rounds stop at a clean round, at a round
 # without gain or after the fixed count, and the best round, by margin and
-# then by electrical misses, becomes 6_1_fill.odb.
+# then by electrical misses, becomes eco_best.odb.
 figures() {
   awk -v target="$hold_target" '
     /^hold/ { hold = $2 } /^setup/ { setup = $2 } /^electrical/ { over = $2 }
@@ -76,8 +76,8 @@ done
 round=$(basename "$best" .odb)
 round=${round#eco_round_}
 echo "ECO ends with round $round: margin $best_margin ns, $best_over electrical misses"
-cp "$best" "$results/6_1_fill.odb"
-cp "${best%.odb}.sdc" "$results/6_1_fill.sdc"
+cp "$best" "$results/eco_best.odb"
+cp "${best%.odb}.sdc" "$results/eco_best.sdc"
 for kind in setup hold electrical; do
   cp "$ECO_REPORTS/eco_${kind}_$round.rpt" "$ECO_REPORTS/eco_left_$kind.rpt"
 done

@@ -28,7 +28,7 @@ PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_WORK))
 
-.PHONY: synth floorplan place check-floorplan cts grt route eco gds
+.PHONY: synth floorplan place check-floorplan cts grt route eco-rounds eco gds
 
 synth:
 	$(ORFS) synth
@@ -68,10 +68,9 @@ route: cts
 # round the electrical limits, setup and hold. Each round's database is
 # extracted in a process of its own (eco_extract.tcl). eco_rounds.sh stops at a
 # clean round, a round without gain or after ECO_ROUNDS, and hands on the best
-# round as the eco variant's 6_1_fill.odb, with the violations it leaves
-# listed, so that sign-off judges them. A round whose log holds EST-0027 (a
-# repair on wire-load models) fails the stage. The GDS is streamed from
-# 6_1_fill.odb. The seal ring spans the die, whose side the floorplan log gives.
+# round as eco_best.odb, with the violations it leaves listed, so that
+# sign-off judges them. A round whose log holds EST-0027 (a repair on
+# wire-load models) fails the stage. The GDS is streamed from 6_1_fill.odb. The seal ring spans the die, whose side the floorplan log gives.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/linden_rbb/$(ECO_VARIANT)
 ECO_OBJECTS = $(FLOW_WORK)/objects/ihp-sg13g2/linden_rbb/$(ECO_VARIANT)
 ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/linden_rbb/$(ECO_VARIANT)
@@ -99,10 +98,19 @@ ECO_ENV = FLOW_HOME=$(FLOW_HOME) ECO_REPORTS=$(abspath $(ECO_REPORTS)) ECO_SDC=$
   CLOCK_SLEW_LIMIT_NS=0.14 CLOCK_SLEW_ROUTED=1 CLOCK_SLEW_BUFFER=sg13g2_buf_8 CLOCK_SLEW_SPLIT_UM=150 \
   FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" $(ECO_SRAM_CLOCKS)
 
-eco: route
+eco-rounds: route
 	$(ORFS) $(abspath $(FLOW_LOGS)/6_report.log)
 	$(ECO_ENV) flow/eco_rounds.sh $(abspath $(FLOW_RESULTS))/6_final.odb $(abspath $(FLOW_RESULTS))/6_final.spef \
 	  $(abspath $(ECO_RESULTS)) $(abspath $(ECO_LOGS)) $(ECO_ROUNDS) $(ECO_HOLD_TARGET_NS)
+
+# The last antenna pass (antenna_final.tcl) gives a diode to every gate within
+# 5% of an antenna limit on the best round's database and writes the eco
+# variant's 6_1_fill.odb.
+eco: eco-rounds
+	$(ECO_ENV) ANTENNA_FINAL_MARGIN=5 ANTENNA_ROOM_UM=15 ANTENNA_INPUT=$(abspath $(ECO_RESULTS))/eco_best.odb \
+	  ANTENNA_OUTPUT=$(abspath $(ECO_RESULTS))/6_1_fill.odb \
+	  openroad -exit -no_init -threads 8 -log $(abspath $(ECO_LOGS))/antenna_final.log flow/hooks/antenna_final.tcl
+	cp $(ECO_RESULTS)/eco_best.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
 gds: eco
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
