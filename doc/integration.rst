@@ -9,8 +9,9 @@ These notes describe release 1.2, in which the 120 MHz part is laid out again fr
 with the RTL mends made since release 1.1 to the frame buffer, the search bounds and the
 datapath and capture resets. Unlike release 1.1, it is not a metal-only change on release
 1.0's masks, but the registers, pads and pinout stay as they were. Figures measured on the
-chip come from run 29, built from a clean clone of commit ``01ad374``, and from its sign-off
-at ``47b38a5``, unless another run is named. Release 1.1's figures are in the record of run
+chip come from run 30, which is run 29's routed chip (built from a clean clone of commit
+``01ad374``) with the last antenna pass of ``d3549e7``, and from its sign-off at ``d3549e7``,
+unless another run is named. Release 1.1's figures are in the record of run
 20 (``runs/20-release-1.1.rst``). The last section is about the 130 MHz grade,
 which is not released yet.
 
@@ -125,7 +126,7 @@ pin                                at power-up and while ``rst_n`` is low
 In return the chip drives ``irq``, ``frame_pulse``, ``mbist_done`` and ``mbist_fail`` low,
 releases ``spi_miso`` while ``spi_cs_n`` is high, and shows on each ``scan_out`` pin the last
 flop of its chain, which is known from reset on. The four-state reset simulation on the
-final netlist of run 29 (``make reset-sim``) checked these outputs over 466 cycles from four
+final netlist of run 30 (``make reset-sim``) checked these outputs over 466 cycles from four
 cycles into reset and found none unknown.
 
 Reset
@@ -184,7 +185,7 @@ Timing at the pins
 
 The budgets are those of the interface specification and of the shift test program in the
 specification. The slack is the worst over the three corners, with extracted parasitics and
-5% OCV, as run 29's sign-off at ``47b38a5`` reported it (``scripts/pin_timing.py`` on its
+5% OCV, as run 30's sign-off at ``d3549e7`` reported it (``scripts/pin_timing.py`` on its
 timing tables).
 Setup includes recovery at asynchronous resets, and hold includes removal.
 
@@ -194,13 +195,13 @@ Functional mode (``func``):
 pins                                budget at the pin                               setup      hold
 ==================================  ==============================================  =========  =========
 ``smp_i``, ``smp_q``                valid 0 to 25 ns after ``smp_clk`` rises        +32.784    +0.241
-``spi_mosi``                        changes 0 to 20 ns after ``spi_sck`` rises      +27.169    +0.151
-``spi_cs_n``                        changes 0 to 20 ns after ``spi_sck`` rises      +4.813     +0.723
-``spi_miso``                        settles within the half cycle from the falling  +6.922     +0.889
+``spi_mosi``                        changes 0 to 20 ns after ``spi_sck`` rises      +27.173    +0.151
+``spi_cs_n``                        changes 0 to 20 ns after ``spi_sck`` rises      +4.813     +0.716
+``spi_miso``                        settles within the half cycle from the falling  +6.923     +0.889
                                     edge of ``spi_sck``, less 10 ns
 ``irq``, ``frame_pulse``            settle within the ``smp_clk`` cycle less 30 ns  +23.217    +2.462
-``scan_in[3:0]``                    changes 5 to 10 ns after ``clk_core`` rises     +17.764    +2.503
-``rst_n``                           asynchronous (bounded at one core period)       +6.059     none
+``scan_in[3:0]``                    changes 5 to 10 ns after ``clk_core`` rises     +17.764    +2.501
+``rst_n``                           asynchronous (bounded at one core period)       +6.060     none
 ``scan_out``, ``mbist_done``,       static levels (bounded at one sample period)    +51.513    none
 ``mbist_fail``
 ==================================  ==============================================  =========  =========
@@ -223,19 +224,19 @@ Scan shift mode (``shift``) times only the pins that the tester drives and strob
 ==================================  ==============================================  =========  =========
 pins                                budget at the pin                               setup      hold
 ==================================  ==============================================  =========  =========
-``scan_in[3:0]``                    changes 5 to 10 ns after ``clk_core`` rises     +10.282    +2.503
-``scan_out[3:0]``                   settles 10 ns before the next rising edge       +20.773    +2.864
+``scan_in[3:0]``                    changes 5 to 10 ns after ``clk_core`` rises     +10.282    +2.501
+``scan_out[3:0]``                   settles 10 ns before the next rising edge       +20.540    +2.864
 ==================================  ==============================================  =========  =========
 
 The port registers of each clock arrive within the skew that sign-off allows them. In shift,
 where all four chains run on ``clk_core``, they spread by 0.820 ns at the slow corner against
-1.2 ns (run 29's sign-off).
+1.2 ns (run 30's sign-off).
 
 Test program
 ------------
 
 **Scan.** Every flop is on one of four chains, from ``scan_in[3:0]`` to ``scan_out[3:0]``,
-with 2,327, 2,327, 2,327 and 2,326 flops (run 29, as traced from the final netlist).
+with 2,327, 2,327, 2,327 and 2,326 flops (run 30, as traced from the final netlist).
 Release 1.1 had 2,322, 2,322, 2,322 and 2,323 (run 20). The tester shifts at 25 MHz on
 ``clk_core``, so one load of the chains takes 2,327 cycles (93 us). The full test program is
 given in the specification, under Scan. In short, the tester holds these pins static for the
@@ -257,7 +258,7 @@ It drives ``scan_in[3:0]`` in every cycle, changing 5 to 10 ns after each rising
 chip, then drives ``scan_in`` 8 ns after each rising edge and samples ``scan_out`` 10 ns
 before the next one, with the other pins held as above. It shifts 512 bits through each
 chain (walking one, walking zero and random bits) and compares every bit. On the final
-netlist of run 29 it printed:
+netlist of run 30 it printed:
 
 .. code-block:: text
 
@@ -267,14 +268,14 @@ netlist of run 29 it printed:
 low and ``clk_core`` at 120 MHz, and raises ``mbist_en``. ``smp_clk`` and ``spi_sck`` may run
 meanwhile. The sequencer runs a March C- test over every SRAM port, as the specification
 describes. ``mbist_done`` rises when the test ends, and ``mbist_fail`` rises with it if any
-read differed. Both stay until ``mbist_en`` falls. On the final netlist of run 29 the test
+read differed. Both stay until ``mbist_en`` falls. On the final netlist of run 30 the test
 took 20,502 cycles from ``mbist_en`` to ``mbist_done``, about 171 us. The tester then drops
 ``mbist_en`` and pulses ``rst_n`` before functional use.
 
 ``make mbist-sim`` runs the test twice on a netlist with ``smp_clk`` running, once without a
 fault and once with bit 21 of port B's data output of capture SRAM 2 stuck at 1. It checks
 that ``mbist_done`` and ``mbist_fail`` stay low until the end and then hold their levels. On
-the final netlist of run 29:
+the final netlist of run 30:
 
 .. code-block:: text
 
@@ -300,7 +301,7 @@ difference, so a start number up to 2^31 samples in the past starts the channel 
 cycle in which channel 5's accumulators hold it, 7 cycles (58.3 ns) pass when the sample finds
 the rotation free, and at most 12 cycles (100 ns) when it waits behind the previous sample.
 The host calibrates this latency out of its ranging. ``TRACK_LATENCY`` reports the longest
-latency seen since reset. The chip bench's workload run measured 7 cycles (run 29's
+latency seen since reset. The chip bench's workload run measured 7 cycles (run 30's
 sign-off), so no sample in that run waited behind another.
 
 Power
@@ -308,7 +309,7 @@ Power
 
 On the peak workload (a full search with all six channels tracking and frames streaming out
 over SPI, with the activity of the chip bench's workload run) the chip takes 69.13 mW
-(run 29's sign-off, typical corner), 38.4 mW of it in the clock network. The specification
+(run 30's sign-off, typical corner), 38.4 mW of it in the clock network. The specification
 allows a static drop of 2% per rail at 1.25 times that power, which is 1.6% at the workload's
 own power. The static IR drop at 69.13 mW, fed from the five pads of each rail, was:
 
@@ -323,8 +324,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the hand-off views of the final database into
-``build/linden_rbb/views``. ``make views`` at ``47b38a5`` wrote all thirteen of them from run
-29's final database, the one that its sign-off reads, in 3 min 30 s.
+``build/linden_rbb/views``. ``make -o gds views`` at ``d3549e7`` wrote all thirteen of them
+from run 30's final database, the one that its sign-off reads, in 2 min 55 s.
 
 =========================  ============================================================
 file                       contents

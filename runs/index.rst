@@ -45,6 +45,7 @@ run  stage reached             commit      WNS        TNS       hold     overflo
 27   1.1 at grade's commit     59b542b     +0.383     0.00      +0.098   0         0      2.03 (64%)  ``27-release-1.1-at-59b542b.rst``
 28   120 MHz part laid again   12e8b35     +0.090     0.00      +0.090   0         0      n/a         ``28-release-1.2.rst``
 29   1.2 with sync resets      01ad374     +0.578     0.00      +0.100   0         0      1.17        ``29-release-1.2.rst``
+30   1.2, last antenna pass    d3549e7     +0.577     0.00      +0.100   0         0      1.17        ``30-release-1.2-antennas.rst``
 ===  ========================  ==========  =========  ========  =======  ========  =====  ==========  ===============================
 
 Run 11's slack is the flow's, on its own extraction after the first ECO round; run 12's is
@@ -99,4 +100,9 @@ Run 29 laid the 120 MHz part out again with the datapath reset and the core side
 capture reset made synchronous and the clock fanout kept within 8 (``make gds`` in a clean
 clone of ``01ad374``, 3 h 48 min at 8 threads). Its sign-off at ``47b38a5`` gave SIGNOFF PASS
 (29 passed), and the project's clear-path timing passes in every mode
-(``29-release-1.2.rst``).
+(``29-release-1.2.rst``). Its GDS failed the strict antenna check at one buffer input.
+
+Run 30 ran the flow's new last antenna pass and the GDS steps of ``d3549e7`` on run 29's
+routed database (14 diodes on 13 nets, 34 min) and signed it off with ``make -o gds
+signoff``: SIGNOFF PASS (29 passed) and every own check, the strict antenna check included
+(``30-release-1.2-antennas.rst``).
