@@ -17,6 +17,8 @@ run on it at `d3549e7` (run 30). `make -o gds signoff SIGNOFF_FLAGS="--record -j
 database gave SIGNOFF PASS at its one level, `linden_rbb`, and every check of the project's
 own passed, the strict antenna check included. The figures in this README come from that run
 at `d3549e7`. A rebuild of `d3549e7` from a clean checkout with one `make signoff` was not run.
+CI (`.ci/run` in a clean clone with an empty HOME) passed on `d3549e7` in 19 min 18 s and on
+`b42b954`, the commit of these records, in 16 min 58 s; later commits change only this README.
 
 Releases are named by commit, since the repository keeps no tags. `signoff` is the project's
 sign-off command, and a release is signed off when one `make signoff` run gives SIGNOFF PASS
