@@ -87,7 +87,7 @@ Open:
   run 14's GDS and on release 1.1's (run 22).
 
 Known weaknesses:
-- six mutants survive while both bars pass (86.7% and 90% at `2877709`), none of them in
+- six mutants survive while both bars pass (86.7% and 90% in run 30's sign-off), none of them in
   release 1.2's mends. Each was worked through from the RTL, and four were also run on a
   mutated copy: `walk_search_end` inverted (`rtl/search_unit.sv`) toggles an even number of
   times before it is read; bit 11 of `pass_interval` stuck at 0 cannot matter, since pass
@@ -109,7 +109,10 @@ Known weaknesses:
   takes;
 - the ECO stops after two rounds at 120 MHz, and its 5% electrical margin does not cover a
   net that its own round routes again (run 15: one net from 280.8 fF to 309 fF). A miss left
-  by the last round would reach sign-off, which would then fail.
+  by the last round would reach sign-off, which would then fail;
+- the last antenna pass's 5% margin covers the Metal1 of input pins as the library's LEF
+  draws them (5.3 of the ratio at most). Where the layout's gate area differed from the LEF's
+  `ANTENNAGATEAREA`, the pass would not see it, and only the strict check at sign-off would.
 
 ## Building and testing
 
